@@ -1,0 +1,119 @@
+Painter-PSA interface
+=====================
+
+This is what is seen at the ports and registers of ``painter_psa``. Function
+and timing are defined in the Painter-PSA specification; figures needed to
+verify the ports are given here once.
+
+Ports
+-----
+
+==============  ====  =====  =========  =====  ==============================================
+Port            Dir   Width  Clock      Edge   Description
+==============  ====  =====  =========  =====  ==============================================
+core_clk        in    1                 west   core clock, 1.125 GHz
+core_rst_n      in    1      async      west   core reset, active low
+cfg_clk         in    1                 west   register port clock, 250 MHz
+cfg_rst_n       in    1      async      west   register port reset, active low
+sym_in_valid    in    1      core_clk   north  beat valid
+sym_in_data     in    256    core_clk   north  8 dual-polarization symbols, lane order
+sym_out_valid   out   1      core_clk   south  released beat
+sym_out_data    out   256    core_clk   south  released beat, rotated; holds between beats
+sym_out_start   out   32     core_clk   south  lane L is the first amplitude of a block
+reg_req         in    1      cfg_clk    west   access request, level
+reg_we          in    1      cfg_clk    west   1 write, 0 read
+reg_addr        in    8      cfg_clk    west   word address
+reg_wdata       in    32     cfg_clk    west   write data
+reg_ack         out   1      cfg_clk    west   one-cycle acknowledge
+reg_rdata       out   32     cfg_clk    west   read data, valid with reg_ack; 0 after a write
+scan_en         in    1                 west   scan shift enable, 0 in functional mode
+scan_in         in    8                 west   scan chain inputs
+scan_out        out   8                 west   scan chain outputs
+==============  ====  =====  =========  =====  ==============================================
+
+Symbol ports
+~~~~~~~~~~~~
+
+A beat is taken whenever sym_in_valid is high at a rising edge of core_clk.
+There is no back pressure. Gaps in sym_in_valid may be of any length and are
+invisible to the alignment. A beat taken at edge 0 leaves at edge 130 and is
+sampled by the demapper at edge 131, so the latency is 131 cycles. Beats are
+released only while the block is locked (see Release in the specification).
+Outside released beats, sym_out_valid and sym_out_start are 0 and
+sym_out_data holds the last released beat; it is unknown after power-up until
+the first release.
+
+Register port
+~~~~~~~~~~~~~
+
+The host raises reg_req with reg_we, reg_addr and reg_wdata, holds all four
+until it sees reg_ack high for one cycle, then drops reg_req for at least one
+cycle before the next request. reg_rdata is valid in the reg_ack cycle and
+holds until the next one. An access takes about six cfg_clk cycles from
+reg_req to reg_ack with core_clk running. Requests are served strictly one at
+a time, so two requests never meet in the register file. An access while the
+core is in reset is acknowledged only after the core reset ends. Reset
+behaviour is in the specification (Resets).
+
+Registers
+---------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Writes to read-only registers are ignored. All registers live in core_clk.
+
+=========  ===========  ======  =============================================  ============
+Address    Name         Access  Fields                                         Reset
+=========  ===========  ======  =============================================  ============
+0x00       ID           RO      identification                                 0x50534131
+0x01       SLICER       RW      6:0 T1, 14:8 T2, 22:16 T3                      0x00482810
+0x02       WEIGHT       RW      3:0 w0, 7:4 w1, 11:8 w2, 15:12 w3              0x00001111
+0x03       TARGET       RW      7:0 t0, 15:8 t1, 23:16 t2, 31:24 t3            0x3F3F3F3F
+0x04       LOCK_LIMIT   RW      15:0 sum limit, 31:16 margin limit             0x00400400
+0x08-0x0F  PILOT0-7     RW      entry 8j+i of PILOTj in bits 4i+3:4i           0x00000000
+0x10       STATUS       RO      see below                                      0x00000000
+0x11       WINDOW       RO      8:0 fill counter, 31:16 best sum               0x00000000
+0x12       MARGIN       RO      15:0 margin, 21:16 sequence index              0x00000000
+0x20-0x3F  SUM[k]       RO      15:0 windowed sum of candidate k               0x00000000
+0x40-0x47  SCORE[j]     RO      score of candidate 4j+i in bits 8i+7:8i         see note
+0x60-0x7F  BINS[k]      RO      7:0 h0, 15:8 h1, 23:16 h2, 31:24 h3            see note
+=========  ===========  ======  =============================================  ============
+
+Fields of SLICER, WEIGHT and TARGET above their widths read 0. Unused bits
+read 0. SUM, SCORE and BINS exist for k below CANDIDATES and read 0 above
+it.
+
+STATUS fields:
+
+======  =====================  =================================================
+Bits    Field                  Meaning
+======  =====================  =================================================
+0       frame_lock             frame sync in LOCK
+1       rotation_resolved      both polarizations resolved
+2       block_lock             block lock
+3       release                the formatter is releasing (last start beat
+                               released and block lock high)
+5:4     frame_state            0 HUNT, 1 CONFIRM, 2 LOCK
+13:8    pilot_position         p
+17:16   rotation_x             measured rotation of X (rho)
+19:18   rotation_y             measured rotation of Y
+20      resolved_x
+21      resolved_y
+28:24   best_candidate         k*
+======  =====================  =================================================
+
+SCORE and BINS give each candidate's last closed block, counted or not, and
+are not reset (they read unknown data until each candidate has closed a
+block after power-up). SUM, WINDOW, MARGIN and best_candidate read the window
+as it stood after its last counted entry or restart.
+
+Writes with side effects
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to SLICER, WEIGHT or TARGET restarts the score window, even when the
+value is unchanged. A write to LOCK_LIMIT applies from the next counted entry.
+A write to PILOT changes the expected sequence from the next beat that the
+frame sync processes, and can cause a frame loss.
+
+Reads are free of side effects. Values that change with the symbol stream
+are stable only while no valid beat is in flight; the testbench reads them
+in gaps of sym_in_valid of at least 140 cycles.

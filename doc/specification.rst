@@ -1,0 +1,444 @@
+Painter-PSA specification
+=========================
+
+Painter-PSA finds the frame and the shaping-block boundary of one receive
+slice of a coherent optical DSP and passes the aligned symbols to the
+demapper. It takes one 256-bit beat of eight dual-polarization symbols per
+core_clk cycle (1.125 GHz, 9 GBd) from carrier recovery, delays every beat by
+a fixed 131 cycles, and releases beats with per-lane block-start flags once
+frame, rotation and block alignment are all locked. The block is hardened
+flat on ASAP7 as one level, ``painter_psa``.
+
+Port and register tables are in the interface description (Painter-PSA
+interface). This document defines the function, the cycle timing that the
+reference model and the testbench rely on, resets, clocking and the
+floorplan.
+
+Terms and data
+--------------
+
+Lane L (0 to 31) is bits 8L+7 to 8L of a data bus. Lane 4s+c holds component
+c of symbol s (0 XI, 1 XQ, 2 YI, 3 YQ), in 8-bit two's complement. Symbol 0 is
+the earliest in time.
+
+A *valid beat* is a cycle in which the IN register captures sym_in_valid = 1.
+Every counter on the alignment side counts valid beats, never cycles, so gaps
+in sym_in_valid are invisible to the alignment. The *beat phase* of a valid
+beat is the number of valid beats accepted since the end of the last core
+reset, modulo 8. A *period* is the eight valid beats of phases 0 to 7, which
+hold 64 symbols and 256 amplitudes. Amplitude index a = 32 x phase + lane
+numbers the amplitudes of a period.
+
+Quadrant of a component pair (I, Q), taken from the sign bits:
+
+=========  =========  ========
+I          Q          quadrant
+=========  =========  ========
+I >= 0     Q >= 0     0
+I < 0      Q >= 0     1
+I < 0      Q < 0      2
+I >= 0     Q < 0      3
+=========  =========  ========
+
+Rotation by r quarter turns maps (I, Q) to (I, Q), (-Q, I), (-I, -Q) or
+(Q, -I) for r = 0, 1, 2, 3, and adds r to the quadrant modulo 4. Negation
+saturates, so -(-128) is 127.
+
+Frame
+-----
+
+One symbol position p (0 to 63) of every period carries a QPSK pilot in both
+polarizations. Position p is beat phase p/8 (the *pilot beat*, pb) and symbol
+p mod 8 of that beat, so the pilot occupies lanes 4(p mod 8) to 4(p mod 8)+3.
+The pilot of consecutive periods follows a programmed sequence s of 64
+entries of four bits (bits 1:0 the quadrant of X, bits 3:2 the quadrant of
+Y), so the sequence repeats every 512 valid beats. The differential entry
+ds(m) holds (s(m) - s(m-1)) mod 4 for each polarization, with s(-1) = s(63).
+A carrier phase rotation adds the same number to every quadrant of a
+polarization, so differential quadrants do not change under rotation.
+
+Pilot quadrants are taken from the sign bits of the IN register, before
+rotation.
+
+Frame sync
+~~~~~~~~~~
+
+The frame sync keeps, for each of the 64 positions h, the previous quadrant
+pair prev(h) (4 bits) and a hunt match counter cnt(h) (0 to 6), and shared
+registers: the state (HUNT, CONFIRM, LOCK), the tracked position pos, the
+sequence index seq (6 bits), the dwell counter (0 to 7), the confirm counter
+and the miss counter. All of them reset to 0 and HUNT.
+
+For every valid beat of phase f, and for each symbol i of the beat, position
+h = 8f + i has the quadrant pair q(h) and the differential
+d(h) = (q(h) - prev(h)) mod 4 per polarization. The beat *matches* at h when
+d(h) equals ds(seq). prev(h) then takes q(h) for all eight positions, in
+every state.
+
+HUNT
+   Each position of the beat counts a match (cnt + 1) or clears its counter.
+   A *hit* is a position whose counter reaches 6 (HUNT_MATCHES). The lowest
+   hit position of the beat becomes pos, the state becomes CONFIRM and the
+   confirm counter clears.
+CONFIRM
+   On the pilot beat (phase pos/8), a match at pos counts one; the eighth
+   (CONFIRM_MATCHES) moves to LOCK with the miss counter at 0. A mismatch
+   returns to HUNT.
+LOCK
+   On the pilot beat, a match clears the miss counter and a mismatch counts
+   one. The fourth consecutive mismatch (LOSS_MISSES) is a *frame loss*: the
+   state returns to HUNT.
+
+Entering HUNT clears every cnt(h) and the dwell counter in that same beat.
+
+seq advances at the end of each period, that is after a beat of phase 7,
+with one exception that makes the hunt search all 64 sequence phases: in
+HUNT, when a beat of phase 7 brings no hit and the dwell counter is 7, seq
+stays unchanged (a *slip*), the dwell counter returns to 0 and every cnt(h)
+clears. Otherwise, in HUNT, a beat of phase 7 without a hit advances the
+dwell counter. A search therefore dwells eight periods on each sequence
+phase, and the worst case over all 64 phases is 4,096 valid beats.
+
+Frame lock is the LOCK state. The pilot of period seq carries s(seq).
+
+Quadrant resolver
+~~~~~~~~~~~~~~~~~
+
+The resolver measures the absolute rotation of each polarization. A pilot
+*votes* when its beat leaves the frame sync in LOCK, including the beat that
+enters LOCK. Its rotation is rho = (q(pos) - s(seq)) mod 4 for X and for Y,
+and the vote counter of that rotation (one of four 11-bit counters per
+polarization) counts one. The 1,024th vote of a window ends the window: for
+each polarization the rotation w with the most votes (ties to the lower w) is
+taken if it holds at least 768 votes, and otherwise the previous decision
+stands. The counters then clear for the next window. Because a change needs
+three quarters of a window, a rotation flips back and forth neither on noise
+nor on a window that straddles a phase step.
+
+A polarization is *resolved* once a window has given it a rotation. The
+resolver raises a *rotation switch* when a window end changes the rotation or
+the resolved flag of either polarization, the first resolution included. In
+every cycle in which frame lock is low, the resolver is held clear: both
+polarizations unresolved, rotations 0, counters and window empty. A frame loss
+therefore discards the resolved rotation, and block alignment waits for a full
+window after relock.
+
+The ROT stage rotates every symbol of a polarization by (4 - rho) mod 4
+quarter turns, which undoes the measured rotation.
+
+Slicer
+~~~~~~
+
+Each amplitude of the ROT register gets the magnitude m = |a|, with |-128|
+saturated to 127, and the level [m >= T1] + [m >= T2] + [m >= T3] (0 to 3),
+where T1 to T3 are the 7-bit slicer thresholds. With ordered thresholds this
+is the usual four-level slicer.
+
+Blocks and candidates
+---------------------
+
+A block is 256 consecutive amplitudes. Every such window holds exactly four
+pilot amplitudes, which are not counted, so a block counts 252 levels and
+each bin fits in 8 bits. The predicted boundary is the amplitude after the
+pilot symbol, B = 4(p + 1) mod 256. Candidate k (0 to CANDIDATES - 1) has
+the offset o(k) = k - CANDIDATES/2 and starts its blocks at amplitude index
+b(k) = (B + o(k)) mod 256 of every period, which is beat phase
+beta(k) = b(k)/32 and lane lambda(k) = b(k) mod 32. With 16 candidates the
+offsets run from -8 to +7, and every boundary lies in the pilot beat or in
+the beat before or after it.
+
+On the *boundary beat* of candidate k (phase beta(k)), the lanes below
+lambda(k) close the running block and the lanes from lambda(k) up open the
+next one. The counted lanes of a beat are all lanes except, on the pilot
+beat, the four pilot lanes.
+
+The four bins h0 to h3 of a closed block are the numbers of counted levels 0
+to 3 in it. The block's score is
+
+   score = min(255, w0 |h0 - t0| + w1 |h1 - t1| + w2 |h2 - t2| + w3 |h3 - t3|)
+
+with the 4-bit weights w and the 8-bit targets t of the registers.
+
+A block *counts* only if it was opened on a boundary beat that carried the
+alignment flag (frame lock with both polarizations resolved) and no restart
+reached the bins stage between its opening and its close. Scores of other
+blocks are computed but marked invalid.
+
+Ties around the pilot
+~~~~~~~~~~~~~~~~~~~~~
+
+Candidates whose boundaries fall inside the pilot symbol or just after it
+(offsets -4 to 0, the *pilot class*) count the same 252 amplitudes, so their
+sums are always equal. Equal sums resolve to the candidate with the offset
+nearest zero, then to the lower index. The margin compares the best sum with
+the best candidate outside the best candidate's class, where the class of a
+candidate outside the pilot class is the candidate alone.
+
+Score window
+~~~~~~~~~~~~
+
+An *entry* holds one score of every candidate. The entry of a period is
+taken on the beat after the pilot beat (phase (pb + 1) mod 8), when every
+candidate has closed the block that ended in or next to the pilot beat. An
+entry counts only if all its scores count.
+
+The window keeps the entries in a 256 x (8 x CANDIDATES) memory and, for each
+candidate, the 16-bit sum of its last 256 counted scores (at most 65,280).
+Counted entries are written at address = number of counted entries since the
+restart, modulo 256. A fill counter (0 to 256) counts entries since the
+restart. The score that leaves the window is read from the memory and
+subtracted only when the fill counter is already 256, because the memory
+holds unknown data after power-up and after any earlier window.
+
+After each counted entry, the window takes the argmin with the tie rule
+above, the best sum and the margin, and sets *block lock* when all of these
+hold:
+
+- the fill counter is 256;
+- best sum <= the sum limit (LOCK_LIMIT bits 15:0);
+- margin >= the margin limit (LOCK_LIMIT bits 31:16).
+
+Block lock and the best candidate are evaluated at every counted entry, so a
+later entry can clear lock or move the boundary.
+
+Restarts
+~~~~~~~~
+
+A *restart* clears the window (sums, fill counter, address, block lock, best
+candidate, best sum and margin), every score in flight, and every open block's
+counting flag. Its causes:
+
+- a frame loss;
+- a rotation switch, including the first resolution after frame lock;
+- a write to SLICER, WEIGHT or TARGET, even of an unchanged value;
+- a core reset.
+
+While frame lock or the resolved rotation is missing, no block counts, so the
+window stays empty. Block alignment therefore follows frame sync and rotation
+in that order.
+
+A restart travels with the level stream: it is marked on the beat that the
+ROT stage captures right after its cause and takes effect when that marker
+reaches the bins stage. The first block that can count is the first one
+opened after the restart takes effect, so every counted level was rotated and
+sliced with the new settings.
+
+Release
+-------
+
+The ring delays every beat, valid or not, by a fixed number of cycles, and
+carries its valid bit along. The formatter knows the beat phase of each beat
+that leaves the ring, because it counts valid beats exactly as the input side
+does.
+
+For a beat leaving the ring with valid = 1 and phase f, with block lock L, the
+best candidate k* and the pilot position p (register values two edges before
+the OUT edge, see Timing), and b* = (4(p + 1) + o(k*)) mod 256:
+
+- the beat is a *start beat* if f = b*/32;
+- a start beat is released when L = 1, and then sym_out_start has the single
+  bit b* mod 32 set;
+- any other beat is released when L = 1 and the last start beat was released;
+- a beat with L = 0 is never released, and a start beat with L = 0 stops
+  release until the next released start beat.
+
+A released beat appears with sym_out_valid = 1, its data (rotated by the
+ROT stage) on sym_out_data and its flags on sym_out_start. In every other
+cycle sym_out_valid is 0, sym_out_start is 0 and sym_out_data keeps the last
+released beat. Release thus begins with the beat that holds a block start, and
+stops in the cycle after block lock falls.
+
+Timing
+------
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block accepts one beat in every cycle (8 symbols per cycle). A beat
+sampled at the input pins on core_clk edge 0 is sampled by the demapper at
+edge 131: the IN register captures it at edge 0, the ROT register at edge 1,
+the ring writes it at edge 2 and reads it at edge 129, and the OUT register
+drives it from edge 130. The pin-to-pin latency is therefore 131 cycles, and
+up to five more stages fit within the bound of 136.
+
+Alignment pipeline
+~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the edge E0 at which the IN register captures a beat.
+Every stage advances in every cycle and carries a valid bit, so a beat keeps
+these offsets whatever gaps follow it.
+
+=====  ===============================  ==========================================
+Edge   Register                         Content
+=====  ===============================  ==========================================
+E0     IN                               beat, valid, beat phase
+E1     ROT                              rotated beat, alignment flag, restart marker
+E1     pilot taps                       eight quadrant pairs from IN
+E2     level bus                        32 levels from the slicer; ring write of ROT
+E2     pilot taps near the frame sync   copy
+E3     level bus, group copies          one copy for each group of candidates
+E3     frame sync                       prev, counters, state, pos, seq
+E4     counts                           per candidate, level counts split at lambda(k)
+E4     quadrant resolver                votes, rotations, resolved flags
+E5     bins                             running bins, closed-block bins
+E6     score stage 1                    abs(h - t)
+E7     score stage 2                    products with the weights
+E8     score                            saturated sum, valid, counting flag
+E9     entry                            all scores, when the beat was the entry beat
+E10    memory read                      old entry at the window address
+E11    old scores                       read data, or 0 while the fill counter < 256;
+                                        memory write of the entry
+E12    sums                             sum + new - old, fill counter, address
+E13    argmin stage 1
+E14    argmin stage 2                   best candidate, best sum, margin
+E15    block lock                       block lock, best candidate
+=====  ===============================  ==========================================
+
+The cause of a restart is a one-cycle pulse that rises at edge c: the frame
+sync's loss at its E3 edge, the resolver's switch at its E4 edge, or the
+register write at the edge that serves it. The ROT register marks the beat
+that it captures at edge c+1, and the restart takes effect at edge c+5 in
+the bins, score, entry and window stages at once. A beat in the bins stage at
+that edge is not counted, and a block that it would open does not count.
+
+A rotation or slicer setting that changes at edge c applies to the beat that
+ROT captures at edge c+1 and that the slicer sees in the same cycle.
+
+Timing of the formatter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The OUT register at edge n uses block lock, the best candidate and the pilot
+position as they stood after edge n-2, so the formatter can register them
+near the south row.
+
+Clocks and modes
+----------------
+
+=========  ===========  =================================================
+Clock      Period       Use
+=========  ===========  =================================================
+core_clk   0.889 ns     everything but the register port's front end
+cfg_clk    4.0 ns       register port front end, asynchronous to core_clk
+=========  ===========  =================================================
+
+In func mode scan_en is 0. In shift mode both clocks run at 10 ns and scan_en
+is free. Registers are clocked through clock gates whose test enable is
+scan_en. Every flop is on one of eight scan chains, the cfg_clk flops on a
+chain of their own.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The register port is a four-phase level handshake between a front end in
+cfg_clk and the register file in core_clk. Every signal that crosses passes a
+two-flop synchronizer, or is held stable while a synchronized signal
+qualifies it.
+
+1. The front end accepts reg_req when it is idle and the synchronized core
+   acknowledge is low. It captures reg_we, reg_addr and reg_wdata and raises
+   its request level.
+2. The core serves the access at the first edge at which its synchronized
+   request is high, its acknowledge is low and it is out of reset. A write
+   takes effect at that edge. Read data is captured at that edge (0 for a
+   write). The acknowledge rises.
+3. The front end, on seeing the acknowledge high while the synchronized
+   core-in-reset flag is low, loads reg_rdata, pulses reg_ack for one cycle
+   and drops its request level.
+4. The core clears its acknowledge whenever its synchronized request is low.
+   The front end becomes idle once the acknowledge is low and reg_req has
+   been seen low.
+
+The core's acknowledge register is not reset. It is cleared only by a low
+request, so a core reset during a transfer cannot make the core serve the
+same access twice.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously, synchronized by two flops in its
+own clock domain and registered once more in each unit. Only control state is
+reset. Datapath registers carry valid bits instead, and every clock gate ORs
+its domain's reset into its enable, so gated registers are reset too. The
+latencies below count rising edges of the reset's own clock, edge 1 being the
+first after the pin changes, with the pin changed at least a setup time before
+it.
+
+=======================================  ==================  ==================
+Event                                    core_rst_n          cfg_rst_n
+=======================================  ==================  ==================
+Registers take their reset values        at edge 4           at edge 4
+Outputs may still change normally        edges 1 to 3        edges 1 to 3
+After release, inputs are ignored at     edges 1 to 3        edges 1 to 3
+First input sampled after release        edge 4              edge 4, and reg_req
+                                                             only after it was
+                                                             seen low
+Minimum low time at the pin              8 core_clk cycles   4 cfg_clk cycles
+=======================================  ==================  ==================
+
+Core reset alone
+   The alignment side, the ring's valid line, the formatter and the
+   register file return to their reset state, so sym_out_valid is 0 from edge
+   4 until a new acquisition is complete, and every register reads its
+   default. Beats offered before edge 4 after release are dropped. An access
+   that the core served before the reset took effect was performed and is
+   then undone by the reset of its register. Its acknowledge reaches reg_ack
+   either before the cfg side has seen the reset or after the reset has ended,
+   once. An access that the core had not yet served waits while the core is
+   in reset (the cfg side withholds reg_ack while the core-in-reset flag is
+   high) and is served after the reset, once. The minimum length makes the
+   core-in-reset flag visible to cfg_clk.
+Cfg reset alone
+   The front end returns to idle with reg_ack low, and accepts a new request
+   only after the acknowledge of the old one has fallen and reg_req has been
+   seen low, so a request that the host holds through the reset is not taken
+   twice. An access in flight when the reset takes effect may already have
+   been performed by the core, and is never acknowledged. The core side is
+   not disturbed.
+Both together
+   Both of the above. No access is performed twice, no stale acknowledge
+   remains, and neither side waits for the other after both resets end.
+
+Floorplan
+---------
+
+The block is a strip with a 4:1 outline whose size is fixed at RTL freeze so
+that cells and macros fill 52% of the core. Carrier recovery lies to the
+north and the demapper to the south, so the strip cannot grow in height.
+Symbols enter on the north edge and leave on the south edge in lane order,
+lane 0 westmost, with the valid pins at the middle of each edge. The register
+port, both clocks, both resets and scan sit on the west edge.
+
+==========================  ====================================================
+Region                      Contents
+==========================  ====================================================
+North row                   IN and ROT registers, rotation, slicer, as ordered
+                            bit slices under their pins
+South row                   ring read stage, formatter and OUT registers, as
+                            ordered bit slices over their pins
+West end (about 45 um)      register port, register file, synchronizers, frame
+                            sync, quadrant resolver, around ring 0
+Score memory                centred directly above the south row, R270 so that
+                            its pins face north
+Score window logic          between the score memory's pins and the tiles
+Rings                       upright in the middle band, pins towards their lanes;
+                            rings 0 and 3 near their quarter centres, rings 1 and
+                            2 at the outer sides of quarters 1 and 2
+Candidate tiles             in offset order west to east, each with the same
+                            relative placement
+==========================  ====================================================
+
+Macros keep 2 um halos. A script places the slice registers (IN, ROT and OUT
+of each lane, and each candidate's bins, score and level registers) before
+global placement, and at least 98% of them must stay within 1 um of their
+planned sites after detailed placement and after routing.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The ring needs 131 - 3 = 128 entries of 256 bits, so four 128 x 64 memories
+of one lane group each. The score history needs 8 x CANDIDATES bits a word
+and 256 words. A stage has about 720 ps for logic and wire after
+clock-to-output, setup, 27 ps of uncertainty and 5% derating, and a buffered
+wire across the whole strip takes about 250 ps, so every path that crosses
+the strip (level bus, configuration, pilot taps, lock to the formatter) is
+given a stage of its own.
