@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading
+only, and read again later for further cases. Each row gives the failing case
+that was shown, its severity, the fix now in the specification, and the bench
+run, script or flow run that covers it. Bench runs are named as in
+design.json (``+test=NAME``). A cover marked *planned* has not run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A toggle-flag register crossing, after a core reset alone, sees a new
+       request and repeats the last write; a write during the core reset is
+       acknowledged and never performed; a cfg reset alone makes a phantom
+       request.
+     - high
+     - Four-phase level handshake, idle after reset on both sides; a
+       core-in-reset flag synchronized into cfg_clk withholds reg_ack.
+     - resets (each reset in each cycle of a transfer, defaults after core
+       reset, access in the first cycle after each reset)
+   * - R2
+     - Running sums keep a random start state, and after a one-symbol slip the
+       window keeps 255 blocks scored against the old boundary.
+     - high
+     - Sums, fill counter and block lock clear on reset and on every restart.
+     - slip; gate simulation from random starts (sign-off gatesim, planned)
+   * - R3
+     - scan_en held constant in every mode, so no mode times the scan-enable
+       tree.
+     - high
+     - scan_en free in shift mode with input delays on both clocks; no chain
+       ends on a synchronizer's first stage.
+     - ``signoff run --early`` in func and shift; scripts/check_floorplan.py
+       (chain ends)
+   * - R4
+     - With a two-flop synchronizer and synchronous reset, outputs move for
+       cycles after the pin falls, beats after release are dropped, a write
+       served just before the reset is wiped and still acknowledged, and gated
+       registers miss the reset.
+     - medium
+     - Latencies and minimum lengths stated in cycles; every clock gate ORs
+       the reset into its enable.
+     - resets (exact edge counts from expected vectors; minimum lengths)
+   * - R5
+     - Under a 180 degree rotation -128 stays -128, the sign is wrong and the
+       differential pilot quadrant changes.
+     - medium
+     - Saturating negation; pilot quadrants from IN sign bits.
+     - neg128
+   * - R6
+     - At p = 7 offsets -4 to 0 tie, a plain minimum picks -4 and flags the
+       pilot's lane, and a margin against the second best is always zero.
+     - high
+     - Ties resolve to the offset nearest zero, then the lower index; the
+       margin is taken outside the pilot class.
+     - tie7, tie63
+   * - R7
+     - Block lock came before the rotation decision and released wrongly
+       rotated beats.
+     - high
+     - Frame, then rotation, then block alignment; a restart on every
+       rotation switch; release only under block lock.
+     - acquire, rotswitch
+   * - R8
+     - Votes taken from ROT make a true 90 degree rotation flip back and
+       forth every window.
+     - medium
+     - Pilot signs from IN, before rotation.
+     - workload (a fixed rotation held four windows with no switch)
+   * - R9
+     - A wrong rotation direction passes a bench that compares only levels
+       and scores.
+     - medium
+     - sym_out_data compared with the model.
+     - every run (expected vectors hold sym_out_data); neg128 with unequal I
+       and Q
+   * - R10
+     - R90 turns the score memory's pins south.
+     - medium
+     - R270.
+     - scripts/check_floorplan.py (orientation and pin edge); first global
+       route (planned)
+   * - R11
+     - Four flat rings and the flat score memory do not fit the strip.
+     - high
+     - Rings upright in the middle band, rings 1 and 2 at the outer sides of
+       their quarters, score memory flush above the south row.
+     - first floorplan and placement, with the layout picture in runs/
+   * - R12
+     - The west end held 84% of its area at synthesis.
+     - medium
+     - About 45 um, sized from the unit areas.
+     - first placement's density map (runs/)
+   * - R13
+     - A trunk fed from the west end misses sign-off's port skew at the IN and
+       OUT rows by 30 to 50 ps.
+     - high
+     - An untapped feed to the middle and a balanced tree with equal branches.
+     - port skew after the first clock tree (planned)
+   * - R14
+     - The rotated score memory's supply stripes run parallel to M5, and the
+       stock macro grid leaves about half the positions unconnected.
+     - medium
+     - The rotated memory's grid joins M4 from M6 with stacked vias.
+     - sign-off grid and macros checks on the first grid (planned)
+   * - R15
+     - The macros' Liberty already carries 27 mW; a macro_mw entry would
+       count it twice.
+     - medium
+     - No macro_mw in the limits; the goal macro_power_mw >= 27 holds it.
+     - sign-off power and ir (planned)
+   * - R16
+     - 90 flops a candidate cannot hold 64 level bits, 32 bin bits and a score.
+     - medium
+     - Level registers shared by groups of candidates; about 150 to 200 flops
+       a candidate.
+     - first synthesis count (runs/)
+   * - R17
+     - The cells limit of 100,000 allows 150,000 at synthesis.
+     - medium
+     - None: the limit is a ceiling; the size target of about 50,000 placed
+       cells is held by the project's own count in the README.
+     - README target table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A one-cycle gap in sym_in_valid moves the frame counter or puts the
+       block-start flags one beat off while the gap is in the ring.
+     - high
+     - Every alignment counter counts valid beats; the formatter counts valid
+       beats leaving the ring, so each beat keeps its phase.
+     - gaps
+   * - S2
+     - After a frame relock with a new quadrant, a kept rotation lets block
+       lock return before a new vote and releases wrongly rotated symbols.
+     - high
+     - The resolver is held clear while frame lock is low, so block alignment
+       waits for a full vote after relock.
+     - relock
+   * - S3
+     - Blocks begun before a window restart are counted in the new window.
+     - medium
+     - A restart travels with the level stream and clears open blocks and
+       scores in flight; the first counted block opens after it.
+     - regs (slicer write after lock, sums compared with the model)
+   * - S4
+     - A core reset during a transfer clears the acknowledge before the cfg
+       side sees it, and the core serves the held request again.
+     - high
+     - The core acknowledge is not reset and falls only with the request.
+     - resets (core reset in each cycle of a transfer)
+   * - S5
+     - The pin-to-pin latency is 131 cycles, not 130, so six more stages
+       would break the bound of 136.
+     - medium
+     - Latency stated as 131 from input sampling edge to output sampling
+       edge; at most five more stages.
+     - workload (FIGURE latency_cycles)

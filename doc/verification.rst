@@ -1,0 +1,292 @@
+Painter-PSA verification
+========================
+
+Painter-PSA is verified against a cycle-level reference model written in
+Python. The model steps core_clk edges and gives, for every edge, the values of
+sym_out_valid, sym_out_start and sym_out_data, and the value of every register.
+A case generator drives the model with symbol streams from a transmitter and
+channel model and writes the stimulus, the expected outputs and the register
+operations of each case to files. The self-checking testbench, written from the
+specification independently of the RTL, replays these files against the RTL and
+compares every output cycle bit-exactly, sym_out_data included.
+
+Reference model
+---------------
+
+The model is ``model/psa_model.py``. It has one class for each unit of the
+specification, and each class holds the registers of its pipeline stages under
+the stage names of the specification (Timing, Alignment pipeline).
+
+================  ==========================================  ===============================
+Class             Registers                                   Specification section
+================  ==========================================  ===============================
+ResetSync         two synchronizer flops, unit reset          Resets
+RegisterFile      register words, write restart pulse         Painter-PSA interface, Registers
+Ingress           IN (E0), ROT and pilot taps (E1),           Quadrant resolver, Slicer
+                  level bus and threshold copy (E2)
+FrameSync         tap copy (E2), frame sync (E3),             Frame sync
+                  loss pulse, vote
+Resolver          vote counters, rotations, resolved flags,   Quadrant resolver
+                  switch pulse (E4)
+CandidateArray    level copy (E3), counts (E4), bins (E5),    Blocks and candidates
+                  score stages (E6 to E8)
+ScoreWindow       entry (E9), memory read (E10), old scores   Score window, Restarts
+                  (E11), sums (E12), argmin (E13, E14),
+                  block lock (E15)
+Ring              127-entry delay and read stage (E129)       Latency and throughput
+Formatter         OUT (E130), beat phase, release flag,       Release, Timing of the formatter
+                  copies of lock, best candidate and p
+================  ==========================================  ===============================
+
+At each edge every unit computes its next register values from the values that
+all registers held after the previous edge, and then all units commit together.
+A unit therefore sees another unit's register exactly one edge late, as the RTL
+does. The core reset acts at every edge at which the unit reset register holds
+0, which is the fourth edge after the pin falls. Control state then takes the
+reset values of the specification. Datapath registers keep their data and lose
+their valid bits. The score memory is filled with random data at power-up and
+is never reset. The model never reads it while the fill counter is below 256,
+and a unit test shows that two different memory contents give the same sums.
+
+The model runs at about 6,000 edges a second, so the longest case (34,623
+edges) is generated in under 15 seconds. It needs Python 3.11 and numpy.
+
+Interpretations
+~~~~~~~~~~~~~~~
+
+Where the specification leaves a choice, the model settles it as follows. The
+vectors depend on the first five.
+
+* With core_rst_n low from edge 0, registers first take their reset values at
+  edge 3 (the fourth edge with the pin low). Expect lines 0 to 2 are unchecked.
+* sym_out_data is unknown from power-up until the first released beat. The
+  expect file writes those 64 digits as ``x``.
+* seq advances after a beat of phase 7 unless the state was HUNT at the start
+  of that beat and the beat brought no hit. A beat that leaves CONFIRM or LOCK
+  for HUNT on phase 7 advances seq.
+* A pilot beat of phase 7 (p from 56 to 63) matches against ds(seq) and votes
+  against s(seq) with seq as it stood before the advance at the end of its
+  period.
+* The hit beat does not count as a confirm match, so LOCK is entered eight
+  periods after the hit.
+
+The remaining choices change no expected value in the runs below.
+
+* The resolver sees frame lock one edge after the frame sync, so it is cleared
+  at the edge after a frame loss. ROT takes the alignment flag from the frame
+  sync state and both resolved flags as they stood after the previous edge.
+* The slicer uses a copy of SLICER registered one edge after the register. A
+  write at edge c then applies exactly from the beat that ROT captures at c+1.
+* The beat in the bins stage when a restart takes effect still adds its levels
+  to the running bins, but the block that it closes and the block that it opens
+  do not count. Scores in flight still reach the score register, marked not
+  counted. Only BINS and SCORE reads can see this, and no vector reads them near
+  a restart.
+* Counts, entry and formatter use the pilot position register as it stands in
+  their own cycle. It changes only in HUNT, where nothing counts.
+* Only start beats change the formatter's release flag. A start beat sets it
+  when it is released and clears it when block lock is low. A non-start beat
+  with block lock low is not released and leaves the flag as it is.
+* STATUS bit 3 is the release flag and the current block lock.
+
+Unit tests
+~~~~~~~~~~
+
+``model/test_model.py`` checks the model against hand-worked examples: the
+quadrant table, rotation including saturation of -128, the slicer with the
+magnitude of -128, the score formula and its saturation, the tie rule and the
+margin with the pilot class, the candidate boundaries at p = 7 and p = 63, the
+frame sync through hunt, slip, confirm, lock, vote and loss, the resolver's 768
+rule, the score window over more than 256 entries, restart timing at edge c+5,
+the block that a restart cuts, the reset latencies, the release latency of 130
+edges to OUT and the release rule. They run with
+``python3 -m pytest model/test_model.py -q``.
+
+Vector format
+-------------
+
+Every case lives in ``tests/cases/<run>/`` and is written by
+``python3 model/cases.py <run>``. Without an argument the script writes all
+cases. Generation is seeded and gives identical files on every run. Core edge n
+is the n-th rising edge of core_clk, the first being edge 0. The testbench
+drives every core input after edge n-1 so that it is sampled at edge n, and
+samples the outputs after edge n.
+
+===========  ====================================================================
+File         Content
+===========  ====================================================================
+stim.hex     Line n gives the inputs sampled at edge n: one hex digit (bit 0
+             sym_in_valid, bit 1 core_rst_n), a space and 64 hex digits of
+             sym_in_data, bit 255 first.
+expect.hex   Line n gives the outputs after edge n: V (``0``, ``1``, or ``x`` where
+             nothing is checked), a space, 8 hex digits of sym_out_start, a space
+             and 64 hex digits of sym_out_data.
+ops.txt      One register operation a line in increasing edge order:
+             ``<edge> W <addr> <data>`` or ``<edge> R <addr> <expected>``, in hex.
+case.txt     First line ``generated by model/cases.py <run>; do not edit``, then
+             ``cycles N``, and for the workload ``figure_window <first> <last>``
+             and ``latency_check 1``.
+===========  ====================================================================
+
+sym_out_data is compared where V is 1. Where V is 0, sym_out_start must be 0
+and sym_out_data must hold its previous value once a beat has been released,
+across core resets too, because core reset does not reset the data. Every case
+starts with core_rst_n low for 20 edges. cfg_rst_n is not in the vectors.
+
+Register operations are at least 60 edges apart, and each one lies in a quiet
+window. sym_in_valid is 0 and core_rst_n is 1 from edge e-140 to edge e+60.
+The testbench raises reg_req at the first cfg_clk edge after core edge e and
+must see reg_ack before edge e+60. The model applies a write at edge e+30 (the
+register changes and a restart pulse rises at that edge) and computes an
+expected read value from its state after that edge. Nothing moves in a quiet
+window, so this equals whatever edge the RTL serves the access at.
+
+Stimulus
+--------
+
+The transmitter sends periods of 64 symbols with a QPSK pilot at position p in
+both polarizations. Pilot quadrants follow a random 64-entry sequence from a
+chosen sequence phase, with component magnitudes from 80 to 100. The data are
+built so that every true block, starting at amplitude 4(p+1) + o_true of the
+period, holds exactly the target composition. Its 252 levels are a random
+permutation of the target counts, and each level is given a random magnitude
+inside its slicer interval and a random sign. Level 0 amplitudes are 0 and
+negative level 3 amplitudes are -128 with a set probability. The channel
+rotates each polarization by its rotation rho with saturating negation, can
+drop symbols to move the pilot position, and can replace data amplitudes of
+level 3 by -128 and of level 0 by 0 at the pins, which keeps every level.
+
+Each case draws its own slicer thresholds, weights, target composition and
+pilot sequence, and programs them with the lock limits after reset, before any
+traffic. The lock limits are a sum limit of 64 and a margin limit of 48. With
+these data the true candidate scores 0 and the nearest candidate outside its
+class stays at least 360 above it over a full window. The noise run sets its
+limits from a first model pass without lock, at 5/4 of the largest best sum
+plus 16 and half the smallest margin.
+
+The generator checks the story of each case on the model, for example that
+block lock lands on the candidate of o_true (offset 0 where o_true is in the
+pilot class), that no beat offered after a slip is released before the new
+block lock, and that the start flags of every released beat fall on true block
+boundaries.
+
+Bench runs
+----------
+
+==========  ======  ===========================================================
+Run         Edges   Content
+==========  ======  ===========================================================
+acquire     17,373  Random p = 14, sequence phase, rotations X = 1, Y = 3 and
+                    o_true = -5. About 600 cycles of release, then reads of
+                    STATUS, WINDOW, MARGIN, every SUM, SCORE and BINS.
+noise       34,623  As acquire with 2% of the data amplitudes moved one level
+                    across a threshold (limits 3336 and 20). Rotations X = 2,
+                    Y = 3 held for four vote windows with one switch.
+relock      23,574  Lock and release, then 41 symbols dropped and X turned by a
+                    quarter at once. Frame loss, relock at the new position, a
+                    full vote and block lock again.
+tie7        12,809  p = 7 with the true boundary at offset 0. The pilot class
+                    ties and candidate 8 (offset 0) wins, margin taken outside
+                    the class.
+tie63       12,816  The same with p = 63, where the boundaries wrap across the
+                    period.
+neg128      23,111  -128 and 0 in every component at a high rate. Acquisition
+                    with X = 1, Y = 3, then a drop to a new position with
+                    X = 2, Y = 0. Released data compared bit-exactly.
+slip        23,454  One symbol dropped after block lock. Frame loss, relock at
+                    p-1, a new vote and lock, with the start flag 4 lanes
+                    earlier.
+rotswitch   28,693  After block lock X turns from 3 to 0 and stays. The next
+                    full window switches, the window restarts and lock returns.
+regs        21,932  Reset values, all RW registers written with ones and read
+                    back, writes to RO and unlisted addresses ignored. After
+                    lock, a SLICER write just after the winning candidate opens
+                    a block, then relock and reads of SUM, WINDOW and MARGIN.
+gaps        17,612  Acquisition and release with 17% of cycles invalid, single
+                    and in bursts of up to 12, carrying random data.
+resets      13,109  Release in progress, a core reset of 8 edges in continuous
+                    traffic, then reprogramming and frame lock. The testbench
+                    follows with its own register port reset tests.
+workload    34,622  Rotation 0 in both polarizations, held for four vote
+                    windows. figure_window 11295 to 34000, latency_check 1.
+==========  ======  ===========================================================
+
+The edges at which the model reaches each step are listed below. Block lock is
+the E15 edge of the 256th counted entry, and release starts two edges later
+when the start beat is in the pilot beat.
+
+==========  ===========  =========  ==========  =============  =======================
+Run         Frame lock   Resolved   Block lock  First release  Second acquisition
+==========  ===========  =========  ==========  =============  =======================
+acquire     4037         12222      14290       14292
+noise       1040         9225       11293       11295
+relock      1163         9348       11416       11419          loss 12051, frame 12158,
+                                                               block 22411
+tie7        1092         9277       11345       11348
+tie63       1099         9284       11352       11355
+neg128      1098         9283       11351       11353          loss 11786, frame 11895,
+                                                               block 22148
+slip        1038         9223       11291       11293          loss 11926, frame 12038,
+                                                               block 22291
+rotswitch   1093         9278       11346       11348          switch 25662, block 27730
+regs        6139         14324      16392       16394          block 19149 after the
+                                                               SLICER write
+gaps        2048         11847      14365       14367
+resets      1095         9280       11348       11350          reset at 11658, frame
+                                                               lock 12708
+workload    1039         9224       11292       11295
+==========  ===========  =========  ==========  =============  =======================
+
+The runs that release data cover every rotation of each polarization with -128
+at the pins: X = 0 in workload and rotswitch, X = 1 in acquire, relock, neg128
+and regs, X = 2 in noise, relock, neg128, slip and gaps, X = 3 in tie7, tie63,
+rotswitch and resets. Y = 0 in neg128 and workload, Y = 1 in tie7, tie63, slip,
+rotswitch and gaps, Y = 2 in relock, regs and resets, Y = 3 in acquire, noise
+and neg128.
+
+Figures
+~~~~~~~
+
+The workload run prints ``FIGURE symbols_per_cycle`` over the figure window,
+in which every cycle releases a beat, so the expected value is 8.0. It also
+prints ``FIGURE latency_cycles``, the edge at which the demapper samples a
+released beat (output edge + 1) less the edge at which the beat was sampled at
+the input, which must be 131.
+
+Design review findings
+----------------------
+
+The findings of the Painter-PSA design review that a simulation can show are
+covered by these runs.
+
+========  ===============================================  ======================
+Finding   Case                                             Run
+========  ===============================================  ======================
+R1        Register crossing under reset                    regs, resets
+R2        Window restart after a one-symbol slip           slip, relock, regs
+R4        Reset latencies at the pins                      resets
+R5        -128 under every rotation                        neg128 and the other
+                                                           releasing runs
+R6        Ties at p = 7 and p = 63                         tie7, tie63
+R7        Acquisition order, rotation switch after lock    acquire, rotswitch
+R8        Votes from IN, fixed rotation held four windows  noise, workload
+R9        sym_out_data compared                            every run, neg128
+========  ===============================================  ======================
+
+Further cases of the review are covered as follows.
+
+===============================================  ======================
+Case                                             Run
+===============================================  ======================
+Valid gaps do not move the start flags           gaps
+Relock with a changed quadrant                   relock
+Blocks begun before a restart do not count       regs
+Core reset during a register transfer            resets
+Latency of 131 cycles                            workload
+===============================================  ======================
+
+The resets run checks that sym_out_valid falls at the fourth edge after
+core_rst_n falls and that beats offered at the first three edges after it
+rises are dropped. R8 needs a rotation other than 0, so it rests on the noise
+run, which holds X = 2 and Y = 3 for four windows. The workload holds rotation
+0, which cannot show it.

@@ -1,0 +1,703 @@
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import psa_model as m  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+RESET_EDGES = 20
+FIRST_OP_EDGE = 200
+OP_SPACING = 60
+QUIET_BEFORE = 140
+QUIET_AFTER = 60
+APPLY_DELAY = 30
+
+ZERO_BEAT = np.zeros(m.LANES, dtype=np.int16)
+UNKNOWN_LINE = "x " + "x" * 8 + " " + "x" * 64
+
+
+def beat_hex(data):
+    return data[::-1].astype(np.uint8).tobytes().hex()
+
+
+# transmitter and channel
+
+class Config:
+    def __init__(self, rng, position=None, offset=None, phase=None):
+        t1 = int(rng.integers(10, 23))
+        t2 = int(rng.integers(34, 51))
+        t3 = int(rng.integers(62, 85))
+        self.thresholds = (t1, t2, t3)
+        self.weights = [int(w) for w in rng.integers(1, 4, size=4)]
+        share = rng.dirichlet([6, 5, 4, 3])
+        targets = np.maximum(20, np.round(share * 252)).astype(int)
+        targets[0] += 252 - targets.sum()
+        self.targets = [int(t) for t in targets]
+        self.sequence = [int(s) for s in rng.integers(0, 16, size=m.SEQUENCE_LENGTH)]
+        self.position = int(rng.integers(0, 64)) if position is None else position
+        self.offset = int(rng.integers(-8, 8)) if offset is None else offset
+        self.phase = int(rng.integers(0, 64)) if phase is None else phase
+        self.sum_limit = 64
+        self.margin_limit = 48
+
+    def slicer_word(self):
+        t1, t2, t3 = self.thresholds
+        return t1 | (t2 << 8) | (t3 << 16)
+
+    def weight_word(self):
+        return sum(w << (4 * j) for j, w in enumerate(self.weights))
+
+    def target_word(self):
+        return sum(t << (8 * j) for j, t in enumerate(self.targets))
+
+    def pilot_words(self):
+        return [sum(self.sequence[8 * j + i] << (4 * i) for i in range(8)) for j in range(8)]
+
+    def writes(self):
+        ops = [("W", m.ADDR_SLICER, self.slicer_word()),
+               ("W", m.ADDR_WEIGHT, self.weight_word()),
+               ("W", m.ADDR_TARGET, self.target_word()),
+               ("W", m.ADDR_LOCK_LIMIT, self.sum_limit | (self.margin_limit << 16))]
+        ops += [("W", m.ADDR_PILOT + j, word) for j, word in enumerate(self.pilot_words())]
+        return ops
+
+    def expected_best(self):
+        offset = 0 if -4 <= self.offset <= 0 else self.offset
+        return offset + m.CANDIDATES // 2
+
+
+class Transmitter:
+    def __init__(self, rng, config, beats, noise=0.0, zeros=0.1, extremes=0.1):
+        self.config = config
+        symbols = beats * m.SYMBOLS
+        amplitudes = 4 * symbols
+        position = config.position
+        t1, t2, t3 = config.thresholds
+        low = np.array([0, t1, t2, t3])
+        high = np.array([t1 - 1, t2 - 1, t3 - 1, 127])
+
+        # data levels, exact target composition in every true block
+        index = np.arange(-256, amplitudes + 256)
+        pilot = (index // 4) % 64 == position
+        levels = np.full(index.size, -1)
+        start = (4 * (position + 1) + config.offset) % 256 - 256
+        multiset = np.repeat(np.arange(4), config.targets)
+        for block in range(start, amplitudes, 256):
+            span = slice(block + 256, block + 512)
+            slots = np.flatnonzero(~pilot[span]) + block + 256
+            levels[slots] = rng.permutation(multiset)
+        levels = levels[256:256 + amplitudes]
+        pilot = pilot[256:256 + amplitudes]
+
+        # slicer noise
+        if noise:
+            moved = (rng.random(amplitudes) < noise) & ~pilot
+            step = np.where(rng.random(amplitudes) < 0.5, -1, 1)
+            step = np.where(levels == 0, 1, np.where(levels == 3, -1, step))
+            levels = np.where(moved, levels + step, levels)
+
+        # amplitudes inside the slicer intervals
+        lv = np.clip(levels, 0, 3)
+        values = low[lv] + np.floor(rng.random(amplitudes) * (high[lv] - low[lv] + 1)).astype(int)
+        negative = rng.random(amplitudes) < 0.5
+        values = np.where(negative, -values, values)
+        values = np.where((levels == 0) & (rng.random(amplitudes) < zeros), 0, values)
+        values = np.where((levels == 3) & negative & (rng.random(amplitudes) < extremes),
+                          -128, values)
+
+        # pilots from the sequence
+        pilot_symbols = np.arange(position, symbols, 64)
+        periods = (pilot_symbols - position) // 64
+        entries = np.array(config.sequence)[(config.phase + periods) % 64]
+        for component, (shift, bit) in enumerate([(0, 0), (0, 1), (2, 0), (2, 1)]):
+            q = (entries >> shift) & 3
+            sign_negative = ((q == 1) | (q == 2)) if bit == 0 else (q >= 2)
+            size = rng.integers(80, 101, size=q.size)
+            value = np.where(sign_negative, -size, size)
+            value = np.where(sign_negative & (rng.random(q.size) < extremes), -128, value)
+            values[4 * pilot_symbols + component] = value
+
+        self.data = values.astype(np.int16).reshape(symbols, 4)
+        self.pilot = pilot.reshape(symbols, 4)[:, 0]
+
+
+class Channel:
+    def __init__(self, rng, transmitter, rho_x, rho_y, extremes=0.0):
+        self.rng = rng
+        self.tx = transmitter
+        self.rho_x = rho_x
+        self.rho_y = rho_y
+        self.extremes = extremes
+        self.cursor = 0
+
+    def drop(self, symbols):
+        self.cursor += symbols
+
+    def next_beat(self):
+        span = slice(self.cursor, self.cursor + m.SYMBOLS)
+        self.cursor += m.SYMBOLS
+        symbols = self.tx.data[span]
+        if symbols.shape[0] < m.SYMBOLS:
+            raise RuntimeError("transmitter stream exhausted")
+        xi, xq = m.rotate(symbols[:, 0], symbols[:, 1], self.rho_x)
+        yi, yq = m.rotate(symbols[:, 2], symbols[:, 3], self.rho_y)
+        data = np.stack([xi, xq, yi, yq], axis=1).astype(np.int16)
+
+        # extreme values at the pins, level and pilot quadrant kept
+        if self.extremes:
+            t1, _, t3 = self.tx.config.thresholds
+            size = np.minimum(np.abs(data.astype(np.int32)), 127)
+            pilot = self.tx.pilot[span][:, None]
+            draw = self.rng.random(data.shape) < self.extremes
+            full = draw & np.where(pilot, data < 0, size >= t3)
+            zero = draw & ~pilot & (size < t1)
+            data = np.where(full, -128, np.where(zero, 0, data)).astype(np.int16)
+        return data.reshape(m.LANES)
+
+
+class Gaps:
+    def __init__(self, rng, start=0.06, single=0.6, longest=12):
+        self.rng = rng
+        self.start = start
+        self.single = single
+        self.longest = longest
+        self.remaining = 0
+
+    def valid(self):
+        if self.remaining:
+            self.remaining -= 1
+            return False
+        if self.rng.random() < self.start:
+            length = 1 if self.rng.random() < self.single else int(self.rng.integers(2, self.longest + 1))
+            self.remaining = length - 1
+            return False
+        return True
+
+
+# bench of one case
+
+class Bench:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.core = m.Core(memory_seed=seed)
+        self.stim = []
+        self.expect = []
+        self.ops = []
+        self.pending = {}
+        self.last_valid = -10 ** 9
+        self.last_reset = -10 ** 9
+        self.events = []
+        self.windows = 0
+        self.switches = 0
+        self.released_since_lock = 0
+        self.release_inputs = []
+        self.junk = None
+        self.state = (False, False, False)
+        self.previous_total = 0
+        self.first_release_pending = False
+        self.rotations = []
+        self.extremes = {}
+        self.full_windows = []
+
+    @property
+    def edge(self):
+        return len(self.stim)
+
+    def cycle(self, valid, rst_n=1, data=None):
+        n = self.edge
+        op = self.pending.pop(n, None)
+        write = (op[1], op[2]) if op and op[0] == "W" else None
+        if data is None:
+            data = self.junk() if self.junk else ZERO_BEAT
+        self.core.step(valid, rst_n, data, write)
+        if op and op[0] == "R":
+            value = self.core.read(op[1])
+            if value is None:
+                raise RuntimeError(f"{self.name}: read of 0x{op[1]:02x} at {n} is undefined")
+            self.ops[op[2]] = (self.ops[op[2]][0], "R", op[1], value)
+
+        self.stim.append(f"{int(valid) | (int(rst_n) << 1):x} {beat_hex(data)}")
+        if valid:
+            self.last_valid = n
+        if not rst_n:
+            self.last_reset = n
+        out = self.core.outputs()
+        if out is None:
+            self.expect.append(UNKNOWN_LINE)
+        else:
+            out_valid, start, out_data = out
+            data_text = "x" * 64 if out_data is None else beat_hex(out_data)
+            self.expect.append(f"{int(out_valid)} {start:08x} {data_text}")
+            if out_valid:
+                self.released_since_lock += 1
+                self.release_inputs.append(n - m.OUT_DELAY)
+                self.count_extremes(n - m.OUT_DELAY)
+        self.rotations.append((self.core.resolver.rho_x, self.core.resolver.rho_y))
+        self.track(n)
+
+    def count_extremes(self, source):
+        # released beats with -128 at the pins, by the rotation that ROT applied
+        data = bytes.fromhex(self.stim[source][2:])[::-1]
+        rho = self.rotations[source]
+        for lane, value in enumerate(data[:4 * m.SYMBOLS]):
+            if value == 0x80:
+                key = ("XI", "XQ", "YI", "YQ")[lane % 4], rho[(lane % 4) // 2]
+                self.extremes[key] = self.extremes.get(key, 0) + 1
+
+    def track(self, n):
+        core = self.core
+        frame = core.frame_sync.state == m.LOCK
+        resolved = core.resolver.resolved_x and core.resolver.resolved_y
+        lock = core.window.lock
+        before = self.state
+        if frame and not before[0]:
+            self.events.append((n, "frame lock"))
+            self.windows = 0
+        if before[0] and not frame:
+            self.events.append((n, "frame loss"))
+        if resolved and not before[1]:
+            self.events.append((n, "rotation resolved"))
+        if lock and not before[2]:
+            self.events.append((n, "block lock"))
+            self.released_since_lock = 0
+            self.first_release_pending = True
+        if before[2] and not lock:
+            self.events.append((n, "block lock low"))
+        if core.resolver.switch:
+            self.switches += 1
+            self.events.append((n, "rotation switch x=%d y=%d" % (core.resolver.rho_x,
+                                                                   core.resolver.rho_y)))
+        if frame and before[0] and core.resolver.total == 0 \
+                and self.previous_total == m.WINDOW_VOTES - 1:
+            self.windows += 1
+        self.previous_total = core.resolver.total
+        w = core.window
+        if w.result_ready and w.fill == m.WINDOW_ENTRIES:
+            self.full_windows.append((w.best, w.best_sum, w.margin))
+        out = core.outputs()
+        if out and out[0] and self.first_release_pending:
+            self.events.append((n, "first release"))
+            self.first_release_pending = False
+        self.state = (frame, resolved, lock)
+
+    # stimulus building blocks
+
+    def reset(self, edges):
+        for _ in range(edges):
+            self.cycle(0, 0)
+
+    def idle(self, edges):
+        for _ in range(edges):
+            self.cycle(0)
+
+    def quiet_ops(self, ops):
+        first = max(self.edge, FIRST_OP_EDGE, self.last_valid + QUIET_BEFORE + 1,
+                    self.last_reset + QUIET_BEFORE + 1)
+        self.idle(first - self.edge)
+        for kind, address, *value in ops:
+            e = self.edge
+            index = len(self.ops)
+            if kind == "W":
+                self.ops.append((e, "W", address, value[0]))
+                self.pending[e + APPLY_DELAY] = ("W", address, value[0])
+            else:
+                self.ops.append((e, "R", address, None))
+                self.pending[e + APPLY_DELAY] = ("R", address, index)
+            self.idle(OP_SPACING)
+        self.idle(QUIET_AFTER - OP_SPACING + 1)
+
+    def traffic(self, channel, stop, limit, gaps=None):
+        for _ in range(limit + 1):
+            if stop(self):
+                return
+            if gaps is None or gaps.valid():
+                self.cycle(1, 1, channel.next_beat())
+            else:
+                self.cycle(0)
+        raise RuntimeError(f"{self.name}: no stop condition after {limit} edges at edge {self.edge}")
+
+    def offer(self, channel, edges, rst_n=1):
+        for _ in range(edges):
+            self.cycle(1, rst_n, channel.next_beat())
+
+    def run_edges(self, channel, edges, gaps=None):
+        target = self.edge + edges
+        self.traffic(channel, lambda b: b.edge >= target, edges, gaps)
+
+    # checks and output
+
+    def event_edges(self, name):
+        return [n for n, text in self.events if text == name]
+
+    def check(self, condition, text):
+        if not condition:
+            raise RuntimeError(f"{self.name}: {text}")
+
+    def validate(self):
+        self.check(all(len(line) == 66 for line in self.stim), "stim line length")
+        self.check(all(len(line) == 75 for line in self.expect), "expect line length")
+        self.check(all(line[0] in "01" for line in self.stim[:16]), "reset at the start")
+        edges = [e for e, *_ in self.ops]
+        self.check(all(b - a >= OP_SPACING for a, b in zip(edges, edges[1:])), "op spacing")
+        for e in edges:
+            window = self.stim[e - QUIET_BEFORE:e + QUIET_AFTER + 1]
+            self.check(e >= QUIET_BEFORE and len(window) == QUIET_BEFORE + QUIET_AFTER + 1,
+                       f"op at {e} outside the case")
+            self.check(all(line[0] == "2" for line in window), f"op at {e} not quiet")
+
+    def write(self, extra=()):
+        self.validate()
+        folder = CASES_DIR / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "stim.hex").write_text("\n".join(self.stim) + "\n")
+        (folder / "expect.hex").write_text("\n".join(self.expect) + "\n")
+        lines = []
+        for e, kind, address, value in self.ops:
+            lines.append(f"{e} {kind} {address:02x} {value:08x}")
+        (folder / "ops.txt").write_text("".join(line + "\n" for line in lines))
+        info = [f"generated by model/cases.py {self.name}; do not edit", f"cycles {self.edge}"]
+        info += [" ".join(str(v) for v in item) for item in extra]
+        (folder / "case.txt").write_text("\n".join(info) + "\n")
+
+
+def full_reads():
+    ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
+    ops += [("R", m.ADDR_SUM + k) for k in range(m.CANDIDATES)]
+    ops += [("R", m.ADDR_SCORE + j) for j in range(m.CANDIDATES // 4)]
+    ops += [("R", m.ADDR_BINS + k) for k in range(m.CANDIDATES)]
+    return ops
+
+
+def short_reads(bench):
+    best = bench.core.window.kstar
+    near = sorted({k for k in (best - 1, best, best + 1, 3, 9) if 0 <= k < m.CANDIDATES})
+    ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
+    return ops + [("R", m.ADDR_SUM + k) for k in near]
+
+
+def locked(bench):
+    return bench.core.window.lock
+
+
+def released_for(edges):
+    return lambda bench: bench.core.window.lock and bench.released_since_lock >= edges
+
+
+def frame_locked(bench):
+    return bench.core.frame_sync.state == m.LOCK
+
+
+def lock_after(edge):
+    def stop(bench):
+        return bench.core.window.lock and any(n > edge for n in bench.event_edges("block lock"))
+    return stop
+
+
+def acquire(bench, config, channel, gaps=None, release=600, limit=30000):
+    bench.traffic(channel, locked, limit, gaps)
+    bench.check(bench.core.window.kstar == config.expected_best(),
+                f"locked at candidate {bench.core.window.kstar}, expected {config.expected_best()}")
+    bench.traffic(channel, released_for(release), 4000, gaps)
+
+
+def start(bench, config):
+    bench.reset(RESET_EDGES)
+    bench.quiet_ops(config.writes())
+
+
+def new_bench(name, seed, beats, position=None, offset=None, phase="quick", noise=0.0,
+              rho=None, extremes=0.1, channel_extremes=0.05):
+    bench = Bench(name, seed)
+    if phase == "quick":
+        phase = int(bench.rng.choice([0, 62, 63]))
+    config = Config(bench.rng, position, offset, phase)
+    tx = Transmitter(bench.rng, config, beats, noise, extremes, extremes)
+    if rho is None:
+        rho_x = int(bench.rng.integers(1, 4))
+        rho_y = int(bench.rng.choice([r for r in (1, 2, 3) if r != rho_x]))
+        rho = (rho_x, rho_y)
+    channel = Channel(np.random.default_rng(seed + 1), tx, rho[0], rho[1], channel_extremes)
+    return bench, config, channel
+
+
+def relock(bench, config, channel, drop, turn_x=0, rho=None, release=600, limit=16000):
+    p = bench.core.frame_sync.pos
+    channel.drop(drop)
+    if rho is None:
+        channel.rho_x = (channel.rho_x + turn_x) % 4
+    else:
+        channel.rho_x, channel.rho_y = rho
+    slip = bench.edge
+    bench.traffic(channel, lock_after(slip), limit)
+    bench.check(bench.core.frame_sync.pos == (p - drop) % 64,
+                f"relocked at position {bench.core.frame_sync.pos}")
+    bench.check(bench.core.window.kstar == config.expected_best(), "relocked at wrong candidate")
+    lock = max(bench.event_edges("block lock"))
+    early = [e for e in bench.release_inputs if e >= slip and e + m.OUT_DELAY < lock]
+    bench.check(not early, f"beats after the slip released before relock: {early[:3]}")
+    last = max(e + m.OUT_DELAY for e in bench.release_inputs if e + m.OUT_DELAY < lock)
+    bench.traffic(channel, released_for(release), 4000)
+    return ("slip", slip, "last_old_release", last, "drop", drop)
+
+
+def hold_windows(bench, channel, windows):
+    bench.traffic(channel, lambda b: b.windows >= windows, 40000)
+    bench.check(bench.switches == 1, "rotation switched after the first resolution")
+    bench.traffic(channel, released_for(bench.released_since_lock + 200), 1000)
+    bench.check(len(bench.event_edges("block lock")) == 1, "block lock dropped")
+
+
+# cases
+
+def case_acquire(name, seed):
+    rng = np.random.default_rng(seed + 4)
+    offset = int(rng.choice([o for o in range(-8, 8) if not -4 <= o <= 0]))
+    bench, config, channel = new_bench(name, seed, 26000, phase=None, offset=offset)
+    start(bench, config)
+    acquire(bench, config, channel)
+    bench.quiet_ops(full_reads())
+    return bench, config, []
+
+
+def case_noise(name, seed, noise=0.02):
+    def build(sum_limit, margin_limit):
+        bench, config, channel = new_bench(name, seed, 40000, noise=noise)
+        config.sum_limit, config.margin_limit = sum_limit, margin_limit
+        start(bench, config)
+        return bench, config, channel
+
+    # window statistics with lock disabled
+    bench, config, channel = build(0, 0xFFFF)
+    bench.traffic(channel, lambda b: b.windows >= 4, 40000)
+    seen = bench.full_windows
+    best = config.expected_best()
+    bench.check(all(k == best for k, _, _ in seen), "noise moves the best candidate")
+    sum_limit = min(0xFFFF, max(s for _, s, _ in seen) * 5 // 4 + 16)
+    margin_limit = min(g for _, _, g in seen) // 2
+
+    bench, config, channel = build(sum_limit, margin_limit)
+    acquire(bench, config, channel, release=100)
+    hold_windows(bench, channel, 4)
+    bench.quiet_ops(short_reads(bench))
+    return bench, config, [("limits", sum_limit, margin_limit)]
+
+
+def case_relock(name, seed):
+    bench, config, channel = new_bench(name, seed, 36000, position=int(
+        np.random.default_rng(seed + 4).integers(20, 64)), rho=(1, 2))
+    start(bench, config)
+    acquire(bench, config, channel)
+    drop = int(bench.rng.integers(5, bench.core.frame_sync.pos + 1))
+    note = relock(bench, config, channel, drop, turn_x=1)
+    bench.quiet_ops(short_reads(bench))
+    return bench, config, [note]
+
+
+def case_tie(name, seed, position):
+    bench, config, channel = new_bench(name, seed, 20000, position=position, offset=0)
+    start(bench, config)
+    acquire(bench, config, channel)
+    bench.check(bench.core.window.kstar == m.CANDIDATES // 2, "tie not resolved to offset 0")
+    sums = bench.core.window.sums
+    bench.check(len(set(int(s) for s in sums[m.PILOT_CLASS])) == 1, "pilot class sums differ")
+    ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
+    ops += [("R", m.ADDR_SUM + k) for k in range(2, 11)]
+    bench.quiet_ops(ops)
+    return bench, config, []
+
+
+def case_neg128(name, seed):
+    position = int(np.random.default_rng(seed + 4).integers(40, 64))
+    bench, config, channel = new_bench(name, seed, 30000, position=position, rho=(1, 3),
+                                       extremes=0.5, channel_extremes=0.3)
+    start(bench, config)
+    acquire(bench, config, channel, release=400)
+    note = relock(bench, config, channel, int(bench.rng.integers(5, 30)), rho=(2, 0),
+                  release=400)
+    bench.quiet_ops(short_reads(bench))
+    return bench, config, [note]
+
+
+def case_slip(name, seed):
+    position = int(np.random.default_rng(seed + 4).integers(1, 64))
+    bench, config, channel = new_bench(name, seed, 36000, position=position)
+    start(bench, config)
+    acquire(bench, config, channel)
+    before = m.release_start(bench.core.frame_sync.pos, bench.core.window.kstar)
+    note = relock(bench, config, channel, 1)
+    after = m.release_start(bench.core.frame_sync.pos, bench.core.window.kstar)
+    bench.check(after == (before - 4) % 256, "start flag did not follow the slip")
+    bench.quiet_ops(short_reads(bench))
+    return bench, config, [note, ("start", before, after)]
+
+
+def case_rotswitch(name, seed):
+    bench, config, channel = new_bench(name, seed, 36000, rho=(3, 1))
+    start(bench, config)
+    acquire(bench, config, channel, release=300)
+    channel.rho_x = (channel.rho_x + 1) % 4
+    change = bench.edge
+    bench.traffic(channel, lock_after(change), 20000)
+    bench.check(bench.switches == 2, "expected exactly one switch after the change")
+    bench.check(bench.core.resolver.rho_x == channel.rho_x, "switched to the wrong rotation")
+    bench.traffic(channel, released_for(400), 4000)
+    bench.quiet_ops(short_reads(bench))
+    return bench, config, [("change", change)]
+
+
+def case_regs(name, seed):
+    bench, config, channel = new_bench(name, seed, 20000)
+    bench.reset(RESET_EDGES)
+
+    # reset values, including unused addresses
+    rw = sorted(m.RW_MASK)
+    ops = [("R", a) for a in [m.ADDR_ID] + rw + [m.ADDR_STATUS, m.ADDR_WINDOW, m.ADDR_MARGIN]]
+    ops += [("R", a) for a in (0x20, 0x2F, 0x30, 0x3F, 0x44, 0x47, 0x70, 0x7F)]
+    ops += [("R", a) for a in (0x05, 0x07, 0x13, 0x1F, 0x48, 0x5F, 0x80, 0xA7, 0xFF)]
+
+    # read-write registers, unused bits read 0
+    for address in rw:
+        ops += [("W", address, 0xFFFFFFFF), ("R", address)]
+
+    # read-only and unlisted writes are ignored
+    for address in (m.ADDR_ID, m.ADDR_STATUS, m.ADDR_WINDOW, m.ADDR_MARGIN, 0x23, 0x05, 0x90):
+        ops += [("W", address, 0xFFFFFFFF), ("R", address)]
+    ops += [("W", 0x41, 0xFFFFFFFF), ("W", 0x62, 0xFFFFFFFF)]
+
+    # working values
+    ops += config.writes() + [("R", a) for a in rw]
+    bench.quiet_ops(ops)
+    acquire(bench, config, channel, release=300)
+
+    # slicer write right after the winning candidate opened a block
+    beta, _ = m.boundaries(bench.core.frame_sync.pos)
+    phase = int(beta[bench.core.window.kstar])
+    bench.traffic(channel, lambda b: b.core.ingress.in_valid and b.core.ingress.in_phase == phase,
+                  16)
+    write = bench.edge
+    bench.quiet_ops([("W", m.ADDR_SLICER, config.slicer_word()), ("R", m.ADDR_STATUS),
+                     ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)])
+    bench.traffic(channel, lock_after(write), 6000)
+    bench.traffic(channel, released_for(300), 4000)
+    bench.quiet_ops(full_reads())
+    return bench, config, [("slicer_write", write)]
+
+
+def case_gaps(name, seed):
+    bench, config, channel = new_bench(name, seed, 26000, phase=None)
+    junk = np.random.default_rng(seed + 2)
+    bench.junk = lambda: junk.integers(-128, 128, size=m.LANES).astype(np.int16)
+    gaps = Gaps(np.random.default_rng(seed + 3))
+    start(bench, config)
+    first = bench.edge
+    acquire(bench, config, channel, gaps=gaps)
+    last = bench.edge
+    bench.quiet_ops(full_reads())
+    valid = sum(1 for line in bench.stim[first:last] if int(line[0], 16) & 1)
+    return bench, config, [("valid_share", round(valid / (last - first), 3))]
+
+
+def hunt_slips(config, cursor):
+    pilot = cursor + (config.position - cursor) % 64
+    period = (pilot - config.position) // 64
+    return -(config.phase + period) % 64
+
+
+def case_resets(name, seed):
+    bench, config, channel = new_bench(name, seed, 20000)
+    start(bench, config)
+    acquire(bench, config, channel, release=300)
+
+    # The reset is placed where the hunt after it needs exactly one slip. The eight
+    # periods before reprogramming spend that slip, so frame lock follows quickly.
+    wait = 0
+    while hunt_slips(config, channel.cursor // 8 * 8 + 8 * (wait + 8 + 3)) != 1:
+        wait += 1
+    bench.offer(channel, wait)
+    fall = bench.edge
+    bench.offer(channel, 8, rst_n=0)
+    rise = bench.edge
+    bench.offer(channel, 3 + 64)
+    valid = [line[0] for line in bench.expect[fall:fall + 4]]
+    bench.check(valid == ["1", "1", "1", "0"], f"sym_out_valid around the reset: {valid}")
+    bench.check(bench.core.ingress.count == 0 and bench.core.frame_sync.state == m.HUNT,
+                "beats at edges 1 to 3 after release were not dropped")
+
+    # partial reacquisition
+    bench.quiet_ops(config.writes())
+    bench.traffic(channel, frame_locked, 2000)
+    bench.run_edges(channel, 300)
+    bench.idle(100)
+    return bench, config, [("reset", fall, rise, rise + 3)]
+
+
+def case_workload(name, seed):
+    bench, config, channel = new_bench(name, seed, 40000, rho=(0, 0))
+    start(bench, config)
+    acquire(bench, config, channel, release=100)
+    hold_windows(bench, channel, 4)
+    last = bench.edge - 1
+    first = last
+    while bench.expect[first - 1][0] == "1":
+        first -= 1
+    bench.check(last - first + 1 >= 1000, "figure window too short")
+    bench.quiet_ops(short_reads(bench))
+    return bench, config, [("figure_window", first, last), ("latency_check", 1)]
+
+
+CASES = {
+    "acquire": (case_acquire, 101),
+    "noise": (case_noise, 202),
+    "relock": (case_relock, 303),
+    "tie7": (lambda name, seed: case_tie(name, seed, 7), 404),
+    "tie63": (lambda name, seed: case_tie(name, seed, 63), 505),
+    "neg128": (case_neg128, 606),
+    "slip": (case_slip, 707),
+    "rotswitch": (case_rotswitch, 808),
+    "regs": (case_regs, 909),
+    "gaps": (case_gaps, 1010),
+    "resets": (case_resets, 1111),
+    "workload": (case_workload, 1212),
+}
+
+CASE_FILE_KEYS = ("figure_window", "latency_check")
+
+
+def generate(name):
+    function, seed = CASES[name]
+    bench, config, notes = function(name, seed)
+    bench.write([item for item in notes if item[0] in CASE_FILE_KEYS])
+    return bench, config, notes
+
+
+def summary(name, bench, config, notes):
+    lines = [f"{name}: {bench.edge} edges, p={config.position} offset={config.offset} "
+             f"phase={config.phase} expected k={config.expected_best()}"]
+    lines += [f"  {n:6d} {text}" for n, text in bench.events]
+    lines += [f"  note {' '.join(str(v) for v in item)}" for item in notes]
+    if bench.full_windows:
+        sums = [s for _, s, _ in bench.full_windows]
+        margins = [g for _, _, g in bench.full_windows]
+        lines.append(f"  full windows: best sum {min(sums)}..{max(sums)}, "
+                     f"margin {min(margins)}..{max(margins)}, "
+                     f"limits {config.sum_limit}/{config.margin_limit}")
+    extremes = sorted(bench.extremes.items())
+    lines += ["  released -128 " + " ".join(f"{c}@{r}:{v}" for (c, r), v in extremes)]
+    return "\n".join(lines)
+
+
+def main(names):
+    for name in names or list(CASES):
+        begin = time.time()
+        bench, config, notes = generate(name)
+        print(summary(name, bench, config, notes), flush=True)
+        print(f"  generated in {time.time() - begin:.1f} s", flush=True)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

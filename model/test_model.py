@@ -1,0 +1,476 @@
+import sys
+from pathlib import Path
+from types import SimpleNamespace
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import psa_model as m  # noqa: E402
+
+
+# quadrant and rotation
+
+@pytest.mark.parametrize("i, q, expected", [
+    (5, 5, 0), (-5, 5, 1), (-5, -5, 2), (5, -5, 3),
+    (0, 0, 0), (-128, 0, 1), (0, -1, 3), (-1, -128, 2),
+])
+def test_quadrant_table(i, q, expected):
+    assert m.quadrant(i, q) == expected
+
+
+@pytest.mark.parametrize("turns, expected", [
+    (0, (10, 20)), (1, (-20, 10)), (2, (-10, -20)), (3, (20, -10)),
+])
+def test_rotation(turns, expected):
+    i, q = m.rotate(10, 20, turns)
+    assert (int(i), int(q)) == expected
+
+
+@pytest.mark.parametrize("i, q, turns, expected", [
+    (-128, 5, 2, (127, -5)),
+    (3, -128, 1, (127, 3)),
+    (-128, 7, 3, (7, 127)),
+    (-128, -128, 2, (127, 127)),
+    (-128, -128, 1, (127, -128)),
+])
+def test_rotation_saturates(i, q, turns, expected):
+    a, b = m.rotate(i, q, turns)
+    assert (int(a), int(b)) == expected
+
+
+def test_rotation_adds_to_quadrant():
+    for i, q in [(90, 80), (-90, 80), (-90, -80), (90, -80), (-128, 60), (60, -128)]:
+        for turns in range(4):
+            a, b = m.rotate(i, q, turns)
+            assert m.quadrant(a, b) == (m.quadrant(i, q) + turns) % 4
+
+
+def test_rotate_beat_per_polarization():
+    data = np.arange(-64, 64, 4, dtype=np.int16)
+    rotated = m.rotate_beat(data, 1, 2).reshape(8, 4)
+    symbols = data.reshape(8, 4)
+    assert list(rotated[0]) == [-symbols[0, 1], symbols[0, 0], -symbols[0, 2], -symbols[0, 3]]
+    assert np.array_equal(m.rotate_beat(m.rotate_beat(data, 1, 2), -1, -2), data)
+
+
+# slicer and score
+
+@pytest.mark.parametrize("value, level", [
+    (0, 0), (15, 0), (-15, 0), (16, 1), (-16, 1), (39, 1), (40, 2), (-71, 2),
+    (72, 3), (127, 3), (-127, 3), (-128, 3),
+])
+def test_slicer_default_thresholds(value, level):
+    assert int(m.slicer_levels(np.array([value]), (16, 40, 72))[0]) == level
+
+
+def test_slicer_magnitude_of_minus_128_is_127():
+    assert int(m.slicer_levels(np.array([-128]), (16, 40, 127))[0]) == 3
+    assert int(m.slicer_levels(np.array([-128]), (16, 40, 0x7F))[0]) == 3
+    assert int(m.slicer_levels(np.array([127]), (16, 40, 127))[0]) == 3
+
+
+def test_slicer_unordered_thresholds_count_comparisons():
+    assert int(m.slicer_levels(np.array([30]), (50, 20, 100))[0]) == 1
+
+
+def test_score_formula():
+    bins = [70, 60, 62, 60]
+    assert m.block_score(bins, [1, 2, 3, 4], [63, 63, 63, 63]) == 7 + 6 + 3 + 12
+    assert m.block_score([63] * 4, [15] * 4, [63] * 4) == 0
+
+
+def test_score_saturates():
+    assert m.block_score([252, 0, 0, 0], [15] * 4, [63] * 4) == 255
+    assert m.block_score([63 + 255, 63, 63, 63], [1, 0, 0, 0], [63] * 4) == 255
+    assert m.block_score([63 + 254, 63, 63, 63], [1, 0, 0, 0], [63] * 4) == 254
+
+
+# tie rule and margin
+
+def sums_with(values, base=1000):
+    sums = [base] * m.CANDIDATES
+    for k, value in values.items():
+        sums[k] = value
+    return np.array(sums)
+
+
+def test_pilot_class_tie_goes_to_offset_zero():
+    sums = sums_with({4: 0, 5: 0, 6: 0, 7: 0, 8: 0, 9: 30, 3: 40})
+    best, best_sum, margin = m.best_and_margin(sums)
+    assert m.OFFSETS[best] == 0
+    assert (best_sum, margin) == (0, 30)
+
+
+def test_tie_nearest_zero_then_lower_index():
+    assert m.best_and_margin(sums_with({9: 5, 6: 5}))[0] == 9
+    assert m.best_and_margin(sums_with({3: 5, 13: 5}))[0] == 3
+
+
+def test_margin_outside_pilot_class_counts_class_members():
+    sums = sums_with({12: 5, 11: 10, 4: 7, 5: 7, 6: 7, 7: 7, 8: 7})
+    best, best_sum, margin = m.best_and_margin(sums)
+    assert (best, best_sum, margin) == (12, 5, 2)
+
+
+def test_margin_ignores_class_when_best_is_in_it():
+    sums = sums_with({8: 100, 4: 100, 7: 100, 9: 110, 0: 105})
+    best, _, margin = m.best_and_margin(sums)
+    assert best == 8 and margin == 5
+
+
+def test_boundaries_wrap_at_p63():
+    beta, lam = m.boundaries(63)
+    assert (beta[8], lam[8]) == (0, 0)
+    assert (beta[7], lam[7]) == (7, 31)
+    assert (beta[0], lam[0]) == (7, 24)
+    beta, lam = m.boundaries(7)
+    assert (beta[8], lam[8]) == (1, 0)
+    assert (beta[4], lam[4]) == (0, 28)
+
+
+# frame sync
+
+def pilot_regs(sequence):
+    words = [sum(sequence[8 * j + i] << (4 * i) for i in range(8)) for j in range(8)]
+    return SimpleNamespace(pilot_words=lambda: words)
+
+
+def frame_stream(rng, sequence, position, phase, periods):
+    for period in range(periods):
+        for f in range(m.PERIOD_BEATS):
+            quadrants = [int(q) for q in rng.integers(0, 16, size=8)]
+            if f == position // 8:
+                quadrants[position % 8] = sequence[(phase + period) % 64]
+            yield f, quadrants
+
+
+def run_frame_sync(sync, regs, beats):
+    core = SimpleNamespace(regs=regs, ingress=SimpleNamespace(taps=m.NO_TAPS))
+    history = []
+    for f, quadrants in beats:
+        sync.taps = m.Taps(True, f, quadrants)
+        sync.commit(sync.next_state(core, 0))
+        history.append((f, sync.state, sync.pos, sync.seq, sync.dwell, sync.vote, sync.loss))
+    return history
+
+
+def test_hunt_confirm_lock_in_phase():
+    rng = np.random.default_rng(1)
+    sequence = [int(s) for s in rng.integers(0, 16, size=64)]
+    sync = m.FrameSync()
+    history = run_frame_sync(sync, pilot_regs(sequence), frame_stream(rng, sequence, 21, 0, 20))
+    confirm = next(i for i, h in enumerate(history) if h[1] == m.CONFIRM)
+    lock = next(i for i, h in enumerate(history) if h[1] == m.LOCK)
+    assert history[confirm][2] == 21
+    assert confirm // 8 in (5, 6) and confirm % 8 == 21 // 8
+    assert lock == confirm + 8 * m.CONFIRM_MATCHES
+    assert history[lock][5] == m.Vote(0, 0)
+
+
+def test_hunt_slip_after_eight_periods():
+    rng = np.random.default_rng(2)
+    sequence = [int(s) for s in rng.integers(0, 16, size=64)]
+    sync = m.FrameSync()
+    history = run_frame_sync(sync, pilot_regs(sequence), frame_stream(rng, sequence, 40, 63, 30))
+    ends = [h for h in history if h[0] == 7]
+    assert [h[3] for h in ends[:8]] == [1, 2, 3, 4, 5, 6, 7, 7]
+    assert [h[4] for h in ends[:8]] == [1, 2, 3, 4, 5, 6, 7, 0]
+    confirm = next(i for i, h in enumerate(history) if h[1] == m.CONFIRM)
+    assert confirm // 8 == 13 and history[confirm][2] == 40
+
+
+def test_vote_measures_rotation_and_loss_after_four_misses():
+    rng = np.random.default_rng(3)
+    sequence = [int(s) for s in rng.integers(0, 16, size=64)]
+    beats = list(frame_stream(rng, sequence, 9, 0, 30))
+    turned = []
+    for f, quadrants in beats:
+        quadrants = list(quadrants)
+        if f == 1:
+            q = quadrants[1]
+            quadrants[1] = ((q + 1) & 3) | ((((q >> 2) + 2) & 3) << 2)
+        turned.append((f, quadrants))
+    history = run_frame_sync(m.FrameSync(), pilot_regs(sequence), turned)
+    votes = [h[5] for h in history if h[5] is not None]
+    assert votes and all(v == m.Vote(1, 2) for v in votes)
+
+    sync = m.FrameSync()
+    run_frame_sync(sync, pilot_regs(sequence), frame_stream(rng, sequence, 9, 0, 20))
+    assert sync.state == m.LOCK
+    noise = [(i % 8, [int(x) for x in rng.integers(0, 16, size=8)]) for i in range(48)]
+    history = run_frame_sync(sync, pilot_regs(sequence), noise)
+    losses = [i for i, h in enumerate(history) if h[6]]
+    assert len(losses) == 1 and history[losses[0]][1] == m.HUNT
+    assert sum(1 for h in history[:losses[0] + 1] if h[0] == 1) >= m.LOSS_MISSES
+
+
+# quadrant resolver
+
+def run_resolver(votes, lock=True):
+    resolver = m.Resolver()
+    switches = []
+    for rho_x, rho_y in votes:
+        frame = SimpleNamespace(state=m.LOCK if lock else m.HUNT, vote=m.Vote(rho_x, rho_y))
+        resolver.commit(resolver.next_state(SimpleNamespace(frame_sync=frame), 0))
+        switches.append(resolver.switch)
+    return resolver, switches
+
+
+def test_resolver_needs_768_votes():
+    resolver, switches = run_resolver([(1, 2)] * 767 + [(0, 0)] * 257)
+    assert not resolver.resolved_x and not resolver.resolved_y and not any(switches)
+    resolver, switches = run_resolver([(1, 2)] * 768 + [(0, 3)] * 256)
+    assert (resolver.rho_x, resolver.resolved_x, resolver.rho_y, resolver.resolved_y) == (1, True, 2, True)
+    assert switches.index(True) == m.WINDOW_VOTES - 1 and sum(switches) == 1
+
+
+def test_resolver_keeps_decision_on_weak_window():
+    resolver, switches = run_resolver([(3, 1)] * 1024 + [(2, 1)] * 700 + [(3, 1)] * 324)
+    assert (resolver.rho_x, resolver.rho_y) == (3, 1) and sum(switches) == 1
+    resolver, switches = run_resolver([(3, 1)] * 1024 + [(2, 1)] * 1024)
+    assert (resolver.rho_x, resolver.rho_y) == (2, 1) and sum(switches) == 2
+
+
+def test_resolver_held_clear_without_frame_lock():
+    resolver, switches = run_resolver([(1, 1)] * 1024, lock=False)
+    assert resolver.total == 0 and not resolver.resolved_x and not any(switches)
+
+
+# score window
+
+def window_core(scores, marker=False, entry=True, limits=(0xFFFF, 0)):
+    candidates = SimpleNamespace(counts=SimpleNamespace(marker=marker),
+                                 slots=(m.NO_SLOT,) * 3 + (m.Slot(entry, 1),),
+                                 score=np.array(scores), score_flag=np.ones(m.CANDIDATES, bool))
+    regs = SimpleNamespace(sum_limit=lambda: limits[0], margin_limit=lambda: limits[1])
+    return SimpleNamespace(candidates=candidates, frame_sync=SimpleNamespace(pos=0), regs=regs)
+
+
+def feed_window(window, entries, gap=8, limits=(0xFFFF, 0)):
+    for scores in entries:
+        window.commit(window.next_state(window_core(scores, limits=limits), 0))
+        for _ in range(gap - 1):
+            window.commit(window.next_state(window_core(scores, entry=False, limits=limits), 0))
+
+
+def test_window_sums_last_256_independent_of_memory():
+    rng = np.random.default_rng(5)
+    entries = [rng.integers(0, 256, size=m.CANDIDATES) for _ in range(300)]
+    results = []
+    for seed in (1, 2):
+        window = m.ScoreWindow(np.random.default_rng(seed))
+        feed_window(window, entries)
+        results.append(window.sums.copy())
+        assert window.fill == 256
+    assert np.array_equal(results[0], results[1])
+    assert np.array_equal(results[0], np.sum(entries[-256:], axis=0))
+
+
+def test_window_lock_needs_full_window():
+    entries = [np.array([1] * 8 + [0] + [9] * 7)] * 256
+    window = m.ScoreWindow()
+    feed_window(window, entries[:255], limits=(0, 200))
+    assert not window.lock and window.fill == 255
+    feed_window(window, entries[:1], limits=(0, 200))
+    assert window.lock and window.kstar == 8 and window.margin == 256
+
+
+def test_window_restart_clears_everything():
+    window = m.ScoreWindow()
+    feed_window(window, [np.arange(m.CANDIDATES)] * 10)
+    window.commit(window.next_state(window_core([0] * m.CANDIDATES, marker=True), 0))
+    assert window.fill == 0 and window.sums.sum() == 0 and not window.lock
+    assert (window.best, window.best_sum, window.margin, window.address) == (0, 0, 0, 0)
+
+
+# candidate blocks and restarts
+
+def candidate_closes(marker_beat, beats=40, pos=20, k=8):
+    array = m.CandidateArray()
+    regs = SimpleNamespace(targets=lambda: np.array([63] * 4), weights=lambda: np.ones(4, int))
+    closes = []
+    for i in range(beats + 8):
+        valid = i < beats
+        levels = m.Levels(valid, i % 8, np.zeros(m.LANES, int) if valid else None, True,
+                          i == marker_beat)
+        core = SimpleNamespace(ingress=SimpleNamespace(levels=levels),
+                               frame_sync=SimpleNamespace(pos=pos), regs=regs)
+        array.commit(array.next_state(core, 0))
+        if array.closed_new[k]:
+            closes.append((array.slots[0].phase, bool(array.closed_flag[k])))
+    return closes
+
+
+def test_block_open_across_restart_does_not_count():
+    beta, _ = m.boundaries(20)
+    assert beta[8] == 2
+    closes = candidate_closes(marker_beat=12)
+    assert [flag for _, flag in closes] == [False, True, False, True, True]
+    assert all(phase == 2 for phase, _ in closes)
+
+
+def test_block_opened_by_marked_beat_does_not_count():
+    closes = candidate_closes(marker_beat=18)
+    assert [flag for _, flag in closes] == [False, True, False, False, True]
+
+
+# whole block: resets, latency, restart and release
+
+RANDOM = np.random.default_rng(7)
+
+
+def beat(tag):
+    data = RANDOM.integers(-128, 128, size=m.LANES).astype(np.int16)
+    data[0] = tag
+    return data
+
+
+def powered_core():
+    core = m.Core()
+    for _ in range(16):
+        core.step(0, 0)
+    return core
+
+
+def test_reset_takes_effect_at_edge_four():
+    core = m.Core()
+    for _ in range(3):
+        core.step(0, 0)
+        assert core.outputs() is None
+    core.step(0, 0)
+    assert core.outputs() == (False, 0, None)
+
+
+def test_first_beat_accepted_at_edge_four_after_release():
+    core = powered_core()
+    for edge in range(1, 6):
+        core.step(1, 1, beat(edge))
+        if edge < 4:
+            assert not core.ingress.in_valid
+    assert core.ingress.count == 2 and core.ingress.in_data[0] == 5
+
+
+def test_beats_in_flight_when_reset_acts_are_lost():
+    core = powered_core()
+    core.window.lock = True
+    core.step(1, 1)
+    core.step(1, 1)
+    core.step(1, 1)
+    for _ in range(3):
+        core.step(1, 0, beat(1))
+    assert core.ingress.in_valid
+    core.step(1, 0, beat(1))
+    assert not core.ingress.in_valid and not core.ingress.rot.valid
+    assert not core.window.lock
+
+
+def locked_core(pos=20, best=8):
+    core = powered_core()
+    for _ in range(3):
+        core.step(0, 1)
+    core.frame_sync.pos = pos
+    core.window.lock = True
+    core.window.kstar = best
+    return core
+
+
+def test_release_latency_and_start_beat():
+    core = locked_core(pos=20, best=8)
+    start = m.release_start(20, 8)
+    assert start == 84
+    inputs = {}
+    outputs = []
+    for i in range(200):
+        edge = core.edge + 1
+        core.step(1, 1, beat(i % 100))
+        inputs[edge] = i
+        valid, flags, out = core.outputs()
+        if valid:
+            outputs.append((edge, flags, int(out[0])))
+    first_edge, first_flags, first_value = outputs[0]
+    assert first_flags == 1 << (start % 32)
+    assert inputs[first_edge - 130] % 8 == start // 32
+    assert all(inputs[e - 130] % 100 == v for e, _, v in outputs)
+    assert all(e == first_edge + j for j, (e, _, _) in enumerate(outputs))
+
+
+def test_release_stops_two_edges_after_lock_falls():
+    core = locked_core()
+    for _ in range(160):
+        core.step(1, 1, beat(3))
+    assert core.outputs()[0]
+    core.window.lock = False
+    fall = core.edge
+    core.step(1, 1, beat(3))
+    assert core.outputs()[0]
+    core.step(1, 1, beat(3))
+    assert not core.outputs()[0] and core.edge == fall + 2
+    assert core.outputs()[1] == 0
+
+
+def test_release_waits_for_start_beat_after_lock_rises():
+    core = locked_core()
+    core.window.lock = False
+    for _ in range(140):
+        core.step(1, 1, beat(3))
+    core.window.lock = True
+    phases = []
+    for _ in range(12):
+        core.step(1, 1, beat(3))
+        if core.outputs()[0]:
+            phases.append(core.formatter.count - 1)
+    start = m.release_start(20, 8) // 32
+    assert phases[0] % 8 == start and len(phases) >= 4
+
+
+def test_write_restart_takes_effect_five_edges_later():
+    core = locked_core()
+    core.window.fill = 256
+    core.window.sums = np.arange(m.CANDIDATES)
+    core.candidates.running_flag[:] = True
+    core.step(0, 1, write=(m.ADDR_WEIGHT, 0x2222))
+    c = core.edge
+    assert core.regs.restart and core.regs.weights().tolist() == [2, 2, 2, 2]
+    core.step(0, 1)
+    assert core.ingress.rot.marker
+    for _ in range(3):
+        core.step(0, 1)
+        assert core.window.lock and core.window.fill == 256
+        assert core.candidates.running_flag.all()
+    assert core.candidates.counts.marker and core.edge == c + 4
+    core.step(0, 1)
+    assert not core.window.lock and core.window.fill == 0 and core.window.sums.sum() == 0
+    assert not core.candidates.running_flag.any()
+
+
+def test_unchanged_slicer_write_restarts():
+    core = locked_core()
+    core.step(0, 1, write=(m.ADDR_SLICER, m.RW_RESET[m.ADDR_SLICER]))
+    for _ in range(5):
+        core.step(0, 1)
+    assert not core.window.lock
+
+
+def test_lock_limit_write_does_not_restart():
+    core = locked_core()
+    core.step(0, 1, write=(m.ADDR_LOCK_LIMIT, 0))
+    for _ in range(8):
+        core.step(0, 1)
+    assert core.window.lock
+
+
+def test_register_view():
+    core = powered_core()
+    assert core.read(m.ADDR_ID) == 0x50534131
+    assert core.read(m.ADDR_SLICER) == 0x00482810
+    core.step(0, 1)
+    core.step(0, 1)
+    core.step(0, 1)
+    core.step(0, 1, write=(m.ADDR_SLICER, 0xFFFFFFFF))
+    core.step(0, 1, write=(m.ADDR_ID, 0))
+    core.step(0, 1, write=(0x05, 0xFFFFFFFF))
+    assert core.read(m.ADDR_SLICER) == 0x007F7F7F
+    assert core.read(m.ADDR_ID) == 0x50534131
+    assert core.read(0x05) == 0 and core.read(0x30) == 0 and core.read(0x47) == 0
+    assert core.read(m.ADDR_STATUS) == 0
