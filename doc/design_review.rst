@@ -77,7 +77,7 @@ First review
        forth every window.
      - medium
      - Pilot signs from IN, before rotation.
-     - workload (a fixed rotation held four windows with no switch)
+     - noise (X = 2 and Y = 3 held four windows with no switch)
    * - R9
      - A wrong rotation direction passes a bench that compares only levels
        and scores.
@@ -178,3 +178,13 @@ Second review
      - Latency stated as 131 from input sampling edge to output sampling
        edge; at most five more stages.
      - workload (FIGURE latency_cycles)
+   * - S6
+     - A carrier phase step that keeps the differential quadrants leaves frame
+       lock and block lock up, and about 14,000 beats leave with the old
+       rotation until the next window switches it (found while writing the
+       reference model).
+     - high
+     - Four consecutive pilots against the resolved rotation make that
+       polarization unresolved, which restarts the window before any beat
+       rotated the old way leaves the ring.
+     - rotswitch

@@ -41,8 +41,8 @@ I >= 0     Q < 0      3
 =========  =========  ========
 
 Rotation by r quarter turns maps (I, Q) to (I, Q), (-Q, I), (-I, -Q) or
-(Q, -I) for r = 0, 1, 2, 3, and adds r to the quadrant modulo 4. Negation
-saturates, so -(-128) is 127.
+(Q, -I) for r = 0, 1, 2, 3, and adds r to the quadrant modulo 4 when neither component is 0 (pilots
+never carry 0). Negation saturates, so -(-128) is 127.
 
 Frame
 -----
@@ -90,13 +90,18 @@ LOCK
    state returns to HUNT.
 
 Entering HUNT clears every cnt(h) and the dwell counter in that same beat.
+The beat that holds a hit does not count towards CONFIRM, so LOCK comes eight
+periods after the hit.
 
-seq advances at the end of each period, that is after a beat of phase 7,
-with one exception that makes the hunt search all 64 sequence phases: in
+seq advances at the end of each period, that is after a beat of phase 7 has
+been compared with ds(seq) (a pilot on phase 7 uses the index before the
+advance), with one exception that makes the hunt search all 64 sequence phases: in
 HUNT, when a beat of phase 7 brings no hit and the dwell counter is 7, seq
 stays unchanged (a *slip*), the dwell counter returns to 0 and every cnt(h)
 clears. Otherwise, in HUNT, a beat of phase 7 without a hit advances the
-dwell counter. A search therefore dwells eight periods on each sequence
+dwell counter. The state that decides between these cases is the one at the
+start of the beat, so a beat of phase 7 that leaves CONFIRM or LOCK for HUNT
+advances seq. A search therefore dwells eight periods on each sequence
 phase, and the worst case over all 64 phases is 4,096 valid beats.
 
 Frame lock is the LOCK state. The pilot of period seq carries s(seq).
@@ -115,9 +120,17 @@ stands. The counters then clear for the next window. Because a change needs
 three quarters of a window, a rotation flips back and forth neither on noise
 nor on a window that straddles a phase step.
 
-A polarization is *resolved* once a window has given it a rotation. The
-resolver raises a *rotation switch* when a window end changes the rotation or
-the resolved flag of either polarization, the first resolution included. In
+A polarization is *resolved* once a window has given it a rotation. While it
+is resolved, every voting pilot is also compared with the resolved rotation,
+and four consecutive pilots of that polarization that measure another rotation
+(ROTATION_MISSES) make it unresolved again, without waiting for the window to
+end. A carrier phase step that frame sync does not see (it keeps the
+differential quadrants) therefore stops release within four periods, before
+any beat rotated the old way has left the ring. The window goes on counting,
+and a later window end resolves the new rotation by the rule above. The
+resolver raises a *rotation switch* when a window end or the pilot
+comparison changes the rotation or the resolved flag of either polarization,
+the first resolution included. In
 every cycle in which frame lock is low, the resolver is held clear: both
 polarizations unresolved, rotations 0, counters and window empty. A frame loss
 therefore discards the resolved rotation, and block alignment waits for a full
@@ -242,6 +255,11 @@ the OUT edge, see Timing), and b* = (4(p + 1) + o(k*)) mod 256:
 - a beat with L = 0 is never released, and a start beat with L = 0 stops
   release until the next released start beat.
 
+The formatter keeps one *release flag*, which only start beats change: a
+start beat sets it to L. A beat is released when it is a start beat with
+L = 1, or another valid beat while the flag is set and L = 1. STATUS bit 3
+reads the flag ANDed with the current block lock.
+
 A released beat appears with sym_out_valid = 1, its data (rotated by the
 ROT stage) on sym_out_data and its flags on sym_out_start. In every other
 cycle sym_out_valid is 0, sym_out_start is 0 and sym_out_data keeps the last
@@ -301,8 +319,13 @@ that it captures at edge c+1, and the restart takes effect at edge c+5 in
 the bins, score, entry and window stages at once. A beat in the bins stage at
 that edge is not counted, and a block that it would open does not count.
 
-A rotation or slicer setting that changes at edge c applies to the beat that
-ROT captures at edge c+1 and that the slicer sees in the same cycle.
+A rotation that changes at edge c applies to the beat that ROT captures at
+edge c+1. The ingress copies the slicer thresholds one edge after the register
+file, so thresholds written at edge c slice the beat that ROT captured at edge
+c+1. The resolver, one stage behind the frame sync, sees frame lock fall one
+edge after it falls, and clears then. A beat in the bins stage at the restart
+edge still adds to the running bins, which the next boundary overwrites, but
+its block does not count.
 
 Timing of the formatter
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +383,8 @@ own clock domain and registered once more in each unit. Only control state is
 reset. Datapath registers carry valid bits instead, and every clock gate ORs
 its domain's reset into its enable, so gated registers are reset too. The
 latencies below count rising edges of the reset's own clock, edge 1 being the
-first after the pin changes, with the pin changed at least a setup time before
-it.
+first after the pin changes, with the pin changed at least a setup time before it. At power-up with the
+pin already low, the first edge is edge 1.
 
 =======================================  ==================  ==================
 Event                                    core_rst_n          cfg_rst_n

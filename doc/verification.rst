@@ -49,7 +49,7 @@ is never reset. The model never reads it while the fill counter is below 256,
 and a unit test shows that two different memory contents give the same sums.
 
 The model runs at about 6,000 edges a second, so the longest case (34,623
-edges) is generated in under 15 seconds. It needs Python 3.11 and numpy.
+edges) is generated in about 15 seconds. It needs Python 3.11 and numpy.
 
 Interpretations
 ~~~~~~~~~~~~~~~
@@ -88,6 +88,11 @@ The remaining choices change no expected value in the runs below.
   when it is released and clears it when block lock is low. A non-start beat
   with block lock low is not released and leaves the flag as it is.
 * STATUS bit 3 is the release flag and the current block lock.
+* A window end and a fourth rotation miss on the same pilot are settled by the
+  window end. A winner with 768 votes resolves the polarization, and otherwise
+  the miss makes it unresolved. The miss count clears when the polarization
+  becomes unresolved and when a window end sets its rotation, and it stays at 0
+  while the polarization is unresolved.
 
 Unit tests
 ~~~~~~~~~~
@@ -97,9 +102,11 @@ quadrant table, rotation including saturation of -128, the slicer with the
 magnitude of -128, the score formula and its saturation, the tie rule and the
 margin with the pilot class, the candidate boundaries at p = 7 and p = 63, the
 frame sync through hunt, slip, confirm, lock, vote and loss, the resolver's 768
-rule, the score window over more than 256 entries, restart timing at edge c+5,
-the block that a restart cuts, the reset latencies, the release latency of 130
-edges to OUT and the release rule. They run with
+rule and its rotation misses (three misses and a match, four misses, a window
+end on the fourth miss, no counting while unresolved), the score window over
+more than 256 entries, restart timing at edge c+5, the block that a restart
+cuts, the reset latencies, the release latency of 130 edges to OUT and the
+release rule. They run with
 ``python3 -m pytest model/test_model.py -q``.
 
 Vector format
@@ -196,8 +203,12 @@ neg128      23,111  -128 and 0 in every component at a high rate. Acquisition
 slip        23,454  One symbol dropped after block lock. Frame loss, relock at
                     p-1, a new vote and lock, with the start flag 4 lanes
                     earlier.
-rotswitch   28,693  After block lock X turns from 3 to 0 and stays. The next
-                    full window switches, the window restarts and lock returns.
+rotswitch   28,693  After block lock X turns from 3 to 0 and stays, without
+                    frame loss. The fourth pilot after the step makes X
+                    unresolved, and block lock and release stop before any
+                    beat offered after the step is released. The window that
+                    holds the step has too few votes for X = 0, so the next
+                    window resolves it, and lock returns on the new rotation.
 regs        21,932  Reset values, all RW registers written with ones and read
                     back, writes to RO and unlisted addresses ignored. After
                     lock, a SLICER write just after the winning candidate opens
@@ -228,7 +239,10 @@ neg128      1098         9283       11351       11353          loss 11786, frame
                                                                block 22148
 slip        1038         9223       11291       11293          loss 11926, frame 12038,
                                                                block 22291
-rotswitch   1093         9278       11346       11348          switch 25662, block 27730
+rotswitch   1093         9278       11346       11348          step 11648, unresolved
+                                                               11678, block low 11683,
+                                                               resolved 25662, block
+                                                               27730, release 27732
 regs        6139         14324      16392       16394          block 19149 after the
                                                                SLICER write
 gaps        2048         11847      14365       14367
@@ -269,7 +283,7 @@ R5        -128 under every rotation                        neg128 and the other
                                                            releasing runs
 R6        Ties at p = 7 and p = 63                         tie7, tie63
 R7        Acquisition order, rotation switch after lock    acquire, rotswitch
-R8        Votes from IN, fixed rotation held four windows  noise, workload
+R8        Votes from IN, fixed rotation held four windows  noise
 R9        sym_out_data compared                            every run, neg128
 ========  ===============================================  ======================
 
@@ -283,6 +297,7 @@ Relock with a changed quadrant                   relock
 Blocks begun before a restart do not count       regs
 Core reset during a register transfer            resets
 Latency of 131 cycles                            workload
+Phase step without frame loss                    rotswitch
 ===============================================  ======================
 
 The resets run checks that sym_out_valid falls at the fourth edge after

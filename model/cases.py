@@ -262,6 +262,8 @@ class Bench:
             self.events.append((n, "frame loss"))
         if resolved and not before[1]:
             self.events.append((n, "rotation resolved"))
+        if before[1] and not resolved:
+            self.events.append((n, "rotation unresolved"))
         if lock and not before[2]:
             self.events.append((n, "block lock"))
             self.released_since_lock = 0
@@ -540,14 +542,27 @@ def case_rotswitch(name, seed):
     bench, config, channel = new_bench(name, seed, 36000, rho=(3, 1))
     start(bench, config)
     acquire(bench, config, channel, release=300)
+
+    # phase step on X, invisible to frame sync
     channel.rho_x = (channel.rho_x + 1) % 4
-    change = bench.edge
-    bench.traffic(channel, lock_after(change), 20000)
-    bench.check(bench.switches == 2, "expected exactly one switch after the change")
+    step = bench.edge
+    bench.traffic(channel, lock_after(step), 20000)
+    unresolved = min(n for n in bench.event_edges("rotation unresolved") if n >= step)
+    bench.check(unresolved - step <= m.ROTATION_MISSES * m.PERIOD_BEATS + 4,
+                f"rotation unresolved only at {unresolved}")
+    bench.check(not bench.event_edges("frame loss"), "frame lock dropped")
+    bench.check(bench.switches == 3, "expected one switch at the misses and one at the new rotation")
     bench.check(bench.core.resolver.rho_x == channel.rho_x, "switched to the wrong rotation")
+    lock = max(bench.event_edges("block lock"))
+    early = [e for e in bench.release_inputs if e >= step and e + m.OUT_DELAY < lock]
+    bench.check(not early, f"beats after the step released before relock: {early[:3]}")
+    last = max(e + m.OUT_DELAY for e in bench.release_inputs if e + m.OUT_DELAY < lock)
+
     bench.traffic(channel, released_for(400), 4000)
+    wrong = [e for e in bench.release_inputs if e >= step and bench.rotations[e][0] != channel.rho_x]
+    bench.check(not wrong, f"released beats with the old rotation: {wrong[:3]}")
     bench.quiet_ops(short_reads(bench))
-    return bench, config, [("change", change)]
+    return bench, config, [("step", step, "unresolved", unresolved, "last_old_release", last)]
 
 
 def case_regs(name, seed):

@@ -17,6 +17,7 @@ DWELL_PERIODS = 8
 
 WINDOW_VOTES = 1024
 SWITCH_VOTES = 768
+ROTATION_MISSES = 4
 
 WINDOW_ENTRIES = 256
 
@@ -377,14 +378,24 @@ class Resolver(Unit):
     def reset_state(self, core):
         return {"votes_x": (0, 0, 0, 0), "votes_y": (0, 0, 0, 0), "total": 0,
                 "rho_x": 0, "rho_y": 0, "resolved_x": False, "resolved_y": False,
-                "switch": False}
+                "misses_x": 0, "misses_y": 0, "switch": False}
 
     @staticmethod
-    def decide(votes, rho, resolved):
+    def compare(rho, resolved, misses, measured):
+        if not resolved:
+            return resolved, 0
+        if measured == rho:
+            return True, 0
+        if misses + 1 == ROTATION_MISSES:
+            return False, 0
+        return True, misses + 1
+
+    @staticmethod
+    def decide(votes, rho, resolved, misses):
         w = max(range(4), key=lambda r: (votes[r], -r))
         if votes[w] >= SWITCH_VOTES:
-            return w, True
-        return rho, resolved
+            return w, True, 0
+        return rho, resolved, misses
 
     def next_state(self, core, n):
         if core.frame_sync.state != LOCK:
@@ -400,18 +411,24 @@ class Resolver(Unit):
         votes_x[vote.rho_x] += 1
         votes_y[vote.rho_y] += 1
         total = self.total + 1
-        if total < WINDOW_VOTES:
-            new.update(votes_x=tuple(votes_x), votes_y=tuple(votes_y), total=total)
-            return new
 
-        # window end
-        rho_x, resolved_x = self.decide(votes_x, self.rho_x, self.resolved_x)
-        rho_y, resolved_y = self.decide(votes_y, self.rho_y, self.resolved_y)
+        # pilot against the resolved rotation
+        resolved_x, misses_x = self.compare(self.rho_x, self.resolved_x, self.misses_x, vote.rho_x)
+        resolved_y, misses_y = self.compare(self.rho_y, self.resolved_y, self.misses_y, vote.rho_y)
+        rho_x, rho_y = self.rho_x, self.rho_y
+
+        # window end, its result overrides the comparison
+        if total == WINDOW_VOTES:
+            rho_x, resolved_x, misses_x = self.decide(votes_x, rho_x, resolved_x, misses_x)
+            rho_y, resolved_y, misses_y = self.decide(votes_y, rho_y, resolved_y, misses_y)
+            votes_x = votes_y = [0, 0, 0, 0]
+            total = 0
+
         before = (self.rho_x, self.resolved_x, self.rho_y, self.resolved_y)
         after = (rho_x, resolved_x, rho_y, resolved_y)
-        new.update(votes_x=(0, 0, 0, 0), votes_y=(0, 0, 0, 0), total=0,
-                   rho_x=rho_x, rho_y=rho_y, resolved_x=resolved_x,
-                   resolved_y=resolved_y, switch=before != after)
+        new.update(votes_x=tuple(votes_x), votes_y=tuple(votes_y), total=total,
+                   rho_x=rho_x, rho_y=rho_y, resolved_x=resolved_x, resolved_y=resolved_y,
+                   misses_x=misses_x, misses_y=misses_y, switch=before != after)
         return new
 
 

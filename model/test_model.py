@@ -207,8 +207,8 @@ def test_vote_measures_rotation_and_loss_after_four_misses():
 
 # quadrant resolver
 
-def run_resolver(votes, lock=True):
-    resolver = m.Resolver()
+def run_resolver(votes, lock=True, resolver=None):
+    resolver = resolver or m.Resolver()
     switches = []
     for rho_x, rho_y in votes:
         frame = SimpleNamespace(state=m.LOCK if lock else m.HUNT, vote=m.Vote(rho_x, rho_y))
@@ -217,24 +217,75 @@ def run_resolver(votes, lock=True):
     return resolver, switches
 
 
+def resolver_flags(resolver):
+    return (resolver.rho_x, resolver.resolved_x, resolver.rho_y, resolver.resolved_y)
+
+
 def test_resolver_needs_768_votes():
     resolver, switches = run_resolver([(1, 2)] * 767 + [(0, 0)] * 257)
     assert not resolver.resolved_x and not resolver.resolved_y and not any(switches)
     resolver, switches = run_resolver([(1, 2)] * 768 + [(0, 3)] * 256)
-    assert (resolver.rho_x, resolver.resolved_x, resolver.rho_y, resolver.resolved_y) == (1, True, 2, True)
+    assert resolver_flags(resolver) == (1, True, 2, True)
     assert switches.index(True) == m.WINDOW_VOTES - 1 and sum(switches) == 1
 
 
 def test_resolver_keeps_decision_on_weak_window():
-    resolver, switches = run_resolver([(3, 1)] * 1024 + [(2, 1)] * 700 + [(3, 1)] * 324)
-    assert (resolver.rho_x, resolver.rho_y) == (3, 1) and sum(switches) == 1
-    resolver, switches = run_resolver([(3, 1)] * 1024 + [(2, 1)] * 1024)
-    assert (resolver.rho_x, resolver.rho_y) == (2, 1) and sum(switches) == 2
+    resolver, switches = run_resolver([(3, 1)] * 1024 + [(2, 1), (2, 1), (3, 1)] * 341 + [(3, 1)])
+    assert resolver_flags(resolver) == (3, True, 1, True) and sum(switches) == 1
+    assert resolver.total == 0 and resolver.misses_x == 0
+
+
+def test_resolver_counts_misses_only_while_resolved():
+    resolver, switches = run_resolver([(1, 3)] * 5 + [(2, 0)] * 1018)
+    assert not resolver.resolved_x and resolver.misses_x == 0 and resolver.misses_y == 0
+    resolver, switches = run_resolver([(2, 0)], resolver=resolver)
+    assert resolver_flags(resolver) == (2, True, 0, True) and switches == [True]
+    resolver, switches = run_resolver([(1, 0), (3, 0)], resolver=resolver)
+    assert (resolver.misses_x, resolver.misses_y) == (2, 0) and not any(switches)
+
+
+def test_resolver_three_misses_then_match_change_nothing():
+    resolver, _ = run_resolver([(2, 1)] * 1024)
+    resolver, switches = run_resolver([(3, 1), (0, 1), (3, 1)], resolver=resolver)
+    assert resolver.misses_x == 3 and resolver_flags(resolver) == (2, True, 1, True)
+    resolver, more = run_resolver([(2, 1), (3, 1), (3, 1), (3, 1)], resolver=resolver)
+    assert resolver.misses_x == 3 and resolver_flags(resolver) == (2, True, 1, True)
+    assert not any(switches + more)
+
+
+def test_resolver_four_misses_unresolve_and_switch():
+    resolver, _ = run_resolver([(2, 1)] * 1024)
+    resolver, switches = run_resolver([(3, 1), (0, 1), (3, 1), (1, 1)], resolver=resolver)
+    assert switches == [False, False, False, True]
+    assert resolver_flags(resolver) == (2, False, 1, True) and resolver.misses_x == 0
+    resolver, switches = run_resolver([(3, 2)] * 3 + [(3, 1)] * 10, resolver=resolver)
+    assert resolver_flags(resolver) == (2, False, 1, True) and not any(switches)
+    assert resolver.misses_x == 0 and resolver.misses_y == 0
+    resolver, switches = run_resolver([(3, 2)] * 4, resolver=resolver)
+    assert resolver_flags(resolver) == (2, False, 1, False) and switches == [False] * 3 + [True]
+
+
+def test_resolver_window_end_on_fourth_miss():
+    start = [(2, 1)] * 1024 + [(3, 1), (3, 1), (3, 1), (2, 1)] * 255
+
+    # 769 votes for 3 take the window
+    resolver, switches = run_resolver(start + [(3, 1)] * 4)
+    assert resolver_flags(resolver) == (3, True, 1, True) and resolver.misses_x == 0
+    assert [i for i, s in enumerate(switches) if s] == [1023, 2047]
+
+    # 765 votes are too few, so the miss rule stands
+    resolver, switches = run_resolver(start + [(0, 1)] * 4)
+    assert resolver_flags(resolver) == (2, False, 1, True) and resolver.misses_x == 0
+    assert [i for i, s in enumerate(switches) if s] == [1023, 2047] and resolver.total == 0
 
 
 def test_resolver_held_clear_without_frame_lock():
     resolver, switches = run_resolver([(1, 1)] * 1024, lock=False)
     assert resolver.total == 0 and not resolver.resolved_x and not any(switches)
+    resolver, _ = run_resolver([(1, 1)] * 1024 + [(2, 1)] * 3)
+    resolver, switches = run_resolver([(2, 1)], lock=False, resolver=resolver)
+    assert resolver_flags(resolver) == (0, False, 0, False) and resolver.misses_x == 0
+    assert not any(switches)
 
 
 # score window

@@ -21,24 +21,20 @@ module psa_accum_array #(
 
   localparam int GROUPS = (CANDIDATES + 3) / 4;
 
-  function automatic logic [5:0] count_ones(input logic [31:0] bits);
-    logic [15:0][1:0] pairs;
-    logic [7:0][2:0]  quads;
-    logic [3:0][3:0]  octets;
-    logic [1:0][4:0]  halves;
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
       pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
     end
-    for (int i = 0; i < 2; i++) begin
-      halves[i] = {1'b0, octets[2 * i]} + {1'b0, octets[2 * i + 1]};
-    end
-    count_ones = {1'b0, halves[0]} + {1'b0, halves[1]};
+    count_ones = {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
   logic rst;
@@ -54,13 +50,11 @@ module psa_accum_array #(
   logic [GROUPS-1:0][31:0][1:0] group_levels;
   logic [GROUPS-1:0]            group_valid;
   logic [GROUPS-1:0][2:0]       group_phase;
-  logic [GROUPS-1:0][7:0]       group_counted;
   logic [GROUPS-1:0]            group_count_align;
   logic [GROUPS-1:0]            group_count_restart;
   logic [GROUPS-1:0][3:0][7:0]  group_tally;
   logic [GROUPS-1:0][3:0][3:0]  group_weight;
   logic [GROUPS-1:0][3:0][7:0]  group_target;
-  logic [GROUPS-1:0]            group_config_update;
 
   logic       pilot_beat;
   logic [7:0] counted_symbols;
@@ -107,20 +101,23 @@ module psa_accum_array #(
       end
     end
 
-    // totals of the counted lanes
+    // totals of the counted lanes, per half of the strip
     logic [3:0][31:0] level_lanes;
-    logic [3:0][5:0]  totals;
+    logic [3:0][4:0]  west_totals;
+    logic [3:0][4:0]  east_totals;
 
     always_comb begin
       for (int level = 0; level < 4; level++) begin
         for (int lane = 0; lane < 32; lane++) begin
           level_lanes[level][lane] = counted_q[lane / 4] && level_q[lane] == 2'(level);
         end
-        totals[level] = count_ones(level_lanes[level]);
+        west_totals[level] = count_ones(level_lanes[level][15:0]);
+        east_totals[level] = count_ones(level_lanes[level][31:16]);
       end
     end
 
-    logic [3:0][5:0] totals_q;
+    logic [3:0][4:0] west_q;
+    logic [3:0][4:0] east_q;
     logic            count_valid_q;
     logic            count_align_q;
     logic            count_restart_q;
@@ -134,7 +131,8 @@ module psa_accum_array #(
     );
 
     always_ff @(posedge totals_clk) begin
-      totals_q <= totals;
+      west_q <= west_totals;
+      east_q <= east_totals;
     end
 
     always_ff @(posedge clk) begin
@@ -162,7 +160,7 @@ module psa_accum_array #(
 
     always_ff @(posedge tally_clk) begin
       for (int level = 0; level < 4; level++) begin
-        tally_q[level] <= tally_q[level] + 8'(totals_q[level]);
+        tally_q[level] <= tally_q[level] + 8'(west_q[level]) + 8'(east_q[level]);
       end
     end
 
@@ -170,14 +168,13 @@ module psa_accum_array #(
     logic [3:0][3:0] weight_q;
     logic [3:0][7:0] target_q;
     logic            config_changed;
-    logic            config_update_q;
     logic            config_clk;
 
     assign config_changed = weight != weight_q || target != target_q;
 
     psa_clock_gate u_config_gate (
       .clk(clk),
-      .enable(config_changed || rst),
+      .enable(config_changed),
       .test_enable(scan_en),
       .gated_clk(config_clk)
     );
@@ -187,24 +184,14 @@ module psa_accum_array #(
       target_q <= target;
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        config_update_q <= 1'b0;
-      end else begin
-        config_update_q <= config_changed;
-      end
-    end
-
     assign group_levels[group] = level_q;
     assign group_valid[group] = valid_q;
     assign group_phase[group] = phase_q;
-    assign group_counted[group] = counted_q;
     assign group_count_align[group] = count_align_q;
     assign group_count_restart[group] = count_restart_q;
     assign group_tally[group] = tally_q;
     assign group_weight[group] = weight_q;
     assign group_target[group] = target_q;
-    assign group_config_update[group] = config_update_q;
   end
 
   // candidates
@@ -218,14 +205,13 @@ module psa_accum_array #(
       .levels(group_levels[index / 4]),
       .level_valid(group_valid[index / 4]),
       .level_phase(group_phase[index / 4]),
-      .counted_symbols(group_counted[index / 4]),
+      .counted_symbols(counted_symbols),
       .pilot_position(pilot_position),
       .count_align(group_count_align[index / 4]),
       .count_restart(group_count_restart[index / 4]),
       .tally(group_tally[index / 4]),
       .weight(group_weight[index / 4]),
       .target(group_target[index / 4]),
-      .config_update(group_config_update[index / 4]),
       .score(scores[index]),
       .score_counts(score_counts[index]),
       .block_bins(block_bins[index])

@@ -14,7 +14,6 @@ module psa_candidate #(
   input  logic [3:0][7:0]  tally,
   input  logic [3:0][3:0]  weight,
   input  logic [3:0][7:0]  target,
-  input  logic             config_update,
   output logic [7:0]       score,
   output logic             score_counts,
   output logic [3:0][7:0]  block_bins
@@ -43,17 +42,25 @@ module psa_candidate #(
   end
 
   // block boundary
-  // The boundary is taken from the pilot position in the same cycle as the
-  // group copy of the level bus, so it is registered here beside the copy.
+  // The boundary and the pilot lanes are decoded from the pilot position in
+  // the cycle in which the group copies the beat, and registered beside the
+  // copy as symbol masks, so the count stage starts from flops. A position
+  // that the frame sync takes from this same beat applies from the next one.
+  localparam int SPLIT_LANES = OFFSET & 3;
+
   logic [7:0] boundary_amplitude;
   logic [2:0] boundary_phase_q;
-  logic [4:0] boundary_lane_q;
+  logic [7:0] whole_symbols_q;
+  logic [7:0] split_symbols_q;
 
   assign boundary_amplitude = {pilot_position + 6'd1, 2'b00} + 8'(OFFSET);
 
   always_ff @(posedge clk) begin
     boundary_phase_q <= boundary_amplitude[7:5];
-    boundary_lane_q <= boundary_amplitude[4:0];
+    for (int symbol = 0; symbol < 8; symbol++) begin
+      whole_symbols_q[symbol] <= 3'(symbol) < boundary_amplitude[4:2] && counted_symbols[symbol];
+      split_symbols_q[symbol] <= 3'(symbol) == boundary_amplitude[4:2] && counted_symbols[symbol];
+    end
   end
 
   // count stage
@@ -67,7 +74,7 @@ module psa_candidate #(
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      lower_lanes[lane] = 5'(lane) < boundary_lane_q && counted_symbols[lane / 4];
+      lower_lanes[lane] = whole_symbols_q[lane / 4] || (split_symbols_q[lane / 4] && lane % 4 < SPLIT_LANES);
     end
     for (int level = 0; level < 4; level++) begin
       for (int lane = 0; lane < 32; lane++) begin
@@ -90,9 +97,9 @@ module psa_candidate #(
     .gated_clk(lower_clk)
   );
 
-  // The two halves of the strip are summed in the bins stage to keep the
-  // last adder out of the count stage. At most 15 eastern lanes lie below
-  // the boundary lane.
+  // The western and eastern lane counts are added in the bins stage, which
+  // keeps the last adder out of the count stage. At most 15 eastern lanes lie
+  // below the boundary lane.
   always_ff @(posedge lower_clk) begin
     for (int level = 0; level < 4; level++) begin
       west_q[level] <= west_counts[level];
@@ -152,9 +159,6 @@ module psa_candidate #(
   end
 
   // score stages
-  // Each stage reloads whenever its inputs changed at the edge before, so the
-  // score follows the closed bins and the configuration exactly as a free
-  // running pipeline would.
   logic [3:0][7:0] distance_q;
   logic [3:0][8:0] product_q;
   logic [7:0]      score_q;
@@ -163,32 +167,27 @@ module psa_candidate #(
   logic            distance_counts_q;
   logic            product_counts_q;
   logic            score_counts_q;
-  logic            distance_load;
-  logic            product_load;
   logic            distance_clk;
   logic            product_clk;
   logic            score_clk;
 
-  assign distance_load = final_fresh_q || config_update;
-  assign product_load = distance_fresh_q || config_update;
-
   psa_clock_gate u_distance_gate (
     .clk(clk),
-    .enable(distance_load || rst),
+    .enable(final_fresh_q),
     .test_enable(scan_en),
     .gated_clk(distance_clk)
   );
 
   psa_clock_gate u_product_gate (
     .clk(clk),
-    .enable(product_load || rst),
+    .enable(distance_fresh_q),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
 
   psa_clock_gate u_score_gate (
     .clk(clk),
-    .enable(product_fresh_q || rst),
+    .enable(product_fresh_q),
     .test_enable(scan_en),
     .gated_clk(score_clk)
   );
@@ -241,8 +240,8 @@ module psa_candidate #(
       product_fresh_q <= 1'b0;
     end else begin
       final_fresh_q <= boundary_q;
-      distance_fresh_q <= distance_load;
-      product_fresh_q <= product_load;
+      distance_fresh_q <= final_fresh_q;
+      product_fresh_q <= distance_fresh_q;
     end
   end
 

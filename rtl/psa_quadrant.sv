@@ -16,6 +16,7 @@ module psa_quadrant (
 
   localparam int WINDOW_VOTES = 1024;
   localparam int TAKE_VOTES = 768;
+  localparam int ROTATION_MISSES = 4;
 
   logic rst;
 
@@ -106,7 +107,25 @@ module psa_quadrant (
       end
     end
 
-    assign changed[polarization] = |take && !(resolved_q && rotation_q == taken_rotation);
+    // pilot against the resolved rotation
+    logic [1:0] misses_q;
+    logic       miss;
+    logic       lost;
+
+    assign miss = pilot_valid && resolved_q && vote_rotation[polarization] != rotation_q;
+    assign lost = miss && misses_q == 2'(ROTATION_MISSES - 1);
+
+    // the counter only moves with a pilot or a clear, so it shares the window clock
+    always_ff @(posedge window_clk) begin
+      if (clear || !miss || |take) begin
+        misses_q <= 2'd0;
+      end else begin
+        misses_q <= misses_q + 2'd1;
+      end
+    end
+
+    // a window end overrides the miss rule
+    assign changed[polarization] = |take ? !(resolved_q && rotation_q == taken_rotation) : lost;
 
     always_ff @(posedge clk) begin
       if (clear) begin
@@ -115,6 +134,8 @@ module psa_quadrant (
       end else if (|take) begin
         rotation_q <= taken_rotation;
         resolved_q <= 1'b1;
+      end else if (lost) begin
+        resolved_q <= 1'b0;
       end
     end
 

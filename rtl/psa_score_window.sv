@@ -180,15 +180,13 @@ module psa_score_window #(
   logic [GROUPS-1:0][15:0]   group_sum;
   logic [GROUPS-1:0][4:0]    group_index;
 
-  always_comb begin
-    for (int rank = 0; rank < GROUPS * 4; rank++) begin
-      if (rank < CANDIDATES) begin
-        ranked_sums[rank] = sums_q[ranked_candidate(rank)];
-        ranked_index[rank] = 5'(ranked_candidate(rank));
-      end else begin
-        ranked_sums[rank] = 16'hffff;
-        ranked_index[rank] = 5'd0;
-      end
+  for (genvar rank = 0; rank < GROUPS * 4; rank++) begin : g_rank
+    if (rank < CANDIDATES) begin : g_candidate
+      assign ranked_sums[rank] = sums_q[ranked_candidate(rank)];
+      assign ranked_index[rank] = 5'(ranked_candidate(rank));
+    end else begin : g_spare
+      assign ranked_sums[rank] = 16'hffff;
+      assign ranked_index[rank] = 5'd0;
     end
   end
 

@@ -2,12 +2,12 @@
 
 module painter_psa_tb;
 
-  localparam longint CfgPeriodPs  = 4000;
-  localparam longint CfgOffsetPs  = 1300;
-  localparam longint CoreStartPs  = 1000;
-  localparam int     HistoryDepth = 512;
+  localparam longint CfgPeriodPs    = 4000;
+  localparam longint CfgOffsetPs    = 1300;
+  localparam longint CoreStartPs    = 1000;
+  localparam int     HistoryDepth   = 512;
   localparam int     LatencySamples = 256;
-  localparam int     FailLimit    = 20;
+  localparam int     FailLimit      = 20;
 
   // pins
   logic         core_clk      = 1'b0;
@@ -468,7 +468,8 @@ module painter_psa_tb;
       what = $sformatf("op at edge %0d (%s 0x%02h)", operation.edge_index, operation.write ? "W" : "R",
                        operation.address);
       wait_until(core_edge_time(operation.edge_index) + 1);
-      host_access(operation.write, operation.address, operation.data, data, ack_time, what);
+      host_access(operation.write, operation.address, operation.write ? operation.data : $urandom, data, ack_time,
+                  what);
       if (ack_time < 0) continue;
       if (ack_time >= core_edge_time(operation.edge_index + 60))
         fail($sformatf("%s: reg_ack at edge %0d, later than edge %0d", what, core_edge_at(ack_time),
@@ -485,6 +486,10 @@ module painter_psa_tb;
   longint      cfg_fall_time  = -1;
   longint      cfg_rise_time  = -1;
   longint      transfer_ps    = 0;
+  int          trials         = 0;
+  int          trials_undone  = 0;
+  int          trials_kept    = 0;
+  int          trials_retried = 0;
 
   function automatic logic [7:0] pick_register();
     int choice;
@@ -574,10 +579,10 @@ module painter_psa_tb;
     bit          served_before;
     string       reset_name;
 
-    if (kind == 0) reset_name = "core";
-    else if (kind == 1) reset_name = "cfg";
-    else reset_name = "core and cfg";
-    what = $sformatf("%s reset trial (%0d cycles) at offset %0d", reset_name, core_length, offset);
+    reset_name = $sformatf("%0d-cycle core reset", core_length);
+    if (kind == 1) reset_name = "cfg reset";
+    else if (kind == 2) reset_name = {"cfg and ", reset_name};
+    what = $sformatf("%s trial at offset %0d", reset_name, offset);
     core_involved = (kind != 1);
     retried       = 1'b0;
     address       = pick_register();
@@ -657,6 +662,10 @@ module painter_psa_tb;
       fail($sformatf("%s: register 0x%02h reads %08h after writing %08h%s", what, address, read_value,
                      first_value, retried ? $sformatf(" and then %08h", retry_value) : ""));
 
+    trials++;
+    if (retried) trials_retried++;
+    else if (read_value === register_default(address)) trials_undone++;
+    else trials_kept++;
     if (core_involved) model_reset();
     register_model[address] = read_value;
 
@@ -720,7 +729,8 @@ module painter_psa_tb;
     longint      ack_time;
     int          outcome;
 
-    what    = $sformatf("access after %s reset %0d", with_core ? "core and cfg" : "cfg", index);
+    what    = $sformatf("access after cfg reset %0d", index);
+    if (with_core) what = $sformatf("access after cfg and core reset %0d", index);
     address = pick_register();
     value   = pick_value(address, register_model[address], register_default(address));
     @(negedge core_clk);
@@ -753,6 +763,7 @@ module painter_psa_tb;
       if ((value & register_mask(address)) == register_default(address)) value = ~value;
       write_register(address, value, "write before the defaults check");
       check_read(address, value & register_mask(address), "read back of a full-width write");
+      check_read(address, value & register_mask(address), "second read back of a full-width write");
     end
     @(negedge core_clk);
     pulse_core_reset(8 + $urandom_range(0, 12));
@@ -776,13 +787,17 @@ module painter_psa_tb;
     measure_transfer(core_cycles, cfg_cycles);
 
     for (int offset = 0; offset <= core_cycles + 4; offset++) reset_trial(0, offset, 8);
-    for (int offset = 0; offset <= cfg_cycles + 2; offset++) reset_trial(1, offset, 8);
+    repeat (4)
+      for (int offset = 0; offset <= cfg_cycles + 2; offset++) reset_trial(1, offset, 8);
     for (int offset = 0; offset <= core_cycles + 4; offset++) reset_trial(2, offset, 8);
     for (int offset = 0; offset <= core_cycles + 4; offset++) reset_trial(0, offset, 24);
 
     for (int index = 0; index < 6; index++) first_access_after_core_reset(index);
     for (int index = 0; index < 4; index++) first_access_after_cfg_reset(index, 1'b0);
     for (int index = 0; index < 2; index++) first_access_after_cfg_reset(index, 1'b1);
+
+    $display("reset trials: %0d, write undone by the core reset in %0d, kept in %0d, issued again in %0d",
+             trials, trials_undone, trials_kept, trials_retried);
 
     defaults_after_core_reset();
     repeat (20) @(negedge core_clk);
