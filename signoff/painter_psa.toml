@@ -26,3 +26,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
+
+# Port budgets that the specification leaves to the implementation: the scan
+# ports in func mode, and every port in shift mode, where the SDC keeps the
+# functional budgets on the 10 ns clocks. scan_in[0] and scan_out[0] serve
+# the cfg_clk chain.
+[[timing.port]]
+name = "scan_in[0]"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[0]"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "sym_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "sym_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,67 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = painter_psa
+export DESIGN_NICKNAME = painter_psa
+
+# sources
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+
+# constraints
+# ORFS drops SDC_FILE after synthesis, so the hooks read the file under its own name.
+export PSA_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PSA_SDC)
+export FLOW_SCAN_FREE = 1
+
+# libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export PSA_MACROS = fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(PSA_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(PSA_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# The stock adder map and ABC's own pass inside synth give slow carry chains at this clock.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# floorplan.py writes the outline and the plan of positions from the synthesized area.
+-include $(WORK_HOME)/floorplan/outline.mk
+export PSA_PLAN = $(WORK_HOME)/floorplan/plan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+# The improvement pass after legalization finds overlaps that the legalizer
+# did not leave and then stops (bad optional access), so it is skipped.
+export ENABLE_DPO = 0
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

@@ -1,0 +1,91 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD = $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/painter_psa/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_THREADS = 8
+
+# The platform overwrites DONT_USE_CELLS from the design configuration, so it is
+# given on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_RTL := $(addprefix $(FLOW_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_PROJECT)/design.json'))['files']))"))
+
+# stage inputs
+flow_inputs_synth = $(FLOW_PROJECT)/design.json $(FLOW_RTL) \
+  $(FLOW_PROJECT)/constraints/func.sdc
+flow_inputs_floorplan = $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/flow/floorplan.py \
+  $(addprefix $(FLOW_PROJECT)/flow/,footprint.tcl macros.tcl pdn.tcl scan_swap.tcl)
+flow_inputs_place = $(FLOW_STAMPS)/floorplan \
+  $(addprefix $(FLOW_PROJECT)/flow/,slices.tcl scan_stitch.tcl)
+flow_inputs_cts = $(FLOW_STAMPS)/place \
+  $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl)
+flow_inputs_route = $(FLOW_STAMPS)/cts
+flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
+
+# Each stage also counts its own section of config.mk, and synthesis every
+# line above the floorplan section.
+FLOW_CONFIG = $(FLOW_PROJECT)/flow/config.mk
+flow_config_synth = sed -n '1,/^\# floorplan/p' $(FLOW_CONFIG)
+flow_config_floorplan = sed -n '/^\# floorplan/,/^\# placement/p' $(FLOW_CONFIG)
+flow_config_place = sed -n '/^\# placement/,/^\# clock tree/p' $(FLOW_CONFIG)
+flow_config_cts = sed -n '/^\# clock tree/,/^\# routing/p' $(FLOW_CONFIG)
+flow_config_route = sed -n '/^\# routing/,/^\# reports/p' $(FLOW_CONFIG)
+flow_config_final = sed -n '/^\# reports/,$$p' $(FLOW_CONFIG)
+
+# stage commands
+flow_run_synth = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+  python3 $(FLOW_PROJECT)/flow/floorplan.py count --build $(FLOW_BUILD)
+flow_run_floorplan = python3 $(FLOW_PROJECT)/flow/floorplan.py outline --build $(FLOW_BUILD) && \
+  $(ORFS) do-floorplan
+flow_run_place = $(ORFS) do-place
+flow_run_cts = $(ORFS) do-cts
+flow_run_route = $(ORFS) do-route
+flow_run_final = $(ORFS) do-finish
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds their checksum, and the next stage counts that stamp among its inputs.
+define flow_stage
+.PHONY: $(1)
+$(1): $$(FLOW_STAMPS)/$(1)
+
+$$(FLOW_STAMPS)/$(1): $(if $(2),$$(FLOW_STAMPS)/$(2)) flow-always
+	@mkdir -p $$(FLOW_STAMPS)
+	@sum=$$$$({ cat $$(flow_inputs_$(1)); $$(flow_config_$(1)); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$@ && touch $$(FLOW_BUILD)/RUNNING && \
+	  { $$(flow_run_$(1)); status=$$$$?; rm -f $$(FLOW_BUILD)/RUNNING; } && \
+	  [ $$$$status -eq 0 ] && echo $$$$sum > $$@; \
+	fi
+endef
+
+.PHONY: flow-always
+flow-always:
+
+$(eval $(call flow_stage,synth,))
+$(eval $(call flow_stage,floorplan,synth))
+$(eval $(call flow_stage,place,floorplan))
+$(eval $(call flow_stage,cts,place))
+$(eval $(call flow_stage,route,cts))
+$(eval $(call flow_stage,final,route))
+
+# placed design checks and picture
+.PHONY: check-floorplan check-slices picture
+check-floorplan: $(FLOW_STAMPS)/place
+	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --build $(FLOW_BUILD)
+
+check-slices: $(FLOW_STAMPS)/place
+	python3 $(FLOW_PROJECT)/scripts/check_slice_sites.py $(FLOW_RESULTS)/3_place.odb \
+	  --sites $(FLOW_BUILD)/floorplan/slice_sites.tsv
+
+picture: $(FLOW_STAMPS)/place
+	PSA_ODB=$(FLOW_RESULTS)/3_place.odb PSA_PICTURE=$(FLOW_BUILD)/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_PROJECT)/flow/picture.tcl

@@ -1,0 +1,40 @@
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's deck wants wider cut spacing above M6 than pdngen's default arrays give.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ring memories, upright
+# Their M4 supply stripes run east to west, so M5 stripes cross them directly.
+define_pdn_grid -name ring -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid ring -layers {M4 M5}
+add_pdn_connect -grid ring -layers {M5 M6}
+
+# score memory, turned R270
+# Its M4 stripes now run north to south, parallel to M5, so M6 stripes cross
+# them and join them with stacked vias.
+define_pdn_grid -name score -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid score -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid score -layers {M4 M6}
+add_pdn_connect -grid score -layers {M5 M6}
+add_pdn_connect -grid score -layers {M6 M7} -cut_pitch 0.078

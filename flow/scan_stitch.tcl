@@ -1,0 +1,194 @@
+global block
+set block [ord::get_db_block]
+set chains 8
+
+# clock of each scan flop
+# Walk back from the clock pin through clock gates and buffers to a port.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set by_clock {}
+foreach inst [$block getInsts] {
+  if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port ni {core_clk cfg_clk}} {
+    utl::error FLW 930 "scan: [$inst getName] is clocked from '$port'"
+  }
+  dict lappend by_clock $port $inst
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order a group west to east in bands of four rows, alternating direction, so
+# that each link is short.
+proc serpentine {insts} {
+  set band [ord::microns_to_dbu 1.08]
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+# Chains 1 to 7 split the core_clk flops into columns of equal count.
+proc columns {insts count} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [centre $inst] 0] $inst]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set groups {}
+  set total [llength $sorted]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    lappend groups [lrange $sorted $first $last]
+  }
+  return $groups
+}
+
+set groups [list [dict get $by_clock cfg_clk]]
+lappend groups {*}[columns [dict get $by_clock core_clk] [expr {$chains - 1}]]
+
+proc first_stage {inst} {
+  return [string match "*meta_q*" [$inst getName]]
+}
+
+# The flop that a synchronizer's first stage feeds, directly or through one
+# inverter, which is its second stage.
+proc second_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match "INV*" [$master getName]] && ![$iterm isOutputSignal]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+
+# Each first stage is followed in its chain by its own second stage, so that
+# the first stage drives nothing else and never ends a chain.
+proc keep_synchronizers {order} {
+  set follower {}
+  foreach inst $order {
+    if {[first_stage $inst]} {
+      set next [second_stage $inst]
+      if {$next ne "" && [lsearch -exact $order $next] >= 0} {
+        dict set follower $inst $next
+      }
+    }
+  }
+  set moved [dict values $follower]
+  set result {}
+  foreach inst $order {
+    if {[lsearch -exact $moved $inst] >= 0} continue
+    lappend result $inst
+    if {[dict exists $follower $inst]} {
+      lappend result [dict get $follower $inst]
+    }
+  }
+  return $result
+}
+
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# stitch
+# SDFH has only QN, so every link inverts. A synchronizer's first stage never
+# ends a chain.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [keep_synchronizers [serpentine [lindex $groups $chain]]]
+  set last [llength $order]
+  while {[first_stage [lindex $order [incr last -1]]]} {}
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # the port's tie-off and any buffer left driving nothing are removed
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  while {$old ne "" && [llength [$old getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} break
+    set driver [lindex $drivers 0]
+    set next ""
+    if {![string match "TIE*" [[$driver getMaster] getName]]} {
+      set next [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old [expr {$next eq "NULL" ? "" : $next}]
+  }
+  utl::info FLW 931 "scan: chain $chain has [llength $order] flops and ends on [[lindex $order end] getName]"
+}
