@@ -156,9 +156,12 @@ each bin fits in 8 bits. The predicted boundary is the amplitude after the
 pilot symbol, B = 4(p + 1) mod 256. Candidate k (0 to CANDIDATES - 1) has
 the offset o(k) = k - CANDIDATES/2 and starts its blocks at amplitude index
 b(k) = (B + o(k)) mod 256 of every period, which is beat phase
-beta(k) = b(k)/32 and lane lambda(k) = b(k) mod 32. With 16 candidates the
-offsets run from -8 to +7, and every boundary lies in the pilot beat or in
-the beat before or after it.
+beta(k) = b(k)/32 and lane lambda(k) = b(k) mod 32. Painter-PSA has 10
+candidates, so the offsets run from -5 to +4 and every boundary lies in the
+pilot beat or in the beat before or after it. The count is 10 because the
+first synthesis with 16 candidates gave 60,293 cells, and at about 2,900
+cells a candidate only 10 keep the placed block near its size target of
+about 50,000 cells.
 
 On the *boundary beat* of candidate k (phase beta(k)), the lanes below
 lambda(k) close the running block and the lanes from lambda(k) up open the
@@ -170,7 +173,9 @@ to 3 in it. The block's score is
 
    score = min(255, w0 |h0 - t0| + w1 |h1 - t1| + w2 |h2 - t2| + w3 |h3 - t3|)
 
-with the 4-bit weights w and the 8-bit targets t of the registers.
+with the 4-bit weights w and the 8-bit targets t of the registers. The score
+is computed as the block closes, with the weights and targets of that moment,
+and keeps its value when WEIGHT or TARGET is written later.
 
 A block *counts* only if it was opened on a boundary beat that carried the
 alignment flag (frame lock with both polarizations resolved) and no restart
@@ -459,8 +464,9 @@ Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
 The ring needs 131 - 3 = 128 entries of 256 bits, so four 128 x 64 memories
-of one lane group each. The score history needs 8 x CANDIDATES bits a word
-and 256 words. A stage has about 720 ps for logic and wire after
+of one lane group each. The score history needs 8 x 10 = 80 bits a word and
+256 words, so it fits one 256 x 128 memory, whose 48 spare bits are written
+as 0. A stage has about 720 ps for logic and wire after
 clock-to-output, setup, 27 ps of uncertainty and 5% derating, and a buffered
 wire across the whole strip takes about 250 ps, so every path that crosses
 the strip (level bus, configuration, pilot taps, lock to the formatter) is

@@ -48,7 +48,7 @@ their valid bits. The score memory is filled with random data at power-up and
 is never reset. The model never reads it while the fill counter is below 256,
 and a unit test shows that two different memory contents give the same sums.
 
-The model runs at about 6,000 edges a second, so the longest case (34,623
+The model runs at about 6,000 edges a second, so the longest case (34,622
 edges) is generated in about 15 seconds. It needs Python 3.11 and numpy.
 
 Interpretations
@@ -101,12 +101,14 @@ Unit tests
 quadrant table, rotation including saturation of -128, the slicer with the
 magnitude of -128, the score formula and its saturation, the tie rule and the
 margin with the pilot class, the candidate boundaries at p = 7 and p = 63, the
-frame sync through hunt, slip, confirm, lock, vote and loss, the resolver's 768
-rule and its rotation misses (three misses and a match, four misses, a window
-end on the fourth miss, no counting while unresolved), the score window over
-more than 256 entries, restart timing at edge c+5, the block that a restart
-cuts, the reset latencies, the release latency of 130 edges to OUT and the
-release rule. They run with
+frame sync through hunt, slip, confirm, lock, vote and loss, a decoy that fails
+CONFIRM so that the pilot's hunt counter starts again from 0, the resolver's
+768 rule and its rotation misses (three misses and a match, four misses, a
+window end on the fourth miss, no counting while unresolved), the score window
+over more than 256 entries, restart timing at edge c+5, the block that a
+restart cuts, the reset latencies, the release latency of 130 edges to OUT, the
+release rule, and SUM, SCORE and BINS fields above the last candidate reading
+0. They run with
 ``python3 -m pytest model/test_model.py -q``.
 
 Vector format
@@ -165,9 +167,13 @@ level 3 by -128 and of level 0 by 0 at the pins, which keeps every level.
 
 Each case draws its own slicer thresholds, weights, target composition and
 pilot sequence, and programs them with the lock limits after reset, before any
-traffic. The lock limits are a sum limit of 64 and a margin limit of 48. With
-these data the true candidate scores 0 and the nearest candidate outside its
-class stays at least 360 above it over a full window. The noise run sets its
+traffic. In the acquire and relock runs one level holds 201 of the 252 levels
+of a block (level 2 and level 1), so that boundary beats occur whose 16
+western lanes all hold that level. The relock run also sets the thresholds to
+28, 70 and 100, which puts T2 above 64. The lock limits are a sum limit of 64
+and a margin limit of 48. With these data the true candidate scores 0 and the
+nearest candidate outside its class stays at least 300 above it over a full
+window. The noise run sets its
 limits from a first model pass without lock, at 5/4 of the largest best sum
 plus 16 and half the smallest margin.
 
@@ -183,37 +189,53 @@ Bench runs
 ==========  ======  ===========================================================
 Run         Edges   Content
 ==========  ======  ===========================================================
-acquire     17,373  Random p = 14, sequence phase, rotations X = 1, Y = 3 and
-                    o_true = -5. About 600 cycles of release, then reads of
-                    STATUS, WINDOW, MARGIN, every SUM, SCORE and BINS.
-noise       34,623  As acquire with 2% of the data amplitudes moved one level
-                    across a threshold (limits 3336 and 20). Rotations X = 2,
+acquire     16,641  Random p = 14, sequence phase, rotations X = 1, Y = 3 and
+                    o_true = +1, with level 2 holding 201 levels of a block. A
+                    decoy at position 3 copies the pilot through the six
+                    periods that bring the pilot's own hit, hits first (its
+                    beat comes earlier) and fails CONFIRM at its next pilot
+                    beat. The pilot's hunt counter then starts again from 0,
+                    so the pilot hits five periods after the failure. About
+                    600 cycles of release, then reads of STATUS, WINDOW,
+                    MARGIN, every SUM, SCORE and BINS.
+noise       34,563  As acquire with 2% of the data amplitudes moved one level
+                    across a threshold (limits 3326 and 40). Rotations X = 2,
                     Y = 3 held for four vote windows with one switch.
-relock      23,574  Lock and release, then 41 symbols dropped and X turned by a
-                    quarter at once. Frame loss, relock at the new position, a
-                    full vote and block lock again.
-tie7        12,809  p = 7 with the true boundary at offset 0. The pilot class
-                    ties and candidate 8 (offset 0) wins, margin taken outside
+relock      24,714  Level 1 holding 201 levels of a block and thresholds 28, 70
+                    and 100. Lock and release, then 41 symbols dropped and X
+                    turned by a quarter at once. Frame loss, relock at the new
+                    position, a full vote and block lock again, then reads of
+                    every SUM, SCORE and BINS.
+tie7        12,869  p = 7 with the true boundary at offset 0. The pilot class
+                    ties and candidate 5 (offset 0) wins, margin taken outside
                     the class.
-tie63       12,816  The same with p = 63, where the boundaries wrap across the
+tie63       12,876  The same with p = 63, where the boundaries wrap across the
                     period.
 neg128      23,111  -128 and 0 in every component at a high rate. Acquisition
                     with X = 1, Y = 3, then a drop to a new position with
                     X = 2, Y = 0. Released data compared bit-exactly.
-slip        23,454  One symbol dropped after block lock. Frame loss, relock at
+slip        23,514  One symbol dropped after block lock. Frame loss, relock at
                     p-1, a new vote and lock, with the start flag 4 lanes
                     earlier.
-rotswitch   28,693  After block lock X turns from 3 to 0 and stays, without
+rotswitch   29,033  After block lock X turns from 3 to 0 and stays, without
                     frame loss. The fourth pilot after the step makes X
                     unresolved, and block lock and release stop before any
                     beat offered after the step is released. The window that
                     holds the step has too few votes for X = 0, so the next
                     window resolves it, and lock returns on the new rotation.
-regs        21,932  Reset values, all RW registers written with ones and read
-                    back, writes to RO and unlisted addresses ignored. After
-                    lock, a SLICER write just after the winning candidate opens
-                    a block, then relock and reads of SUM, WINDOW and MARGIN.
-gaps        17,612  Acquisition and release with 17% of cycles invalid, single
+                    Then Y turns by a quarter, and the misses of Y alone make
+                    it unresolved and restart the window before any beat
+                    offered after that step is released.
+regs        21,647  Reset values, all RW registers written with ones and read
+                    back, writes to RO and unlisted addresses ignored. With
+                    p = 16 and o_true = -5 the winner (candidate 0) is alone in
+                    its boundary beat. After lock, a SLICER write just after
+                    the winner opens a block, so that its cut block alone keeps
+                    the second entry after the write from counting, then relock
+                    and reads of SUM, WINDOW and MARGIN. Last, a TARGET write
+                    and a WEIGHT write, each followed by reads of every SCORE,
+                    which keep the scores computed before the writes.
+gaps        16,832  Acquisition and release with 17% of cycles invalid, single
                     and in bursts of up to 12, carrying random data.
 resets      13,109  Release in progress, a core reset of 8 edges in continuous
                     traffic, then reprogramming and frame lock. The testbench
@@ -227,9 +249,11 @@ the E15 edge of the 256th counted entry, and release starts two edges later
 when the start beat is in the pilot beat.
 
 ==========  ===========  =========  ==========  =============  =======================
-Run         Frame lock   Resolved   Block lock  First release  Second acquisition
+Run         Frame lock   Resolved   Block lock  First release  Further steps
 ==========  ===========  =========  ==========  =============  =======================
-acquire     4037         12222      14290       14292
+acquire     4085         12270      14338       14340          decoy hit 3972, confirm
+                                                               failure 3980, pilot hit
+                                                               4021
 noise       1040         9225       11293       11295
 relock      1163         9348       11416       11419          loss 12051, frame 12158,
                                                                block 22411
@@ -242,9 +266,13 @@ slip        1038         9223       11291       11293          loss 11926, frame
 rotswitch   1093         9278       11346       11348          step 11648, unresolved
                                                                11678, block low 11683,
                                                                resolved 25662, block
-                                                               27730, release 27732
-regs        6139         14324      16392       16394          block 19149 after the
-                                                               SLICER write
+                                                               27730, release 27732,
+                                                               Y step 28132, unresolved
+                                                               28166, block low 28171
+regs        6138         14323      16391       16400          block 19156 after the
+                                                               SLICER write, block low
+                                                               21201 after the TARGET
+                                                               write
 gaps        2048         11847      14365       14367
 resets      1095         9280       11348       11350          reset at 11658, frame
                                                                lock 12708
@@ -305,3 +333,46 @@ core_rst_n falls and that beats offered at the first three edges after it
 rises are dropped. R8 needs a rotation other than 0, so it rests on the noise
 run, which holds X = 2 and Y = 3 for four windows. The workload holds rotation
 0, which cannot show it.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the runs above catch all 50 of the current draw. Some runs
+carry a test for one kind of mutant.
+
+================================================  ==========  ===============================================
+Mutant                                            Run         How it shows
+================================================  ==========  ===============================================
+CONFIRM failure that leaves the hunt counters     acquire     the pilot would hit five periods early and
+                                                              frame lock would come 40 edges early
+Hit taken outside HUNT                            acquire     the pilot's count of 5 stands while the decoy
+                                                              is in CONFIRM
+Top bit of a western lane count                   acquire,    beats with 16 western lanes of level 2 and of
+                                                  relock      level 1, read back in SUM, SCORE and BINS
+Score stages that reload in every cycle           regs        SCORE reads after the TARGET and WEIGHT writes
+Threshold bit 6                                   relock      T2 = 70
+Rotation misses of Y without a rotation switch    rotswitch   the Y step, which must stop release
+Open flag of candidate 0 set by a restart         regs        the second entry after the SLICER write
+================================================  ==========  ===============================================
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants below change no output for any input sequence, so they survive
+whenever they are drawn.
+
+- The open flag of a block (open_q) set instead of cleared by a restart, in
+  any candidate but candidate 0. A restart clears the counting flag of every
+  open block and of every score in flight, so an entry can count only if
+  every one of its blocks was opened after the last restart took effect. The
+  mutant changes the flag of one candidate's block, and it can make an entry
+  count only if that block was opened before the restart while every other
+  block of the entry was opened after it. The candidate's boundary beat must
+  then come before the boundary beats of all the others, and it must hold no
+  other boundary. The ten boundaries lie in ten consecutive amplitudes, so
+  they fall in one beat or in two adjacent beats, and only candidate 0 can be
+  alone in the earlier beat (p mod 8 = 0, with b(0) in lane 31 of the beat
+  before the pilot beat). The regs run covers that case. With the flag set
+  in candidate 1 every run passes, and with it set in candidate 0 the regs
+  run fails.

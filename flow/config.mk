@@ -46,6 +46,7 @@ export MACRO_ROWS_HALO_Y = 2
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
 export PLACE_DENSITY = 0.62
 # The improvement pass after legalization finds overlaps that the legalizer
 # did not leave and then stops (bad optional access), so it is skipped.

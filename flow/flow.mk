@@ -23,7 +23,7 @@ flow_inputs_synth = $(FLOW_PROJECT)/design.json $(FLOW_RTL) \
 flow_inputs_floorplan = $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/flow/floorplan.py \
   $(addprefix $(FLOW_PROJECT)/flow/,footprint.tcl macros.tcl pdn.tcl scan_swap.tcl)
 flow_inputs_place = $(FLOW_STAMPS)/floorplan \
-  $(addprefix $(FLOW_PROJECT)/flow/,slices.tcl scan_stitch.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/,slices.tcl scan_stitch.tcl place_connect.tcl)
 flow_inputs_cts = $(FLOW_STAMPS)/place \
   $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl)
 flow_inputs_route = $(FLOW_STAMPS)/cts
@@ -89,3 +89,4 @@ check-slices: $(FLOW_STAMPS)/place
 picture: $(FLOW_STAMPS)/place
 	PSA_ODB=$(FLOW_RESULTS)/3_place.odb PSA_PICTURE=$(FLOW_BUILD)/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_PROJECT)/flow/picture.tcl
+	convert $(FLOW_BUILD)/placed.png -resize 800x -colors 16 -strip $(FLOW_BUILD)/placed.png

@@ -15,6 +15,7 @@ OP_SPACING = 60
 QUIET_BEFORE = 140
 QUIET_AFTER = 60
 APPLY_DELAY = 30
+MINOR_COUNT = 17
 
 ZERO_BEAT = np.zeros(m.LANES, dtype=np.int16)
 UNKNOWN_LINE = "x " + "x" * 8 + " " + "x" * 64
@@ -27,19 +28,25 @@ def beat_hex(data):
 # transmitter and channel
 
 class Config:
-    def __init__(self, rng, position=None, offset=None, phase=None):
+    def __init__(self, rng, position=None, offset=None, phase=None, dominant=None,
+                 thresholds=None):
         t1 = int(rng.integers(10, 23))
         t2 = int(rng.integers(34, 51))
         t3 = int(rng.integers(62, 85))
-        self.thresholds = (t1, t2, t3)
+        self.thresholds = (t1, t2, t3) if thresholds is None else thresholds
         self.weights = [int(w) for w in rng.integers(1, 4, size=4)]
         share = rng.dirichlet([6, 5, 4, 3])
         targets = np.maximum(20, np.round(share * 252)).astype(int)
         targets[0] += 252 - targets.sum()
+        if dominant is not None:
+            targets = np.full(4, MINOR_COUNT)
+            targets[dominant] = 252 - 3 * MINOR_COUNT
         self.targets = [int(t) for t in targets]
         self.sequence = [int(s) for s in rng.integers(0, 16, size=m.SEQUENCE_LENGTH)]
         self.position = int(rng.integers(0, 64)) if position is None else position
-        self.offset = int(rng.integers(-8, 8)) if offset is None else offset
+        if offset is None:
+            offset = int(rng.integers(m.OFFSETS[0], m.OFFSETS[-1] + 1))
+        self.offset = offset
         self.phase = int(rng.integers(0, 64)) if phase is None else phase
         self.sum_limit = 64
         self.margin_limit = 48
@@ -203,6 +210,9 @@ class Bench:
         self.rotations = []
         self.extremes = {}
         self.full_windows = []
+        self.frame_state = m.HUNT
+        self.full_west = []
+        self.entry_flags = []
 
     @property
     def edge(self):
@@ -239,6 +249,22 @@ class Bench:
                 self.count_extremes(n - m.OUT_DELAY)
         self.rotations.append((self.core.resolver.rho_x, self.core.resolver.rho_y))
         self.track(n)
+
+    def watch_counts(self, n):
+        # boundary beats whose western half holds 16 lanes of one level
+        core = self.core
+        copy = core.candidates.copy
+        pos = core.frame_sync.pos
+        if copy.valid and not (copy.phase == pos // 8 and pos % 8 < 4):
+            beta, lam = m.boundaries(pos)
+            west = copy.levels[:16]
+            if (west == west[0]).all() and ((beta == copy.phase) & (lam >= 16)).any():
+                self.full_west.append((n, int(west[0])))
+
+        # score flags that the window sees at the next edge on an entry beat
+        slot = core.candidates.slots[3]
+        if slot.valid and slot.phase == (pos // 8 + 1) % m.PERIOD_BEATS:
+            self.entry_flags.append((n + 1, core.candidates.score_flag.copy()))
 
     def count_extremes(self, source):
         # released beats with -128 at the pins, by the rotation that ROT applied
@@ -278,6 +304,13 @@ class Bench:
                 and self.previous_total == m.WINDOW_VOTES - 1:
             self.windows += 1
         self.previous_total = core.resolver.total
+        fs = core.frame_sync
+        if fs.state == m.CONFIRM and self.frame_state == m.HUNT:
+            self.events.append((n, f"hit at {fs.pos}"))
+        if fs.state == m.HUNT and self.frame_state == m.CONFIRM:
+            self.events.append((n, "confirm failure"))
+        self.frame_state = fs.state
+        self.watch_counts(n)
         w = core.window
         if w.result_ready and w.fill == m.WINDOW_ENTRIES:
             self.full_windows.append((w.best, w.best_sum, w.margin))
@@ -370,7 +403,7 @@ class Bench:
 def full_reads():
     ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
     ops += [("R", m.ADDR_SUM + k) for k in range(m.CANDIDATES)]
-    ops += [("R", m.ADDR_SCORE + j) for j in range(m.CANDIDATES // 4)]
+    ops += [("R", m.ADDR_SCORE + j) for j in range((m.CANDIDATES + 3) // 4)]
     ops += [("R", m.ADDR_BINS + k) for k in range(m.CANDIDATES)]
     return ops
 
@@ -413,11 +446,11 @@ def start(bench, config):
 
 
 def new_bench(name, seed, beats, position=None, offset=None, phase="quick", noise=0.0,
-              rho=None, extremes=0.1, channel_extremes=0.05):
+              rho=None, extremes=0.1, channel_extremes=0.05, dominant=None, thresholds=None):
     bench = Bench(name, seed)
     if phase == "quick":
         phase = int(bench.rng.choice([0, 62, 63]))
-    config = Config(bench.rng, position, offset, phase)
+    config = Config(bench.rng, position, offset, phase, dominant, thresholds)
     tx = Transmitter(bench.rng, config, beats, noise, extremes, extremes)
     if rho is None:
         rho_x = int(bench.rng.integers(1, 4))
@@ -456,14 +489,57 @@ def hold_windows(bench, channel, windows):
 
 # cases
 
-def case_acquire(name, seed):
+def full_west_in_window(bench, level):
+    # the window about to be read holds boundary beats with a full western half
+    first = bench.edge - m.WINDOW_ENTRIES * m.PERIOD_BEATS
+    full = [n for n, seen in bench.full_west if n >= first and seen == level]
+    bench.check(len(full) >= 2, f"{len(full)} beats with 16 western lanes of level {level}")
+    return ("full_west", len(full), "level", level)
+
+
+def plant_decoy(tx, decoy, hit_period):
+    # The decoy copies the pilot until the period in which the pilot would hit,
+    # so it hits first, and then breaks the sequence by a quarter turn of X.
+    pilot = tx.config.position
+    periods = np.arange(hit_period - m.HUNT_MATCHES, hit_period + 2)
+    tx.data[64 * periods + decoy] = tx.data[64 * periods + pilot]
+    broken = 64 * periods[-1] + decoy
+    xi, xq = m.rotate(tx.data[broken, 0], tx.data[broken, 1], 1)
+    tx.data[broken, :2] = (xi, xq)
+
+    # the channel keeps the decoy's signs as it keeps a pilot's
+    tx.pilot[64 * periods + decoy] = True
+
+
+def case_acquire(name, seed, decoy=3):
     rng = np.random.default_rng(seed + 4)
-    offset = int(rng.choice([o for o in range(-8, 8) if not -4 <= o <= 0]))
-    bench, config, channel = new_bench(name, seed, 26000, phase=None, offset=offset)
+    offset = int(rng.choice([int(o) for o in m.OFFSETS if not -4 <= o <= 0]))
+
+    # period of the pilot's hit without the decoy
+    bench, config, channel = new_bench(name, seed, 26000, phase=None, offset=offset, dominant=2)
+    start(bench, config)
+    bench.traffic(channel, lambda b: b.core.frame_sync.state != m.HUNT, 20000)
+    hit_period = (channel.cursor - 1 - config.position) // 64
+    first_hit = bench.edge - 1
+
+    bench, config, channel = new_bench(name, seed, 26000, phase=None, offset=offset, dominant=2)
+    plant_decoy(channel.tx, decoy, hit_period)
     start(bench, config)
     acquire(bench, config, channel)
+    steps = [(n, text) for n, text in bench.events
+             if text.startswith("hit at") or text == "confirm failure"]
+    bench.check([text for _, text in steps[:3]] == [f"hit at {decoy}", "confirm failure",
+                                                     f"hit at {config.position}"],
+                f"frame sync steps {steps[:3]}")
+    beats_ahead = config.position // 8 - decoy // 8
+    bench.check(first_hit - steps[0][0] == beats_ahead, "decoy hit not in the pilot's hit period")
+    bench.check(steps[1][0] - steps[0][0] == m.PERIOD_BEATS, "confirm did not fail at once")
+    bench.check((steps[2][0] - steps[1][0]) // m.PERIOD_BEATS == m.HUNT_MATCHES - 1,
+                "pilot counter not restarted by the confirm failure")
+    full = full_west_in_window(bench, 2)
     bench.quiet_ops(full_reads())
-    return bench, config, []
+    return bench, config, [("decoy", decoy, "hit", steps[0][0], "failure", steps[1][0],
+                            "pilot_hit", steps[2][0]), full]
 
 
 def case_noise(name, seed, noise=0.02):
@@ -491,13 +567,15 @@ def case_noise(name, seed, noise=0.02):
 
 def case_relock(name, seed):
     bench, config, channel = new_bench(name, seed, 36000, position=int(
-        np.random.default_rng(seed + 4).integers(20, 64)), rho=(1, 2))
+        np.random.default_rng(seed + 4).integers(20, 64)), rho=(1, 2), dominant=1,
+        thresholds=(28, 70, 100))
     start(bench, config)
     acquire(bench, config, channel)
     drop = int(bench.rng.integers(5, bench.core.frame_sync.pos + 1))
     note = relock(bench, config, channel, drop, turn_x=1)
-    bench.quiet_ops(short_reads(bench))
-    return bench, config, [note]
+    full = full_west_in_window(bench, 1)
+    bench.quiet_ops(full_reads())
+    return bench, config, [note, full]
 
 
 def case_tie(name, seed, position):
@@ -508,7 +586,7 @@ def case_tie(name, seed, position):
     sums = bench.core.window.sums
     bench.check(len(set(int(s) for s in sums[m.PILOT_CLASS])) == 1, "pilot class sums differ")
     ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
-    ops += [("R", m.ADDR_SUM + k) for k in range(2, 11)]
+    ops += [("R", m.ADDR_SUM + k) for k in range(m.CANDIDATES)]
     bench.quiet_ops(ops)
     return bench, config, []
 
@@ -561,18 +639,33 @@ def case_rotswitch(name, seed):
     bench.traffic(channel, released_for(400), 4000)
     wrong = [e for e in bench.release_inputs if e >= step and bench.rotations[e][0] != channel.rho_x]
     bench.check(not wrong, f"released beats with the old rotation: {wrong[:3]}")
+
+    # phase step on Y, which the misses of Y alone must catch
+    channel.rho_y = (channel.rho_y + 1) % 4
+    step_y = bench.edge
+    bench.traffic(channel, lambda b: not b.core.window.lock, 200)
+    unresolved_y = min(n for n in bench.event_edges("rotation unresolved") if n >= step_y)
+    bench.check(unresolved_y - step_y <= m.ROTATION_MISSES * m.PERIOD_BEATS + 4,
+                f"Y unresolved only at {unresolved_y}")
+    bench.check(bench.core.resolver.resolved_x and not bench.core.resolver.resolved_y,
+                "Y step did not leave X alone resolved")
+    bench.run_edges(channel, 300)
+    late = [e for e in bench.release_inputs if e >= step_y]
+    bench.check(not late, f"beats after the Y step released: {late[:3]}")
+    bench.check(not bench.event_edges("frame loss"), "frame lock dropped")
     bench.quiet_ops(short_reads(bench))
-    return bench, config, [("step", step, "unresolved", unresolved, "last_old_release", last)]
+    return bench, config, [("step", step, "unresolved", unresolved, "last_old_release", last),
+                           ("step_y", step_y, "unresolved", unresolved_y)]
 
 
 def case_regs(name, seed):
-    bench, config, channel = new_bench(name, seed, 20000)
+    bench, config, channel = new_bench(name, seed, 20000, position=16, offset=-5)
     bench.reset(RESET_EDGES)
 
     # reset values, including unused addresses
     rw = sorted(m.RW_MASK)
     ops = [("R", a) for a in [m.ADDR_ID] + rw + [m.ADDR_STATUS, m.ADDR_WINDOW, m.ADDR_MARGIN]]
-    ops += [("R", a) for a in (0x20, 0x2F, 0x30, 0x3F, 0x44, 0x47, 0x70, 0x7F)]
+    ops += [("R", a) for a in (0x20, 0x29, 0x2A, 0x3F, 0x43, 0x47, 0x6A, 0x7F)]
     ops += [("R", a) for a in (0x05, 0x07, 0x13, 0x1F, 0x48, 0x5F, 0x80, 0xA7, 0xFF)]
 
     # read-write registers, unused bits read 0
@@ -598,8 +691,25 @@ def case_regs(name, seed):
     bench.quiet_ops([("W", m.ADDR_SLICER, config.slicer_word()), ("R", m.ADDR_STATUS),
                      ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)])
     bench.traffic(channel, lock_after(write), 6000)
+
+    # The winner is alone in its boundary beat, so its cut block alone keeps
+    # the second entry after the write from counting.
+    applied = bench.ops[-4][0] + APPLY_DELAY
+    flags = [f for n, f in bench.entry_flags if n > applied][:2]
+    bench.check(not flags[0].any() and not flags[1][0] and flags[1][1:].all(),
+                f"entry flags after the write {flags}")
+
     bench.traffic(channel, released_for(300), 4000)
     bench.quiet_ops(full_reads())
+
+    # scores keep the settings of their blocks' close
+    targets = [min(255, t + 9) for t in config.targets]
+    weights = [w % 15 + 1 for w in config.weights]
+    score_reads = [("R", m.ADDR_SCORE + j) for j in range((m.CANDIDATES + 3) // 4)]
+    bench.quiet_ops([("W", m.ADDR_TARGET, sum(t << (8 * j) for j, t in enumerate(targets)))]
+                    + score_reads
+                    + [("W", m.ADDR_WEIGHT, sum(w << (4 * j) for j, w in enumerate(weights)))]
+                    + score_reads)
     return bench, config, [("slicer_write", write)]
 
 

@@ -2,7 +2,7 @@ from collections import namedtuple
 
 import numpy as np
 
-CANDIDATES = 16
+CANDIDATES = 10
 LANES = 32
 SYMBOLS = 8
 PERIOD_BEATS = 8
@@ -729,12 +729,10 @@ class Core:
             return int(w.sums[k]) if k < CANDIDATES else 0
         if ADDR_SCORE <= address < ADDR_SCORE + 8:
             j = address - ADDR_SCORE
-            if 4 * j >= CANDIDATES:
-                return 0
-            group = range(4 * j, 4 * j + 4)
+            group = range(4 * j, min(4 * j + 4, CANDIDATES))
             if not all(c.scored_ever[k] for k in group):
                 return None
-            return sum(int(c.score[k]) << (8 * i) for i, k in enumerate(group))
+            return sum(int(c.score[k]) << (8 * (k - 4 * j)) for k in group)
         if ADDR_BINS <= address < ADDR_BINS + 32:
             k = address - ADDR_BINS
             if k >= CANDIDATES:

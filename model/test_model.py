@@ -88,6 +88,13 @@ def test_score_saturates():
 
 # tie rule and margin
 
+def candidate(offset):
+    return offset + m.CANDIDATES // 2
+
+
+ZERO = candidate(0)
+
+
 def sums_with(values, base=1000):
     sums = [base] * m.CANDIDATES
     for k, value in values.items():
@@ -96,37 +103,41 @@ def sums_with(values, base=1000):
 
 
 def test_pilot_class_tie_goes_to_offset_zero():
-    sums = sums_with({4: 0, 5: 0, 6: 0, 7: 0, 8: 0, 9: 30, 3: 40})
+    class_sums = {candidate(o): 0 for o in range(-4, 1)}
+    sums = sums_with(class_sums | {candidate(1): 30, candidate(-5): 40})
     best, best_sum, margin = m.best_and_margin(sums)
     assert m.OFFSETS[best] == 0
     assert (best_sum, margin) == (0, 30)
 
 
 def test_tie_nearest_zero_then_lower_index():
-    assert m.best_and_margin(sums_with({9: 5, 6: 5}))[0] == 9
-    assert m.best_and_margin(sums_with({3: 5, 13: 5}))[0] == 3
+    assert m.best_and_margin(sums_with({candidate(1): 5, candidate(-2): 5}))[0] == candidate(1)
+    assert m.best_and_margin(sums_with({candidate(-3): 5, candidate(3): 5}))[0] == candidate(-3)
 
 
 def test_margin_outside_pilot_class_counts_class_members():
-    sums = sums_with({12: 5, 11: 10, 4: 7, 5: 7, 6: 7, 7: 7, 8: 7})
+    sums = sums_with({candidate(o): 7 for o in range(-4, 1)} | {candidate(4): 5, candidate(3): 10})
     best, best_sum, margin = m.best_and_margin(sums)
-    assert (best, best_sum, margin) == (12, 5, 2)
+    assert (best, best_sum, margin) == (candidate(4), 5, 2)
 
 
 def test_margin_ignores_class_when_best_is_in_it():
-    sums = sums_with({8: 100, 4: 100, 7: 100, 9: 110, 0: 105})
+    sums = sums_with({ZERO: 100, candidate(-4): 100, candidate(-1): 100, candidate(1): 110,
+                      candidate(-5): 105})
     best, _, margin = m.best_and_margin(sums)
-    assert best == 8 and margin == 5
+    assert best == ZERO and margin == 5
 
 
 def test_boundaries_wrap_at_p63():
+    assert list(m.OFFSETS) == list(range(-5, 5))
     beta, lam = m.boundaries(63)
-    assert (beta[8], lam[8]) == (0, 0)
-    assert (beta[7], lam[7]) == (7, 31)
-    assert (beta[0], lam[0]) == (7, 24)
+    assert (beta[ZERO], lam[ZERO]) == (0, 0)
+    assert (beta[candidate(-1)], lam[candidate(-1)]) == (7, 31)
+    assert (beta[0], lam[0]) == (7, 27)
+    assert (beta[-1], lam[-1]) == (0, 4)
     beta, lam = m.boundaries(7)
-    assert (beta[8], lam[8]) == (1, 0)
-    assert (beta[4], lam[4]) == (0, 28)
+    assert (beta[ZERO], lam[ZERO]) == (1, 0)
+    assert (beta[candidate(-4)], lam[candidate(-4)]) == (0, 28)
 
 
 # frame sync
@@ -178,6 +189,40 @@ def test_hunt_slip_after_eight_periods():
     assert [h[4] for h in ends[:8]] == [1, 2, 3, 4, 5, 6, 7, 0]
     confirm = next(i for i, h in enumerate(history) if h[1] == m.CONFIRM)
     assert confirm // 8 == 13 and history[confirm][2] == 40
+
+
+def with_decoy(beats, decoy, last_copy):
+    # the decoy follows the pilot's quadrants up to period last_copy, then X turns
+    periods = {}
+    for index, (f, quadrants) in enumerate(beats):
+        periods.setdefault(index // 8, {})[f] = quadrants
+    out = []
+    for period, by_phase in sorted(periods.items()):
+        pilot = by_phase[21 // 8][21 % 8]
+        if period <= last_copy + 1:
+            turn = 1 if period == last_copy + 1 else 0
+            by_phase[decoy // 8][decoy % 8] = (pilot & 0xC) | ((pilot + turn) & 3)
+        out += [(f, by_phase[f]) for f in range(m.PERIOD_BEATS)]
+    return out
+
+
+def test_confirm_failure_restarts_hunt_counters():
+    rng = np.random.default_rng(1)
+    sequence = [int(s) for s in rng.integers(0, 16, size=64)]
+    beats = list(frame_stream(rng, sequence, 21, 0, 30))
+    history = run_frame_sync(m.FrameSync(), pilot_regs(sequence), beats)
+    hit = next(i for i, h in enumerate(history) if h[1] == m.CONFIRM) // 8
+
+    history = run_frame_sync(m.FrameSync(), pilot_regs(sequence),
+                             with_decoy(beats, 5, hit))
+    states = [(i, h[1], h[2]) for i, h in enumerate(history)]
+    first = next(i for i, state, _ in states if state == m.CONFIRM)
+    assert history[first][2] == 5 and first // 8 == hit
+    failure = next(i for i, state, _ in states[first:] if state == m.HUNT)
+    assert failure == first + 8
+    second = next(i for i, state, _ in states[failure:] if state == m.CONFIRM)
+    assert history[second][2] == 21
+    assert second // 8 == failure // 8 + m.HUNT_MATCHES - 1
 
 
 def test_vote_measures_rotation_and_loss_after_four_misses():
@@ -319,12 +364,12 @@ def test_window_sums_last_256_independent_of_memory():
 
 
 def test_window_lock_needs_full_window():
-    entries = [np.array([1] * 8 + [0] + [9] * 7)] * 256
+    entries = [np.array([1] * ZERO + [0] + [9] * (m.CANDIDATES - ZERO - 1))] * 256
     window = m.ScoreWindow()
     feed_window(window, entries[:255], limits=(0, 200))
     assert not window.lock and window.fill == 255
     feed_window(window, entries[:1], limits=(0, 200))
-    assert window.lock and window.kstar == 8 and window.margin == 256
+    assert window.lock and window.kstar == ZERO and window.margin == 256
 
 
 def test_window_restart_clears_everything():
@@ -337,7 +382,7 @@ def test_window_restart_clears_everything():
 
 # candidate blocks and restarts
 
-def candidate_closes(marker_beat, beats=40, pos=20, k=8):
+def candidate_closes(marker_beat, beats=40, pos=20, k=ZERO):
     array = m.CandidateArray()
     regs = SimpleNamespace(targets=lambda: np.array([63] * 4), weights=lambda: np.ones(4, int))
     closes = []
@@ -355,7 +400,7 @@ def candidate_closes(marker_beat, beats=40, pos=20, k=8):
 
 def test_block_open_across_restart_does_not_count():
     beta, _ = m.boundaries(20)
-    assert beta[8] == 2
+    assert beta[ZERO] == 2
     closes = candidate_closes(marker_beat=12)
     assert [flag for _, flag in closes] == [False, True, False, True, True]
     assert all(phase == 2 for phase, _ in closes)
@@ -416,7 +461,7 @@ def test_beats_in_flight_when_reset_acts_are_lost():
     assert not core.window.lock
 
 
-def locked_core(pos=20, best=8):
+def locked_core(pos=20, best=ZERO):
     core = powered_core()
     for _ in range(3):
         core.step(0, 1)
@@ -427,8 +472,8 @@ def locked_core(pos=20, best=8):
 
 
 def test_release_latency_and_start_beat():
-    core = locked_core(pos=20, best=8)
-    start = m.release_start(20, 8)
+    core = locked_core(pos=20, best=ZERO)
+    start = m.release_start(20, ZERO)
     assert start == 84
     inputs = {}
     outputs = []
@@ -471,7 +516,7 @@ def test_release_waits_for_start_beat_after_lock_rises():
         core.step(1, 1, beat(3))
         if core.outputs()[0]:
             phases.append(core.formatter.count - 1)
-    start = m.release_start(20, 8) // 32
+    start = m.release_start(20, ZERO) // 32
     assert phases[0] % 8 == start and len(phases) >= 4
 
 
@@ -525,3 +570,16 @@ def test_register_view():
     assert core.read(m.ADDR_ID) == 0x50534131
     assert core.read(0x05) == 0 and core.read(0x30) == 0 and core.read(0x47) == 0
     assert core.read(m.ADDR_STATUS) == 0
+
+
+def test_score_and_bins_read_zero_above_the_candidates():
+    core = powered_core()
+    core.candidates.scored_ever[:] = True
+    core.candidates.closed_ever[:] = True
+    core.candidates.score[:] = np.arange(m.CANDIDATES) + 0x10
+    last = (m.CANDIDATES - 1) // 4
+    expected = sum((0x10 + k) << (8 * (k - 4 * last)) for k in range(4 * last, m.CANDIDATES))
+    assert core.read(m.ADDR_SCORE + last) == expected
+    assert core.read(m.ADDR_SCORE + last + 1) == 0
+    assert core.read(m.ADDR_SUM + m.CANDIDATES) == 0
+    assert core.read(m.ADDR_BINS + m.CANDIDATES) == 0

@@ -1,5 +1,5 @@
 module painter_psa #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

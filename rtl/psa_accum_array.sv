@@ -1,5 +1,5 @@
 module psa_accum_array #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES = 10
 ) (
   input  logic                            clk,
   input  logic                            rst_n_sync,

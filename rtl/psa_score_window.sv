@@ -1,5 +1,5 @@
 module psa_score_window #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES = 10
 ) (
   input  logic                        clk,
   input  logic                        rst_n_sync,
@@ -67,9 +67,10 @@ module psa_score_window #(
   end
 
   // memory read and write
-  // A score memory word holds 8 x CANDIDATES bits. Counts above 16 put the
-  // upper scores in a second macro here, where the floorplan expects one
-  // 256-bit macro instead.
+  // An entry fills 8 x CANDIDATES bits of the 128-bit word. The spare write
+  // bits are tied to 0 and the spare read bits are left unused. More than 16
+  // candidates would need the second macro below, which the floorplan does
+  // not provide.
   logic [8:0]             fill_q;
   logic [7:0]             address_q;
   logic                   read_valid_q;

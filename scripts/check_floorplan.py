@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed painter_psa.
-
-Holds a placed DEF or database, and the flow's settings, to the floorplan and
-scan targets of the specification: utilization and outline, macro halos,
-pin edges and lane order, macro orientation and pin edge, scan chains and
-routing layers.
-"""
+"""Floorplan and scan targets of the placed painter_psa and the flow's settings."""
 
 import argparse
 import math

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Slice-site check: planned slice registers still on their sites.
-
-At least 98% of the registers that the slice script placed must lie within
-1 um of their planned sites. The design is a DEF or an OpenROAD database.
-"""
+"""Slice registers of a placed or routed painter_psa against their planned sites."""
 
 import argparse
 import math

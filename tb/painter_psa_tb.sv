@@ -421,7 +421,7 @@ module painter_psa_tb;
     int match_count;
     int source;
     match_count = 0;
-    source  = -1;
+    source      = -1;
     for (int m = n; m > n - 300 && m >= 0; m--) begin
       if (history_valid[m % HistoryDepth] && history_data[m % HistoryDepth] === sym_out_data) begin
         match_count++;

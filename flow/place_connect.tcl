@@ -1,0 +1,2 @@
+# repair buffers from placement join the supply nets
+global_connect
