@@ -88,5 +88,5 @@ check-slices: $(FLOW_STAMPS)/place
 
 picture: $(FLOW_STAMPS)/place
 	PSA_ODB=$(FLOW_RESULTS)/3_place.odb PSA_PICTURE=$(FLOW_BUILD)/placed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_PROJECT)/flow/picture.tcl
-	convert $(FLOW_BUILD)/placed.png -resize 800x -colors 16 -strip $(FLOW_BUILD)/placed.png
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
+	convert $(FLOW_BUILD)/placed.png -filter Box -resize 800x -colors 32 -strip $(FLOW_BUILD)/placed.png

@@ -1,5 +1,11 @@
-# Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl,
-# with PSA_ODB and PSA_PICTURE set. Supply wires are hidden, so the cells show.
+# Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,
+# with PSA_ODB and PSA_PICTURE set. Layers are hidden, so the cells show, and
+# the image is drawn at 0.2 um a pixel because smaller cells are not drawn.
 read_db $::env(PSA_ODB)
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} $::env(PSA_PICTURE)
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -resolution 0.2 -area $area $::env(PSA_PICTURE)
