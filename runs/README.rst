@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures at SS with the
+func SDC; before the clock tree they use ideal clocks and placement
+parasitics, and all rest on typical-only memory views, so they are estimates.
+
+====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
+Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   Ovfl  DRC        Cell area
+====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
+01    16 candidates            29f1998   synthesis  n/a      n/a     n/a       n/a   n/a        7,769 um2
+01    10 candidates            a47e48e   synthesis  n/a      n/a     n/a       n/a   n/a        5,730 um2
+02    10 candidates            a47e48e   placement  +95.4    0       not run   n/a   not run    55.2% util
+====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
+
+Records: r01_first_synthesis.rst (the candidate count), r02_placement.rst
+(placed timing and the supply connection). placed.png is the placed layout of
+run 02.
