@@ -11,8 +11,9 @@ Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   O
 01    16 candidates            29f1998   synthesis  n/a      n/a     n/a       n/a   n/a        7,769 um2
 01    10 candidates            a47e48e   synthesis  n/a      n/a     n/a       n/a   n/a        5,730 um2
 02    10 candidates            a47e48e   placement  +95.4    0       not run   n/a   not run    55.2% util
+03    stock clock tree         a47e48e   cts        -13.5    -21     -27.0 FF  n/a   not run    not read
 ====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 Records: r01_first_synthesis.rst (the candidate count), r02_placement.rst
-(placed timing and the supply connection). placed.png is the placed layout of
+(placed timing and the supply connection), r03_clock_tree.rst (the stock tree's skew). placed.png is the placed layout of
 run 02.
