@@ -41,8 +41,8 @@ First review
      - high
      - scan_en free in shift mode with input delays on both clocks; no chain
        ends on a synchronizer's first stage.
-     - ``signoff run --early`` in func and shift; scripts/check_floorplan.py
-       (chain ends)
+     - ``signoff run --early`` in func and shift (passes, run 02);
+       scripts/check_floorplan.py (chain ends)
    * - R4
      - With a two-flop synchronizer and synchronous reset, outputs move for
        cycles after the pin falls, beats after release are dropped, a write
@@ -89,25 +89,26 @@ First review
      - R90 turns the score memory's pins south.
      - medium
      - R270.
-     - scripts/check_floorplan.py (orientation and pin edge); first global
-       route (planned)
+     - scripts/check_floorplan.py (orientation and pin edge, passes in run
+       02); first global route (planned)
    * - R11
      - Four flat rings and the flat score memory do not fit the strip.
      - high
      - Rings upright in the middle band, rings 1 and 2 at the outer sides of
        their quarters, score memory flush above the south row.
-     - first floorplan and placement, with the layout picture in runs/
+     - run 02 and its layout picture (runs/placed.png)
    * - R12
      - The west end held 84% of its area at synthesis.
      - medium
      - About 45 um, sized from the unit areas.
-     - first placement's density map (runs/)
+     - run 02 (placed picture; the west end is not crowded)
    * - R13
      - A trunk fed from the west end misses sign-off's port skew at the IN and
        OUT rows by 30 to 50 ps.
      - high
      - An untapped feed to the middle and a balanced tree with equal branches.
-     - port skew after the first clock tree (planned)
+     - run 03: the stock tree gives 264 ps of skew, so the plan's tree is
+       still needed (open)
    * - R14
      - The rotated score memory's supply stripes run parallel to M5, and the
        stock macro grid leaves about half the positions unconnected.
@@ -125,7 +126,7 @@ First review
      - medium
      - Level registers shared by groups of candidates; about 150 to 200 flops
        a candidate.
-     - first synthesis count (runs/)
+     - run 01: about 185 flops a candidate at synthesis
    * - R17
      - The cells limit of 100,000 allows 150,000 at synthesis.
      - medium
