@@ -12,8 +12,9 @@ Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   O
 01    10 candidates            a47e48e   synthesis  n/a      n/a     n/a       n/a   n/a        5,730 um2
 02    10 candidates            a47e48e   placement  +95.4    0       not run   n/a   not run    55.2% util
 03    stock clock tree         a47e48e   cts        -13.5    -21     -27.0 FF  n/a   not run    not read
+04    first global route       a47e48e   grt        stopped  n/a     n/a       n/a   n/a        DRT-0073
 ====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 Records: r01_first_synthesis.rst (the candidate count), r02_placement.rst
-(placed timing and the supply connection), r03_clock_tree.rst (the stock tree's skew). placed.png is the placed layout of
+(placed timing and the supply connection), r03_clock_tree.rst (the stock tree's skew), r04_global_route.rst (pin access of the memories). placed.png is the placed layout of
 run 02.
