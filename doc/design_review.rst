@@ -90,7 +90,7 @@ First review
      - medium
      - R270.
      - scripts/check_floorplan.py (orientation and pin edge, passes in run
-       02); first global route (planned)
+       02); first global route fails pin access (run 04, S7)
    * - R11
      - Four flat rings and the flat score memory do not fit the strip.
      - high
@@ -189,3 +189,13 @@ Second review
        polarization unresolved, which restarts the window before any beat
        rotated the old way leaves the ring.
      - rotswitch
+   * - S7
+     - The score memory turned R270 cannot be reached by the router (run 04,
+       DRT-0073): its LEF obstructs M4 over the whole macro, the only via to
+       M4 is wider than the 24 nm pins, and after the turn the planar M4
+       access is a wrong-way wire.
+     - high
+     - Open. Candidates: two upright fakeram_256x64 memories for the score
+       history (six memories, needs a new review), or a taller core, which
+       the outline targets forbid.
+     - run 04; next global route

@@ -92,37 +92,6 @@ foreach name $west_pins {
   set y [expr {$y - $west_step}]
 }
 
-# The memories' pins are 24 nm squares on M4, reached by a via from M5. The
-# router finds no access point unless each pin's centre lies on an M5 track
-# (x) and an M4 track (y), so the site-grid position is moved by less than one
-# track pitch to put the first signal pin there; the pin pitch is a multiple
-# of both track pitches, so every pin follows.
-proc track_shift {block layer axis centre} {
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-  if {$axis eq "x"} {
-    lassign [$grid getGridPatternX 0] origin count step
-  } else {
-    lassign [$grid getGridPatternY 0] origin count step
-  }
-  set offset [expr {($centre - $origin) % $step}]
-  if {$offset > $step / 2} {
-    return [expr {$step - $offset}]
-  }
-  return [expr {-$offset}]
-}
-
-proc align_to_tracks {inst} {
-  set block [ord::get_db_block]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
-  }
-  set box [$iterm getBBox]
-  set dx [track_shift $block M5 x [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set dy [track_shift $block M4 y [expr {([$box yMin] + [$box yMax]) / 2}]]
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
-}
-
 # macros
 # Rings are told apart by their generate index. Each is fixed on the site
 # grid, so rows cut cleanly at its halo.
@@ -147,7 +116,6 @@ foreach entry $macros {
   set inst [lindex $found 0]
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  align_to_tracks $inst
   $inst setPlacementStatus FIRM
   utl::info FLW 902 "floorplan: $role [$inst getName] at $x $y $orient"
 }

@@ -1,5 +1,5 @@
-Run 04: first global route, pin access of the memories
-======================================================
+Run 04: first global route, pin access of the score memory
+==========================================================
 
 ``make -f flow/flow.mk route`` on the clock tree of run 03 stopped in the
 router's pin access, before any routing:
@@ -10,20 +10,29 @@ router's pin access, before any routing:
    [ERROR DRT-0073] No access point for u_score_window.u_sram.u_macro/rd_out[0] (fakeram_256x128).
    Error: global_route.tcl, 121 DRT-0073
 
-This is the case that the plan set out to prove at the first global route:
-the rotated score memory's pins are 24 nm squares on M4, reached by a via
-from M5. The floorplan had put the memory on the site grid, which left the
-centre of rd_out[0] at x = 87.000 um and y = 22.918 um. The M5 tracks lie at
-0.012 + n x 0.048 um and the M4 tracks at the same pitch in y, so the pin was
-24 nm off an M5 track and 10 nm off an M4 track, and no via fits inside it.
-The pin pitch (0.288 um) is six track pitches, so every pin of the edge was
-off by the same amount.
+This is the case that the plan set out to prove at the first global route,
+and it fails. The score memory's pins are 24 nm squares on M4 at one edge of
+the macro.
 
-Fix: ``flow/footprint.tcl`` now moves each memory by less than one track
-pitch after placing it, so that its first signal pin is centred on an M5 track
-and an M4 track. The score memory moved from (86.94, 6.21) to (86.928, 6.200)
-um, and rd_out[0] is now centred at (86.988, 22.908) um, on both tracks. The
-placement checks still pass and the placed WNS is +94.6 ps.
+First diagnosis and run. The floorplan had put the memory on the site grid,
+which left the centre of rd_out[0] 24 nm off an M5 track and 10 nm off an M4
+track. The memory was moved by less than one track pitch so that every pin was
+centred on both tracks, and the flow was run again from the floorplan
+(placement checks passed, placed WNS +94.6 ps). Pin access failed again with
+the same message, so the shift was taken out again.
 
-The routing run on the moved memories was in progress when this record was
-written; its overflow and pin access are not recorded here.
+Second diagnosis. The memory's LEF obstructs M1 to M4 over the whole macro,
+pins included. The only via down to M4, VIA45, has an M4 enclosure of 46 x
+24 nm, wider than the pin, so every via access overlaps the obstruction. The
+pins can only be reached by a planar M4 wire along the pin's own approach.
+Upright, that wire runs west into the pin along M4's preferred horizontal
+direction. Turned R270, the pins face north and the same wire would be a
+vertical, wrong-way M4 wire, which the router does not offer as an access
+point. The rotated memory is therefore unreachable as the plan placed it.
+
+The strip cannot grow in height (84 um against a 62.1 um core), so the memory
+cannot stand upright either. The candidates for the next run are a score
+history split over two fakeram_256x64 memories (16.72 x 42 um, upright, which
+changes the memory count from five to six and needs the plan reviewed again),
+or a wider core at a lower utilization, which the outline targets do not
+allow. No routing figure exists yet.
