@@ -21,7 +21,7 @@ centred on both tracks, and the flow was run again from the floorplan
 (placement checks passed, placed WNS +94.6 ps). Pin access failed again with
 the same message, so the shift was taken out again.
 
-Second diagnosis. The memory's LEF obstructs M1 to M4 over the whole macro,
+Second diagnosis, read from the memory's LEF and the technology LEF and not yet confirmed by a routing experiment. The memory's LEF obstructs M1 to M4 over the whole macro,
 pins included. The only via down to M4, VIA45, has an M4 enclosure of 46 x
 24 nm, wider than the pin, so every via access overlaps the obstruction. The
 pins can only be reached by a planar M4 wire along the pin's own approach.

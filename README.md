@@ -13,7 +13,7 @@ OpenROAD-flow-scripts as one level, `painter_psa`, with five SRAMs.
 *Placed layout of run 02 (257.9 x 64.3 um): the four ring memories upright in
 the middle band, the score memory turned R270 above the south row.*
 
-**Status: not signed off.** The design is placed, not routed. The RTL, the
+**Status: not signed off.** The design is placed, not routed, and the first global route is blocked by the score memory's pin access. The RTL, the
 reference model and the bench are complete at full size, and every check that
 runs before routing passes. The figures below come from commit a47e48e (RTL
 and flow) as run in runs 01 and 02, and from the bench and mutant runs of
@@ -50,8 +50,12 @@ Closed:
   passes in both modes.
 
 Open:
-- Clock tree (the balanced tree of the plan is not written yet; the stock tree
-  is used), routing, GDS and the whole sign-off run. Hold, port skew, IR drop,
+- The first global route stops in pin access (DRT-0073) on the score memory
+  turned R270: its M4 pins cannot be reached after the turn (runs/r04,
+  review case S7). The floorplan of the score history must change before any
+  routing.
+- Clock tree (the balanced tree of the plan is not written yet; the stock
+  tree gives 264 ps of skew, run 03), routing, GDS and the whole sign-off run. Hold, port skew, IR drop,
   power, DRC and LVS are therefore not measured.
 - Coverage and gate-level simulation have not been run through sign-off.
 - The outline is recomputed from each synthesis and is not frozen yet; RTL
