@@ -62,8 +62,8 @@ Open:
   freeze has not been declared.
 - The project's own scan shift simulation and four-state reset simulation are
   not written yet. A first try showed that Icarus 13 does not elaborate
-  psa_score_window (loop variables in array indices of a generate-free
-  always block), so that unit needs rewriting for it, or another four-state
+  psa_score_window (it rejects loop variables indexing a two-dimensional
+  packed array in an always_comb block), so that unit needs rewriting for it, or another four-state
   simulator is needed.
 - There is one level, so no flat-timing script is needed.
 
