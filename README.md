@@ -63,7 +63,7 @@ Open:
 - The project's own scan shift simulation and four-state reset simulation are
   not written yet. A first try showed that Icarus 13 does not elaborate
   psa_score_window (it rejects loop variables indexing a two-dimensional
-  packed array in an always_comb block), so that unit needs rewriting for it, or another four-state
+  array in an always_comb block), so that unit needs rewriting for it, or another four-state
   simulator is needed.
 - There is one level, so no flat-timing script is needed.
 
