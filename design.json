@@ -48,7 +48,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/psa_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},

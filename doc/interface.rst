@@ -80,7 +80,9 @@ Address    Name         Access  Fields                                         R
 
 Fields of SLICER, WEIGHT and TARGET above their widths read 0. Unused bits
 read 0. SUM, SCORE and BINS exist for k below CANDIDATES and read 0 above
-it.
+it. With the 8 candidates of Painter-PSA these are SUM[0] to SUM[7] (0x20
+to 0x27), SCORE[0] and SCORE[1] (0x40 and 0x41) and BINS[0] to BINS[7]
+(0x60 to 0x67).
 
 STATUS fields:
 

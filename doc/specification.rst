@@ -156,12 +156,13 @@ each bin fits in 8 bits. The predicted boundary is the amplitude after the
 pilot symbol, B = 4(p + 1) mod 256. Candidate k (0 to CANDIDATES - 1) has
 the offset o(k) = k - CANDIDATES/2 and starts its blocks at amplitude index
 b(k) = (B + o(k)) mod 256 of every period, which is beat phase
-beta(k) = b(k)/32 and lane lambda(k) = b(k) mod 32. Painter-PSA has 10
-candidates, so the offsets run from -5 to +4 and every boundary lies in the
-pilot beat or in the beat before or after it. The count is 10 because the
-first synthesis with 16 candidates gave 60,293 cells, and at about 2,900
-cells a candidate only 10 keep the placed block near its size target of
-about 50,000 cells.
+beta(k) = b(k)/32 and lane lambda(k) = b(k) mod 32. Painter-PSA has 8
+candidates, so the offsets run from -4 to +3 and the boundaries fill
+amplitudes 4p to 4p + 7. They all lie in the pilot beat, except for
+p mod 8 = 7, where offsets 0 to +3 fall in lanes 0 to 3 of the beat after
+it. The architecture accepts 8 to 24 candidates. Painter-PSA uses 8 because
+the score memory must stand upright in the 62 um strip, and only the 64-bit
+memory does.
 
 On the *boundary beat* of candidate k (phase beta(k)), the lanes below
 lambda(k) close the running block and the lanes from lambda(k) up open the
@@ -445,8 +446,7 @@ South row                   ring read stage, formatter and OUT registers, as
                             ordered bit slices over their pins
 West end (about 45 um)      register port, register file, synchronizers, frame
                             sync, quadrant resolver, around ring 0
-Score memory                centred directly above the south row, R270 so that
-                            its pins face north
+Score memory                upright, centred directly above the south row
 Score window logic          between the score memory's pins and the tiles
 Rings                       upright in the middle band, pins towards their lanes;
                             rings 0 and 3 near their quarter centres, rings 1 and
@@ -464,9 +464,9 @@ Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
 The ring needs 131 - 3 = 128 entries of 256 bits, so four 128 x 64 memories
-of one lane group each. The score history needs 8 x 10 = 80 bits a word and
-256 words, so it fits one 256 x 128 memory, whose 48 spare bits are written
-as 0. A stage has about 720 ps for logic and wire after
+of one lane group each. The score history needs 8 x 8 = 64 bits a word and
+256 words, which is exactly one 256 x 64 memory (16.72 x 42 um). A stage
+has about 720 ps for logic and wire after
 clock-to-output, setup, 27 ps of uncertainty and 5% derating, and a buffered
 wire across the whole strip takes about 250 ps, so every path that crosses
 the strip (level bus, configuration, pilot taps, lock to the formatter) is

@@ -48,8 +48,8 @@ their valid bits. The score memory is filled with random data at power-up and
 is never reset. The model never reads it while the fill counter is below 256,
 and a unit test shows that two different memory contents give the same sums.
 
-The model runs at about 6,000 edges a second, so the longest case (34,622
-edges) is generated in about 15 seconds. It needs Python 3.11 and numpy.
+The model runs at about 6,000 edges a second, so the longest case (34,623
+edges) is generated in about 16 seconds. It needs Python 3.11 and numpy.
 
 Interpretations
 ~~~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ Bench runs
 ==========  ======  ===========================================================
 Run         Edges   Content
 ==========  ======  ===========================================================
-acquire     16,641  Random p = 14, sequence phase, rotations X = 1, Y = 3 and
+acquire     16,341  Random p = 14, sequence phase, rotations X = 1, Y = 3 and
                     o_true = +1, with level 2 holding 201 levels of a block. A
                     decoy at position 3 copies the pilot through the six
                     periods that bring the pilot's own hit, hits first (its
@@ -198,20 +198,20 @@ acquire     16,641  Random p = 14, sequence phase, rotations X = 1, Y = 3 and
                     so the pilot hits five periods after the failure. About
                     600 cycles of release, then reads of STATUS, WINDOW,
                     MARGIN, every SUM, SCORE and BINS.
-noise       34,563  As acquire with 2% of the data amplitudes moved one level
-                    across a threshold (limits 3326 and 40). Rotations X = 2,
+noise       34,623  As acquire with 2% of the data amplitudes moved one level
+                    across a threshold (limits 3383 and 17). Rotations X = 2,
                     Y = 3 held for four vote windows with one switch.
-relock      24,714  Level 1 holding 201 levels of a block and thresholds 28, 70
+relock      24,414  Level 1 holding 201 levels of a block and thresholds 28, 70
                     and 100. Lock and release, then 41 symbols dropped and X
                     turned by a quarter at once. Frame loss, relock at the new
                     position, a full vote and block lock again, then reads of
                     every SUM, SCORE and BINS.
-tie7        12,869  p = 7 with the true boundary at offset 0. The pilot class
-                    ties and candidate 5 (offset 0) wins, margin taken outside
+tie7        12,749  p = 7 with the true boundary at offset 0. The pilot class
+                    ties and candidate 4 (offset 0) wins, margin taken outside
                     the class.
-tie63       12,876  The same with p = 63, where the boundaries wrap across the
+tie63       12,756  The same with p = 63, where the boundaries wrap across the
                     period.
-neg128      23,111  -128 and 0 in every component at a high rate. Acquisition
+neg128      23,171  -128 and 0 in every component at a high rate. Acquisition
                     with X = 1, Y = 3, then a drop to a new position with
                     X = 2, Y = 0. Released data compared bit-exactly.
 slip        23,514  One symbol dropped after block lock. Frame loss, relock at
@@ -226,16 +226,19 @@ rotswitch   29,033  After block lock X turns from 3 to 0 and stays, without
                     Then Y turns by a quarter, and the misses of Y alone make
                     it unresolved and restart the window before any beat
                     offered after that step is released.
-regs        21,647  Reset values, all RW registers written with ones and read
+regs        21,213  Reset values, all RW registers written with ones and read
                     back, writes to RO and unlisted addresses ignored. With
-                    p = 16 and o_true = -5 the winner (candidate 0) is alone in
-                    its boundary beat. After lock, a SLICER write just after
-                    the winner opens a block, so that its cut block alone keeps
-                    the second entry after the write from counting, then relock
-                    and reads of SUM, WINDOW and MARGIN. Last, a TARGET write
-                    and a WEIGHT write, each followed by reads of every SCORE,
-                    which keep the scores computed before the writes.
-gaps        16,832  Acquisition and release with 17% of cycles invalid, single
+                    p = 23 and o_true = +3 the boundaries of offsets -4 to -1
+                    lie in the pilot beat and those of offsets 0 to +3, the
+                    winner (candidate 7) among them, in the entry beat. After
+                    lock, a SLICER write just after the winner opens a block.
+                    The first entry after the write holds the cut block of
+                    every candidate and does not count, and the next entry
+                    counts. Then relock and reads of SUM, WINDOW and MARGIN.
+                    Last, a TARGET write and a WEIGHT write, each followed by
+                    reads of every SCORE, which keep the scores computed
+                    before the writes.
+gaps        16,532  Acquisition and release with 17% of cycles invalid, single
                     and in bursts of up to 12, carrying random data.
 resets      13,109  Release in progress, a core reset of 8 edges in continuous
                     traffic, then reprogramming and frame lock. The testbench
@@ -255,7 +258,7 @@ acquire     4085         12270      14338       14340          decoy hit 3972, c
                                                                failure 3980, pilot hit
                                                                4021
 noise       1040         9225       11293       11295
-relock      1163         9348       11416       11419          loss 12051, frame 12158,
+relock      1163         9348       11416       11418          loss 12051, frame 12158,
                                                                block 22411
 tie7        1092         9277       11345       11348
 tie63       1099         9284       11352       11355
@@ -263,15 +266,15 @@ neg128      1098         9283       11351       11353          loss 11786, frame
                                                                block 22148
 slip        1038         9223       11291       11293          loss 11926, frame 12038,
                                                                block 22291
-rotswitch   1093         9278       11346       11348          step 11648, unresolved
+rotswitch   1093         9278       11346       11349          step 11649, unresolved
                                                                11678, block low 11683,
                                                                resolved 25662, block
-                                                               27730, release 27732,
-                                                               Y step 28132, unresolved
+                                                               27730, release 27733,
+                                                               Y step 28133, unresolved
                                                                28166, block low 28171
-regs        6138         14323      16391       16400          block 19156 after the
+regs        6138         14323      16391       16394          block 19148 after the
                                                                SLICER write, block low
-                                                               21201 after the TARGET
+                                                               20887 after the TARGET
                                                                write
 gaps        2048         11847      14365       14367
 resets      1095         9280       11348       11350          reset at 11658, frame
@@ -338,8 +341,9 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and the runs above catch all 50 of the current draw. Some runs
-carry a test for one kind of mutant.
+control logic, and the runs above catch 49 of the 50 of the current draw. The
+survivor is of a kind listed under Surviving mutants. Some runs carry a test
+for one kind of mutant.
 
 ================================================  ==========  ===============================================
 Mutant                                            Run         How it shows
@@ -353,7 +357,6 @@ Top bit of a western lane count                   acquire,    beats with 16 west
 Score stages that reload in every cycle           regs        SCORE reads after the TARGET and WEIGHT writes
 Threshold bit 6                                   relock      T2 = 70
 Rotation misses of Y without a rotation switch    rotswitch   the Y step, which must stop release
-Open flag of candidate 0 set by a restart         regs        the second entry after the SLICER write
 ================================================  ==========  ===============================================
 
 Surviving mutants
@@ -363,16 +366,25 @@ The mutants below change no output for any input sequence, so they survive
 whenever they are drawn.
 
 - The open flag of a block (open_q) set instead of cleared by a restart, in
-  any candidate but candidate 0. A restart clears the counting flag of every
-  open block and of every score in flight, so an entry can count only if
-  every one of its blocks was opened after the last restart took effect. The
-  mutant changes the flag of one candidate's block, and it can make an entry
-  count only if that block was opened before the restart while every other
-  block of the entry was opened after it. The candidate's boundary beat must
-  then come before the boundary beats of all the others, and it must hold no
-  other boundary. The ten boundaries lie in ten consecutive amplitudes, so
-  they fall in one beat or in two adjacent beats, and only candidate 0 can be
-  alone in the earlier beat (p mod 8 = 0, with b(0) in lane 31 of the beat
-  before the pilot beat). The regs run covers that case. With the flag set
-  in candidate 1 every run passes, and with it set in candidate 0 the regs
-  run fails.
+  any candidate. A restart clears the counting flag of every open block and of
+  every score in flight, so an entry can count only if every one of its blocks
+  was opened after the last restart took effect. The mutant changes the flag
+  of one candidate's block, and it can make an entry count only if that block
+  was opened before the restart while every other block of the entry was
+  opened after it. The candidate's boundary beat must then come before the
+  boundary beats of all the others, and it must hold no other boundary. The
+  eight boundaries lie in amplitudes 4p to 4p + 7. They all fall in the pilot
+  beat, or for p mod 8 = 7 four of them in the pilot beat and four in the beat
+  after it, so no candidate is ever alone in its boundary beat. With the flag
+  set in candidate 0, 4 or 7 every run passes. With it set in every candidate,
+  every run but gaps fails.
+- A compare bit of argmin stage 1 (beats) stuck at 0 or 1 in the row of a
+  pilot class member that ranks behind another class member of its group of
+  four, unless the stuck bit is the row's only comparison with such a member.
+  Ranks alternate outwards from offset 0 (0, -1, +1, -2, +2, -3, +3, -4), so
+  these are the rows of offsets -1 and -2 in group 0 and of offset -4 in
+  group 1. The sums of the pilot class are always equal, so the row's strict
+  comparison with a class member of lower rank is never true, and the win
+  flag of the row stays 0 whatever the stuck bit holds. Mutant 28 of the
+  current draw (beats[14] of group 0, offset -2 against offset +1) is of this
+  kind.

@@ -13,13 +13,14 @@ UTILIZATION = 0.52
 ASPECT = 4.0
 ROW = 0.27
 SITE = 0.054
+M4_PITCH = 0.048
 MARGIN = 1.08
 HALO = 2.0
 NORTH_ROW = 4.0
-SOUTH_ROW = 3.0
+SOUTH_ROW = 2.4
 WEST_END_SHARE = 45.0 / 240.0
 LANES = 32
-SCORE_MACRO = "fakeram_256x128"
+SCORE_MACRO = "fakeram_256x64"
 RING_MACRO = "fakeregfile_128x64"
 FLOP_WIDTH = 1.35
 TILE_REGISTERS = 108
@@ -36,6 +37,13 @@ def snap(value, step):
 
 def snap_down(value, step):
     return round(math.floor(value / step + 1e-9) * step, 3)
+
+
+def on_pin_track(value):
+    # memory pins sit 0.060 + 0.288 k above the macro origin and the M4 tracks
+    # 0.012 + 0.048 n above the die's, so a macro on a 0.048 step of the die
+    # has every pin centred on a track
+    return round(math.ceil((MARGIN + value) / M4_PITCH - 1e-9) * M4_PITCH - MARGIN, 3)
 
 
 def macro_size(name):
@@ -100,16 +108,17 @@ def plan(build):
     die_width = round(core_width + 2 * MARGIN, 3)
     die_height = round(core_height + 2 * MARGIN, 3)
 
-    # score memory, turned R270 so that its pins face north, above the south row
+    # score memory upright in the middle of the strip, above the south row,
+    # with its pins facing west towards the score window logic
     score_width, score_height = macro_size(SCORE_MACRO)
-    score_x = snap(core_width / 2 - score_height / 2, SITE)
-    score_y = snap(SOUTH_ROW + HALO, ROW)
+    score_x = snap(core_width / 2 - score_width / 2, SITE)
+    score_y = on_pin_track(SOUTH_ROW + HALO)
 
     # rings upright in the middle band, pins towards their own lanes
     ring_width, ring_height = macro_size(RING_MACRO)
     band_low = SOUTH_ROW
     band_high = core_height - NORTH_ROW
-    ring_y = snap((band_low + band_high) / 2 - ring_height / 2, ROW)
+    ring_y = on_pin_track((band_low + band_high) / 2 - ring_height / 2)
     quarter = core_width / 4
     ring_x = [
         quarter / 2 - ring_width / 2,
@@ -120,12 +129,12 @@ def plan(build):
     ring_orient = ["MY", "MY", "R0", "R0"]
     rings = [(snap(x, SITE), ring_y, o) for x, o in zip(ring_x, ring_orient)]
 
-    score_east = score_x + score_height + HALO
+    score_east = score_x + score_width + HALO
     score_west = score_x - HALO
     for index in (1, 2):
         x = rings[index][0]
         if x + ring_width + HALO > score_west and x - HALO < score_east:
-            if ring_y - HALO < score_y + score_width + HALO:
+            if ring_y - HALO < score_y + score_height + HALO:
                 raise SystemExit(f"ring {index} overlaps the score memory")
 
     # candidate tiles from the west end to the east edge, slices above the rings
@@ -137,8 +146,8 @@ def plan(build):
     tile_rows = math.ceil(TILE_REGISTERS / tile_columns)
     tile_top = snap_down(core_height - NORTH_ROW - 2 * ROW, ROW)
     tile_bottom = round(tile_top - tile_rows * ROW, 3)
-    if tile_bottom < ring_y + ring_height + HALO:
-        raise SystemExit("candidate slices do not fit between the rings and the north row")
+    if tile_bottom < max(ring_y + ring_height, score_y + score_height) + HALO:
+        raise SystemExit("candidate slices do not fit between the memories and the north row")
 
     lane_pitch = core_width / LANES
     lane_columns = int(lane_pitch // FLOP_WIDTH)
@@ -171,7 +180,7 @@ def plan(build):
         "west_end": west_end,
         "score_x": round(origin + score_x, 3),
         "score_y": round(origin + score_y, 3),
-        "score_orient": "R270",
+        "score_orient": "R0",
         "candidates": count,
         "tile_width": round(tile_width, 4),
         "tile_columns": tile_columns,

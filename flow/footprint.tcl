@@ -95,7 +95,7 @@ foreach name $west_pins {
 # macros
 # Rings are told apart by their generate index. Each is fixed on the site
 # grid, so rows cut cleanly at its halo.
-set macros [list [list score fakeram_256x128 {}]]
+set macros [list [list score fakeram_256x64 {}]]
 foreach index {0 1 2 3} {
   lappend macros [list ring$index fakeregfile_128x64 [format {g_ring\\?\[%d\\?\]} $index]]
 }

@@ -21,20 +21,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# ring memories, upright
+# memories, upright
 # Their M4 supply stripes run east to west, so M5 stripes cross them directly.
-define_pdn_grid -name ring -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x64} \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid ring -layers {M4 M5}
-add_pdn_connect -grid ring -layers {M5 M6}
-
-# score memory, turned R270
-# Its M4 stripes now run north to south, parallel to M5, so M6 stripes cross
-# them and join them with stacked vias.
-define_pdn_grid -name score -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid score -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid score -layers {M4 M6}
-add_pdn_connect -grid score -layers {M5 M6}
-add_pdn_connect -grid score -layers {M6 M7} -cut_pitch 0.078
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}

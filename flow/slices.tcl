@@ -141,13 +141,13 @@ for {set lane 0} {$lane < $::plan(lanes)} {incr lane} {
 }
 
 # OUT lanes over the south pins
-# Five registers a row: the eight data bits, then the lane's start flag.
-set lane_slot [expr {$lane_pitch / 5}]
+# Three registers a row: the eight data bits, then the lane's start flag.
+set lane_slot [expr {$lane_pitch / 3}]
 for {set lane 0} {$lane < $::plan(lanes)} {incr lane} {
   set quarter [expr {$lane / 8}]
   for {set k 0} {$k < 9} {incr k} {
-    set x [expr {$core_x0 + $lane * $lane_pitch + ($k % 5) * $lane_slot}]
-    set y [expr {$core_y0 + ($k / 5) * $row_height}]
+    set x [expr {$core_x0 + $lane * $lane_pitch + ($k % 3) * $lane_slot}]
+    set y [expr {$core_y0 + ($k / 3) * $row_height}]
     if {$k < 8} {
       set bit [expr {($lane % 8) * 8 + $k}]
       set inst [register "u_formatter.g_quarter\[$quarter\].out_data_q\[$bit\]"]

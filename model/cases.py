@@ -410,7 +410,8 @@ def full_reads():
 
 def short_reads(bench):
     best = bench.core.window.kstar
-    near = sorted({k for k in (best - 1, best, best + 1, 3, 9) if 0 <= k < m.CANDIDATES})
+    picks = (best - 1, best, best + 1, m.CANDIDATES // 2 - 2, m.CANDIDATES - 1)
+    near = sorted({k for k in picks if 0 <= k < m.CANDIDATES})
     ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
     return ops + [("R", m.ADDR_SUM + k) for k in near]
 
@@ -659,13 +660,16 @@ def case_rotswitch(name, seed):
 
 
 def case_regs(name, seed):
-    bench, config, channel = new_bench(name, seed, 20000, position=16, offset=-5)
+    bench, config, channel = new_bench(name, seed, 20000, position=23, offset=3)
     bench.reset(RESET_EDGES)
 
     # reset values, including unused addresses
     rw = sorted(m.RW_MASK)
     ops = [("R", a) for a in [m.ADDR_ID] + rw + [m.ADDR_STATUS, m.ADDR_WINDOW, m.ADDR_MARGIN]]
-    ops += [("R", a) for a in (0x20, 0x29, 0x2A, 0x3F, 0x43, 0x47, 0x6A, 0x7F)]
+    last = m.ADDR_SUM + m.CANDIDATES - 1
+    above = (m.ADDR_SUM + m.CANDIDATES, m.ADDR_SCORE + (m.CANDIDATES + 3) // 4,
+             m.ADDR_BINS + m.CANDIDATES)
+    ops += [("R", a) for a in (m.ADDR_SUM, last, above[0], 0x3F, above[1], 0x47, above[2], 0x7F)]
     ops += [("R", a) for a in (0x05, 0x07, 0x13, 0x1F, 0x48, 0x5F, 0x80, 0xA7, 0xFF)]
 
     # read-write registers, unused bits read 0
@@ -683,8 +687,10 @@ def case_regs(name, seed):
     acquire(bench, config, channel, release=300)
 
     # slicer write right after the winning candidate opened a block
+    pilot_beat = bench.core.frame_sync.pos // 8
+    best = bench.core.window.kstar
     beta, _ = m.boundaries(bench.core.frame_sync.pos)
-    phase = int(beta[bench.core.window.kstar])
+    phase = int(beta[best])
     bench.traffic(channel, lambda b: b.core.ingress.in_valid and b.core.ingress.in_phase == phase,
                   16)
     write = bench.edge
@@ -692,12 +698,22 @@ def case_regs(name, seed):
                      ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)])
     bench.traffic(channel, lock_after(write), 6000)
 
-    # The winner is alone in its boundary beat, so its cut block alone keeps
-    # the second entry after the write from counting.
+    # the first boundary of a candidate after the write closes its cut block,
+    # so its score counts from its second boundary on
+    def beats_after_write(f):
+        return (f - phase - 1) % m.PERIOD_BEATS + 1
+
+    first_entry = beats_after_write((pilot_beat + 1) % m.PERIOD_BEATS)
+    entries = [first_entry + m.PERIOD_BEATS * i for i in range(3)]
+    expected = [np.array([e - beats_after_write(b) >= m.PERIOD_BEATS for b in beta])
+                for e in entries]
     applied = bench.ops[-4][0] + APPLY_DELAY
-    flags = [f for n, f in bench.entry_flags if n > applied][:2]
-    bench.check(not flags[0].any() and not flags[1][0] and flags[1][1:].all(),
-                f"entry flags after the write {flags}")
+    flags = [f for n, f in bench.entry_flags if n > applied][:3]
+    bench.check(len(flags) == 3 and all(np.array_equal(f, x) for f, x in zip(flags, expected)),
+                f"entry flags after the write {flags}, expected {expected}")
+    cut = next(i for i, e in enumerate(entries) if e >= beats_after_write(beta[best]))
+    bench.check(not flags[cut][best] and flags[cut + 1].all(),
+                f"entry {cut} after the write, which holds the winner's cut block, counted")
 
     bench.traffic(channel, released_for(300), 4000)
     bench.quiet_ops(full_reads())

@@ -2,7 +2,7 @@ from collections import namedtuple
 
 import numpy as np
 
-CANDIDATES = 10
+CANDIDATES = 8
 LANES = 32
 SYMBOLS = 8
 PERIOD_BEATS = 8

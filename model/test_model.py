@@ -89,6 +89,7 @@ def test_score_saturates():
 # tie rule and margin
 
 def candidate(offset):
+    assert m.OFFSETS[0] <= offset <= m.OFFSETS[-1]
     return offset + m.CANDIDATES // 2
 
 
@@ -104,7 +105,7 @@ def sums_with(values, base=1000):
 
 def test_pilot_class_tie_goes_to_offset_zero():
     class_sums = {candidate(o): 0 for o in range(-4, 1)}
-    sums = sums_with(class_sums | {candidate(1): 30, candidate(-5): 40})
+    sums = sums_with(class_sums | {candidate(1): 30, candidate(3): 40})
     best, best_sum, margin = m.best_and_margin(sums)
     assert m.OFFSETS[best] == 0
     assert (best_sum, margin) == (0, 30)
@@ -116,25 +117,25 @@ def test_tie_nearest_zero_then_lower_index():
 
 
 def test_margin_outside_pilot_class_counts_class_members():
-    sums = sums_with({candidate(o): 7 for o in range(-4, 1)} | {candidate(4): 5, candidate(3): 10})
+    sums = sums_with({candidate(o): 7 for o in range(-4, 1)} | {candidate(3): 5, candidate(2): 10})
     best, best_sum, margin = m.best_and_margin(sums)
-    assert (best, best_sum, margin) == (candidate(4), 5, 2)
+    assert (best, best_sum, margin) == (candidate(3), 5, 2)
 
 
 def test_margin_ignores_class_when_best_is_in_it():
     sums = sums_with({ZERO: 100, candidate(-4): 100, candidate(-1): 100, candidate(1): 110,
-                      candidate(-5): 105})
+                      candidate(3): 105})
     best, _, margin = m.best_and_margin(sums)
     assert best == ZERO and margin == 5
 
 
 def test_boundaries_wrap_at_p63():
-    assert list(m.OFFSETS) == list(range(-5, 5))
+    assert list(m.OFFSETS) == list(range(-4, 4))
     beta, lam = m.boundaries(63)
     assert (beta[ZERO], lam[ZERO]) == (0, 0)
     assert (beta[candidate(-1)], lam[candidate(-1)]) == (7, 31)
-    assert (beta[0], lam[0]) == (7, 27)
-    assert (beta[-1], lam[-1]) == (0, 4)
+    assert (beta[0], lam[0]) == (7, 28)
+    assert (beta[-1], lam[-1]) == (0, 3)
     beta, lam = m.boundaries(7)
     assert (beta[ZERO], lam[ZERO]) == (1, 0)
     assert (beta[candidate(-4)], lam[candidate(-4)]) == (0, 28)
@@ -364,7 +365,10 @@ def test_window_sums_last_256_independent_of_memory():
 
 
 def test_window_lock_needs_full_window():
-    entries = [np.array([1] * ZERO + [0] + [9] * (m.CANDIDATES - ZERO - 1))] * 256
+    entry = np.full(m.CANDIDATES, 9)
+    entry[:candidate(1) + 1] = 1
+    entry[ZERO] = 0
+    entries = [entry] * 256
     window = m.ScoreWindow()
     feed_window(window, entries[:255], limits=(0, 200))
     assert not window.lock and window.fill == 255

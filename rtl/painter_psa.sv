@@ -1,5 +1,5 @@
 module painter_psa #(
-  parameter int CANDIDATES = 10
+  parameter int CANDIDATES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,5 +1,5 @@
 module psa_regs #(
-  parameter int CANDIDATES = 10
+  parameter int CANDIDATES = 8
 ) (
   input  logic                            clk,
   input  logic                            rst_n_sync,

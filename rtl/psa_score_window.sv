@@ -1,5 +1,5 @@
 module psa_score_window #(
-  parameter int CANDIDATES = 10
+  parameter int CANDIDATES = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n_sync,
@@ -42,7 +42,8 @@ module psa_score_window #(
   localparam int GROUPS = (CANDIDATES + 3) / 4;
   localparam int LEVELS = tree_levels(CANDIDATES);
   localparam int LEAVES = 1 << LEVELS;
-  localparam int BANKS = (CANDIDATES + 15) / 16;
+  localparam int WORD = CANDIDATES <= 8 ? 64 : 128;
+  localparam int BANKS = (8 * CANDIDATES + WORD - 1) / WORD;
 
   logic rst;
 
@@ -67,8 +68,8 @@ module psa_score_window #(
   end
 
   // memory read and write
-  // An entry fills 8 x CANDIDATES bits of the 128-bit word. The spare write
-  // bits are tied to 0 and the spare read bits are left unused. More than 16
+  // An entry fills 8 x CANDIDATES bits of the memory word. Spare write bits
+  // are tied to 0 and spare read bits are left unused. More than 16
   // candidates would need the second macro below, which the floorplan does
   // not provide.
   logic [8:0]             fill_q;
@@ -78,30 +79,34 @@ module psa_score_window #(
   logic                   old_valid_q;
   logic                   read_now;
   logic                   write_now;
-  logic [BANKS*128-1:0]   entry_word;
-  logic [BANKS*128-1:0]   read_word;
+  logic [BANKS*WORD-1:0]   entry_word;
+  logic [BANKS*WORD-1:0]   read_word;
 
   assign read_now = entry_valid_q && fill_q[8];
   assign write_now = read_valid_q;
-  assign entry_word = (BANKS * 128)'(entry_q);
+  assign entry_word = (BANKS * WORD)'(entry_q);
 
-  psa_sram_score u_sram (
+  psa_sram_score #(
+    .WIDTH(WORD)
+  ) u_sram (
     .clk(clk),
     .chip_enable(read_now || write_now),
     .write_enable(write_now),
     .address(address_q),
-    .write_data(entry_word[127:0]),
-    .read_data(read_word[127:0])
+    .write_data(entry_word[WORD-1:0]),
+    .read_data(read_word[WORD-1:0])
   );
 
   if (BANKS > 1) begin : g_upper
-    psa_sram_score u_sram (
+    psa_sram_score #(
+      .WIDTH(WORD)
+    ) u_sram (
       .clk(clk),
       .chip_enable(read_now || write_now),
       .write_enable(write_now),
       .address(address_q),
-      .write_data(entry_word[255:128]),
-      .read_data(read_word[255:128])
+      .write_data(entry_word[2*WORD-1:WORD]),
+      .read_data(read_word[2*WORD-1:WORD])
     );
   end
 
@@ -191,26 +196,30 @@ module psa_score_window #(
     end
   end
 
+  // The compare matrices are built in generate loops, because Icarus takes a
+  // variable index only in the last dimension of a packed array.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [3:0][3:0] not_above;
+    logic [3:0][3:0] beats;
     logic [3:0]      wins;
 
+    for (genvar i = 0; i < 4; i++) begin : g_row
+      for (genvar j = 0; j < 4; j++) begin : g_column
+        assign not_above[i][j] = ranked_sums[4 * group + i] <= ranked_sums[4 * group + j];
+
+        if (j > i) begin : g_later
+          assign beats[i][j] = not_above[i][j];
+        end else if (j < i) begin : g_earlier
+          assign beats[i][j] = !not_above[j][i];
+        end else begin : g_same
+          assign beats[i][j] = 1'b1;
+        end
+      end
+
+      assign wins[i] = &beats[i];
+    end
+
     always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        for (int j = 0; j < 4; j++) begin
-          not_above[i][j] = ranked_sums[4 * group + i] <= ranked_sums[4 * group + j];
-        end
-      end
-      for (int i = 0; i < 4; i++) begin
-        wins[i] = 1'b1;
-        for (int j = 0; j < 4; j++) begin
-          if (j > i) begin
-            wins[i] = wins[i] && not_above[i][j];
-          end else if (j < i) begin
-            wins[i] = wins[i] && !not_above[j][i];
-          end
-        end
-      end
       group_sum[group] = '0;
       group_index[group] = '0;
       for (int i = 0; i < 4; i++) begin
@@ -240,28 +249,32 @@ module psa_score_window #(
   // argmin stage 2
   // The lock threshold of every group winner is formed beside the compare.
   logic [GROUPS-1:0][GROUPS-1:0] group_not_above;
+  logic [GROUPS-1:0][GROUPS-1:0] group_beats;
   logic [GROUPS-1:0]             group_wins;
   logic [GROUPS-1:0][16:0]       group_threshold;
   logic [4:0]                    winner_index;
   logic [15:0]                   winner_sum;
   logic [16:0]                   winner_threshold;
 
+  for (genvar i = 0; i < GROUPS; i++) begin : g_group_row
+    for (genvar j = 0; j < GROUPS; j++) begin : g_group_column
+      assign group_not_above[i][j] = group_sum_q[i] <= group_sum_q[j];
+
+      if (j > i) begin : g_later
+        assign group_beats[i][j] = group_not_above[i][j];
+      end else if (j < i) begin : g_earlier
+        assign group_beats[i][j] = !group_not_above[j][i];
+      end else begin : g_same
+        assign group_beats[i][j] = 1'b1;
+      end
+    end
+
+    assign group_wins[i] = &group_beats[i];
+  end
+
   always_comb begin
     for (int i = 0; i < GROUPS; i++) begin
-      for (int j = 0; j < GROUPS; j++) begin
-        group_not_above[i][j] = group_sum_q[i] <= group_sum_q[j];
-      end
       group_threshold[i] = 17'(group_sum_q[i]) + 17'(margin_limit);
-    end
-    for (int i = 0; i < GROUPS; i++) begin
-      group_wins[i] = 1'b1;
-      for (int j = 0; j < GROUPS; j++) begin
-        if (j > i) begin
-          group_wins[i] = group_wins[i] && group_not_above[i][j];
-        end else if (j < i) begin
-          group_wins[i] = group_wins[i] && !group_not_above[j][i];
-        end
-      end
     end
     winner_index = '0;
     winner_sum = '0;

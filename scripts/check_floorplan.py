@@ -21,7 +21,7 @@ HALO = 2.0
 GRID = 0.001
 CHAINS = 8
 LANES = 32
-SCORE_MACRO = "fakeram_256x128"
+SCORE_MACRO = "fakeram_256x64"
 RING_MACRO = "fakeregfile_128x64"
 WEST_PORTS = ("reg_", "scan_", "core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n")
 TOP_SIGNAL_LAYER = 7
@@ -130,7 +130,7 @@ def perturb(design, kind):
     if kind == "rotate-score":
         for name, (master, x, y, orient) in design.components.items():
             if master == SCORE_MACRO:
-                design.components[name] = (master, x, y, "W")
+                design.components[name] = (master, x, y, "E")
     elif kind == "move-pin":
         layer, x, y, supply = design.pins["sym_in_data[0]"]
         design.pins["sym_in_data[0]"] = (layer, x, design.die[1], supply)
@@ -204,7 +204,7 @@ def main():
         report.check(on_grid, f"{name} on the manufacturing grid")
         edge = WEST_EDGE_AFTER[orient]
         if master == SCORE_MACRO:
-            report.check(orient == "E" and edge == "north", f"{name} turned R270 ({orient}), pins face {edge}")
+            report.check(orient == "N" and edge == "west", f"{name} upright ({orient}), pins face {edge}")
         else:
             ring = int(re.search(r"g_ring\[(\d)\]", name)[1])
             lanes_centre = core_x0 + (ring + 0.5) * (core_x1 - core_x0) / 4

@@ -15,7 +15,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[macro]]
-name = "fakeram_256x128"
+name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeregfile_128x64"
