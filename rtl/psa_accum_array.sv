@@ -1,5 +1,5 @@
 module psa_accum_array #(
-  parameter int CANDIDATES = 10
+  parameter int CANDIDATES = 8
 ) (
   input  logic                            clk,
   input  logic                            rst_n_sync,
@@ -106,14 +106,17 @@ module psa_accum_array #(
     logic [3:0][4:0]  west_totals;
     logic [3:0][4:0]  east_totals;
 
-    always_comb begin
-      for (int level = 0; level < 4; level++) begin
+    // The level loop is a generate loop, because Icarus takes a variable
+    // index only in the last dimension of a packed array.
+    for (genvar level = 0; level < 4; level++) begin : g_level
+      always_comb begin
         for (int lane = 0; lane < 32; lane++) begin
           level_lanes[level][lane] = counted_q[lane / 4] && level_q[lane] == 2'(level);
         end
-        west_totals[level] = count_ones(level_lanes[level][15:0]);
-        east_totals[level] = count_ones(level_lanes[level][31:16]);
       end
+
+      assign west_totals[level] = count_ones(level_lanes[level][15:0]);
+      assign east_totals[level] = count_ones(level_lanes[level][31:16]);
     end
 
     logic [3:0][4:0] west_q;

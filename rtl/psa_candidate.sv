@@ -76,13 +76,19 @@ module psa_candidate #(
     for (int lane = 0; lane < 32; lane++) begin
       lower_lanes[lane] = whole_symbols_q[lane / 4] || (split_symbols_q[lane / 4] && lane % 4 < SPLIT_LANES);
     end
-    for (int level = 0; level < 4; level++) begin
+  end
+
+  // The level loop is a generate loop, because Icarus takes a variable index
+  // only in the last dimension of a packed array.
+  for (genvar level = 0; level < 4; level++) begin : g_level
+    always_comb begin
       for (int lane = 0; lane < 32; lane++) begin
         level_lanes[level][lane] = lower_lanes[lane] && levels[lane] == 2'(level);
       end
-      west_counts[level] = count_ones(level_lanes[level][15:0]);
-      east_counts[level] = count_ones(level_lanes[level][31:16]);
     end
+
+    assign west_counts[level] = count_ones(level_lanes[level][15:0]);
+    assign east_counts[level] = count_ones(level_lanes[level][31:16]);
   end
 
   logic [3:0][4:0] west_q;
@@ -103,7 +109,7 @@ module psa_candidate #(
   always_ff @(posedge lower_clk) begin
     for (int level = 0; level < 4; level++) begin
       west_q[level] <= west_counts[level];
-      east_q[level] <= east_counts[level][3:0];
+      east_q[level] <= 4'(east_counts[level]);
     end
   end
 
@@ -213,10 +219,10 @@ module psa_candidate #(
 
   always_ff @(posedge product_clk) begin
     for (int level = 0; level < 4; level++) begin
-      if (|product[level][11:8]) begin
+      if (|(product[level] >> 8)) begin
         product_q[level] <= 9'd256;
       end else begin
-        product_q[level] <= {1'b0, product[level][7:0]};
+        product_q[level] <= {1'b0, 8'(product[level])};
       end
     end
   end
