@@ -18,7 +18,7 @@ export FLOW_SCAN_FREE = 1
 # libraries and corners
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
-export PSA_MACROS = fakeram_256x128 fakeregfile_128x64
+export PSA_MACROS = fakeram_256x64 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach m,$(PSA_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(PSA_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
@@ -51,10 +51,16 @@ export PLACE_DENSITY = 0.62
 # The improvement pass after legalization finds overlaps that the legalizer
 # did not leave and then stops (bad optional access), so it is skipped.
 export ENABLE_DPO = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
+# LVT buffers on an H-tree from the middle of the strip
+# Leaf clusters of at most 16 registers within 20 um keep the leaf wires alike,
+# which the port registers' skew limit needs.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -62,6 +68,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

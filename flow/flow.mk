@@ -25,8 +25,8 @@ flow_inputs_floorplan = $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/flow/floorplan.py \
 flow_inputs_place = $(FLOW_STAMPS)/floorplan \
   $(addprefix $(FLOW_PROJECT)/flow/,slices.tcl scan_stitch.tcl place_connect.tcl)
 flow_inputs_cts = $(FLOW_STAMPS)/place \
-  $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl)
-flow_inputs_route = $(FLOW_STAMPS)/cts
+  $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_balance.tcl port_registers.tcl)
+flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl
 flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
 
 # Each stage also counts its own section of config.mk, and synthesis every

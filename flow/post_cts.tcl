@@ -1,3 +1,62 @@
+# memory clock pins onto the register tree
+# Each pin joins the nearest leaf net of its clock's ungated tree, so the
+# memory is clocked with the registers around it.
+set block [ord::get_db_block]
+proc leaf_nets {block root} {
+  set nets {}
+  foreach net [$block getNets] {
+    # the tree builder splits the registers of a net carrying macros onto NAME_regs
+    if {![string match "clknet_*_$root" [$net getName]] && ![string match "clknet_*_${root}_regs" [$net getName]]} continue
+    set registers 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match "DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
+        incr registers
+      } elseif {[string match "clkbuf*" [[$iterm getInst] getName]]} {
+        incr buffers
+      }
+    }
+    if {$registers > 0 && $buffers == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return ""
+}
+foreach entry $::psa_memory_clocks {
+  lassign $entry inst_name pin_name root
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach net [leaf_nets $block $root] {
+    lassign [net_driver_location $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 942 "clock tree: no leaf net of $root for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  utl::info FLW 943 "clock tree: $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+}
+
+source $::env(FLOW_DIR)/port_balance.tcl
+
 # port budgets against the built tree
 # The SDC is read again once the tree exists, so that at_mean_arrival gives
 # each port delay its reference pin.
