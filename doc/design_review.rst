@@ -106,15 +106,19 @@ First review
      - A trunk fed from the west end misses sign-off's port skew at the IN and
        OUT rows by 30 to 50 ps.
      - high
-     - An untapped feed to the middle and a balanced tree with equal branches.
-     - run 03: the stock tree gives 264 ps of skew, so the plan's tree is
-       still needed (open)
+     - An H-tree from the middle of the strip with equal branches, memories
+       off the tree until it is built, and port registers moved to the leaf
+       nearest the mean arrival (flow/post_cts.tcl).
+     - run 03 (stock tree, 264 ps); run 05, scripts/port_skew.tcl (IN and
+       OUT rows within 17.5 ps of the mean, estimated); sign-off clocks
+       check on the routed database
    * - R14
      - The rotated score memory's supply stripes run parallel to M5, and the
        stock macro grid leaves about half the positions unconnected.
      - medium
-     - The rotated memory's grid joins M4 from M6 with stacked vias.
-     - sign-off grid and macros checks on the first grid (planned)
+     - The score memory now stands upright (S7), so its M4 stripes are
+       crossed by M5 straps in the same macro grid as the rings.
+     - sign-off grid and macros checks on the routed database
    * - R15
      - The macros' Liberty already carries 27 mW; a macro_mw entry would
        count it twice.
@@ -195,7 +199,70 @@ Second review
        M4 is wider than the 24 nm pins, and after the turn the planar M4
        access is a wrong-way wire.
      - high
-     - Open. Candidates: two upright fakeram_256x64 memories for the score
-       history (six memories, needs a new review), or a taller core, which
-       the outline targets forbid.
-     - run 04; next global route
+     - Eight candidates, whose 64-bit score history fits one fakeram_256x64
+       standing upright with its pins facing west. Five memories are kept.
+       The change was reviewed again (third review).
+     - run 05: pin access found 979 of 979 memory pins reachable, and global
+       routing finished
+
+Third review
+------------
+
+The change of S7 (eight candidates on an upright 256 x 64 score memory, the
+outline from its synthesis, a south row of 2.2 um) was reviewed against the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S8
+     - Offsets -4 to 0 form the pilot class, whose sums are always equal, so
+       five of the eight tiles compute one hypothesis. Only B to B + 3 are
+       told apart, and no hypothesis lies before the pilot symbol.
+     - medium
+     - None in the array: storing the class once (twelve offsets on eight
+       tiles) would change the candidate array and the register map after
+       the trial netlist. The capture range is stated in the specification.
+     - model test of a true boundary outside the range (capture range in
+       the specification)
+   * - S9
+     - The kit's fakeram_256x64 model ORs each write into the old word and
+       starts unknown, so a window that wraps would subtract wrong scores.
+     - medium
+     - The bench runs with sign-off's corrected memory model; the reset
+       simulation judges only control outputs.
+     - every bench run (sums compared with the model after many wraps)
+   * - S10
+     - Synthesis gives 35,907 cells, so about 42,000 are placed against the
+       requirement of about 50,000.
+     - low
+     - None: the history width fixes the candidate count, and no logic is
+       added to reach a size. The README states the count.
+     - README target table
+   * - S11
+     - The specification gave the strip as 62 um, which at 52% would be a
+       45% utilization.
+     - low
+     - The core is 227.34 x 55.08 um, and the vertical stack is derived in
+       the specification.
+     - scripts/check_floorplan.py (outline, utilization)
+   * - S12
+     - At 4.3 um the memory's halo cuts the south row, and its pins are 4 to
+       8 nm off the M4 tracks.
+     - low
+     - The south row is 2.2 um and each memory sits on a 0.048 um step of
+       the die, so every pin is on a track.
+     - scripts/check_floorplan.py (halos, orientation); run 05 pin access
+   * - S13
+     - If the score memory's clock were gated to its accesses, macro power
+       would fall to 25.6 mW, under the goal of 27.
+     - low
+     - The memory clocks are free-running and ce_in selects the accesses.
+     - sign-off power (macro_power_mw)
+

@@ -17,13 +17,18 @@ M4_PITCH = 0.048
 MARGIN = 1.08
 HALO = 2.0
 NORTH_ROW = 4.0
-SOUTH_ROW = 2.4
+SOUTH_ROW = 2.2
 WEST_END_SHARE = 45.0 / 240.0
 LANES = 32
 SCORE_MACRO = "fakeram_256x64"
 RING_MACRO = "fakeregfile_128x64"
 FLOP_WIDTH = 1.35
 TILE_REGISTERS = 108
+
+# Core outline fixed at RTL freeze. The synthesis of the frozen RTL gave
+# 4,685.7 um2 of cells and 1,825.8 um2 of memories, which fill 52% of it.
+# --unfrozen derives the outline from the current synthesis instead.
+FROZEN_CORE = (227.34, 55.08)
 
 
 def candidates():
@@ -97,14 +102,20 @@ def write_count(build):
     print("\n".join(lines))
 
 
-def plan(build):
-    counts, cell_area, macro_area = read_stat(build)
-    core_area = (cell_area + macro_area) / UTILIZATION
-
+def outline(core_area):
     # die of aspect 4 whose core, inset by the margin, holds the target area
     die_height = (10 * MARGIN + math.sqrt(100 * MARGIN**2 - 16 * (4 * MARGIN**2 - core_area))) / 8
     core_height = snap(die_height - 2 * MARGIN, ROW)
     core_width = snap(core_area / core_height, SITE)
+    return core_width, core_height
+
+
+def plan(build, unfrozen):
+    counts, cell_area, macro_area = read_stat(build)
+    if unfrozen:
+        core_width, core_height = outline((cell_area + macro_area) / UTILIZATION)
+    else:
+        core_width, core_height = FROZEN_CORE
     die_width = round(core_width + 2 * MARGIN, 3)
     die_height = round(core_height + 2 * MARGIN, 3)
 
@@ -204,11 +215,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("step", choices=["count", "outline"])
     parser.add_argument("--build", type=Path, required=True)
+    parser.add_argument("--unfrozen", action="store_true")
     args = parser.parse_args()
     if args.step == "count":
         write_count(args.build)
     else:
-        plan(args.build)
+        plan(args.build, args.unfrozen)
 
 
 if __name__ == "__main__":

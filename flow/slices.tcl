@@ -127,7 +127,9 @@ proc slice {inst x y} {
 
 # IN and ROT lanes under the north pins
 # Each lane holds four registers a row: IN in the two top rows, ROT below.
-set lane_slot [expr {$lane_pitch / 4}]
+# They stand one site apart, so the rest of the lane stays in one piece for
+# the taps and the logic.
+set lane_slot [expr {min($lane_pitch / 4, 27 * $site_width)}]
 for {set lane 0} {$lane < $::plan(lanes)} {incr lane} {
   set quarter [expr {$lane / 8}]
   for {set k 0} {$k < 8} {incr k} {
@@ -142,7 +144,7 @@ for {set lane 0} {$lane < $::plan(lanes)} {incr lane} {
 
 # OUT lanes over the south pins
 # Three registers a row: the eight data bits, then the lane's start flag.
-set lane_slot [expr {$lane_pitch / 3}]
+set lane_slot [expr {min($lane_pitch / 3, 27 * $site_width)}]
 for {set lane 0} {$lane < $::plan(lanes)} {incr lane} {
   set quarter [expr {$lane / 8}]
   for {set k 0} {$k < 9} {incr k} {
@@ -162,7 +164,9 @@ for {set lane 0} {$lane < $::plan(lanes)} {incr lane} {
 # Every candidate has the same relative placement in its tile: bins, the
 # marks they are taken from, the score, then the level counts.
 set columns $::plan(tile_columns)
-set slot [expr {floor($::plan(tile_width) / $columns / $site_width) * $site_width}]
+# One micron of each tile is left free, so that a tap in the last column of
+# the eastmost tile does not push a register past the core's edge.
+set slot [expr {floor(($::plan(tile_width) - 1.0) / $columns / $site_width) * $site_width}]
 for {set candidate 0} {$candidate < $::plan(candidates)} {incr candidate} {
   set prefix "u_accum.g_candidate\[$candidate\].u_candidate"
   set tile_x [expr {$core_x0 + $::plan(west_end) + $candidate * $::plan(tile_width)}]

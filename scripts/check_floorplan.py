@@ -19,6 +19,7 @@ ASPECT = 4.0
 ASPECT_TOLERANCE = 0.05
 HALO = 2.0
 GRID = 0.001
+M4_PITCH = 0.048
 CHAINS = 8
 LANES = 32
 SCORE_MACRO = "fakeram_256x64"
@@ -202,6 +203,8 @@ def main():
     for name, (master, x, y, orient) in sorted(macros.items()):
         on_grid = all(abs(v / GRID - round(v / GRID)) < 1e-6 for v in (x, y))
         report.check(on_grid, f"{name} on the manufacturing grid")
+        on_track = abs(y / M4_PITCH - round(y / M4_PITCH)) < 1e-6
+        report.check(on_track, f"{name} on a {M4_PITCH} um step, pins on M4 tracks")
         edge = WEST_EDGE_AFTER[orient]
         if master == SCORE_MACRO:
             report.check(orient == "N" and edge == "west", f"{name} upright ({orient}), pins face {edge}")
