@@ -161,8 +161,9 @@ candidates, so the offsets run from -4 to +3 and the boundaries fill
 amplitudes 4p to 4p + 7. They all lie in the pilot beat, except for
 p mod 8 = 7, where offsets 0 to +3 fall in lanes 0 to 3 of the beat after
 it. The architecture accepts 8 to 24 candidates. Painter-PSA uses 8 because
-the score memory must stand upright in the 62 um strip, and only the 64-bit
-memory does.
+the score memory must stand upright in the 55 um core, and only the 64-bit
+memory (42 um tall) does. The 128-bit memory would have to be turned, and
+its pins cannot then be reached by the router.
 
 On the *boundary beat* of candidate k (phase beta(k)), the lanes below
 lambda(k) close the running block and the lanes from lambda(k) up open the
@@ -192,6 +193,18 @@ sums are always equal. Equal sums resolve to the candidate with the offset
 nearest zero, then to the lower index. The margin compares the best sum with
 the best candidate outside the best candidate's class, where the class of a
 candidate outside the pilot class is the candidate alone.
+
+Capture range
+~~~~~~~~~~~~~
+
+Because the pilot class counts the same amplitudes, the candidates tell apart
+only the boundaries B to B + 3. A true boundary one data amplitude outside
+them (offset -5 or +4) is taken as offset 0 or +3, and with the reset values
+of the registers block lock is set there, one data amplitude off. For data
+of the target composition, the blocks of that candidate differ from the true
+ones by one amplitude at each end and score at most 2, so the best sum stays
+at or below 512, half the sum limit, and the reference model gives margins of
+about 200 to 300 against the margin limit of 64.
 
 Score window
 ~~~~~~~~~~~~
@@ -446,7 +459,8 @@ South row                   ring read stage, formatter and OUT registers, as
                             ordered bit slices over their pins
 West end (about 45 um)      register port, register file, synchronizers, frame
                             sync, quadrant resolver, around ring 0
-Score memory                upright, centred directly above the south row
+Score memory                upright (R0), centred on the strip 2 um above the
+                            south row, its pins facing west
 Score window logic          between the score memory's pins and the tiles
 Rings                       upright in the middle band, pins towards their lanes;
                             rings 0 and 3 near their quarter centres, rings 1 and
@@ -465,7 +479,15 @@ Sizes and margins
 
 The ring needs 131 - 3 = 128 entries of 256 bits, so four 128 x 64 memories
 of one lane group each. The score history needs 8 x 8 = 64 bits a word and
-256 words, which is exactly one 256 x 64 memory (16.72 x 42 um). A stage
+256 words, which is exactly one 256 x 64 memory (16.72 x 42 um).
+
+The core is 227.34 x 55.08 um (die 229.5 x 57.24 um), fixed at RTL freeze.
+Up the middle of the strip it holds the south row (2.2 um, three rows of OUT
+registers and their logic), the score memory with its halos (46 um), the
+candidate registers' band (eight rows) and the north row (4 um), with
+0.2 um to spare. Each memory is placed on a 0.048 um step of the die, so
+that every pin (0.060 + 0.288 k um above the macro's origin) lies on an M4
+track. A stage
 has about 720 ps for logic and wire after
 clock-to-output, setup, 27 ps of uncertainty and 5% derating, and a buffered
 wire across the whole strip takes about 250 ps, so every path that crosses

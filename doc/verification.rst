@@ -101,14 +101,15 @@ Unit tests
 quadrant table, rotation including saturation of -128, the slicer with the
 magnitude of -128, the score formula and its saturation, the tie rule and the
 margin with the pilot class, the candidate boundaries at p = 7 and p = 63, the
-frame sync through hunt, slip, confirm, lock, vote and loss, a decoy that fails
-CONFIRM so that the pilot's hunt counter starts again from 0, the resolver's
-768 rule and its rotation misses (three misses and a match, four misses, a
-window end on the fourth miss, no counting while unresolved), the score window
-over more than 256 entries, restart timing at edge c+5, the block that a
-restart cuts, the reset latencies, the release latency of 130 edges to OUT, the
-release rule, and SUM, SCORE and BINS fields above the last candidate reading
-0. They run with
+capture range (true boundaries at offsets +4 and -5 lock one data amplitude off
+with the reset values of the registers), the frame sync through hunt, slip,
+confirm, lock, vote and loss, a decoy that fails CONFIRM so that the pilot's
+hunt counter starts again from 0, the resolver's 768 rule and its rotation
+misses (three misses and a match, four misses, a window end on the fourth miss,
+no counting while unresolved), the score window over more than 256 entries,
+restart timing at edge c+5, the block that a restart cuts, the reset latencies,
+the release latency of 130 edges to OUT, the release rule, and SUM, SCORE and
+BINS fields above the last candidate reading 0. They run with
 ``python3 -m pytest model/test_model.py -q``.
 
 Vector format
@@ -206,11 +207,19 @@ relock      24,414  Level 1 holding 201 levels of a block and thresholds 28, 70
                     turned by a quarter at once. Frame loss, relock at the new
                     position, a full vote and block lock again, then reads of
                     every SUM, SCORE and BINS.
-tie7        12,749  p = 7 with the true boundary at offset 0. The pilot class
+tie7        16,163  p = 7 with the true boundary at offset 0. The pilot class
                     ties and candidate 4 (offset 0) wins, margin taken outside
-                    the class.
-tie63       12,756  The same with p = 63, where the boundaries wrap across the
-                    period.
+                    the class. Then the data blocks move to offset +4, outside
+                    the candidates, and SLICER, WEIGHT, TARGET and LOCK_LIMIT
+                    are written with their reset values. Block lock returns
+                    at candidate 7 (offset +3), one amplitude early, with a
+                    best sum of 414 and a margin of 226. Reads of STATUS,
+                    WINDOW, MARGIN and every SUM follow each lock.
+tie63       16,170  The same with p = 63, where the boundaries wrap across the
+                    period, and data blocks at offset -5 after the writes.
+                    Block lock returns at candidate 4 (offset 0), one data
+                    amplitude late, with a best sum of 414 and a margin of
+                    246.
 neg128      23,171  -128 and 0 in every component at a high rate. Acquisition
                     with X = 1, Y = 3, then a drop to a new position with
                     X = 2, Y = 0. Released data compared bit-exactly.
@@ -260,8 +269,10 @@ acquire     4085         12270      14338       14340          decoy hit 3972, c
 noise       1040         9225       11293       11295
 relock      1163         9348       11416       11418          loss 12051, frame 12158,
                                                                block 22411
-tie7        1092         9277       11345       11348
-tie63       1099         9284       11352       11355
+tie7        1092         9277       11345       11348          block low 12844, block
+                                                               15059 at offset +3
+tie63       1099         9284       11352       11355          block low 12851, block
+                                                               15066 at offset 0
 neg128      1098         9283       11351       11353          loss 11786, frame 11895,
                                                                block 22148
 slip        1038         9223       11291       11293          loss 11926, frame 12038,

@@ -1,3 +1,4 @@
+import copy
 import sys
 import time
 from pathlib import Path
@@ -579,17 +580,65 @@ def case_relock(name, seed):
     return bench, config, [note, full]
 
 
-def case_tie(name, seed, position):
+def window_reads():
+    ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
+    return ops + [("R", m.ADDR_SUM + k) for k in range(m.CANDIDATES)]
+
+
+def outside_capture(bench, config, channel, offset, nearest):
+    # same pilots, data blocks at an offset that no candidate tests
+    defaults = m.RegisterFile()
+    outside = copy.copy(config)
+    outside.offset = offset
+    outside.thresholds = defaults.thresholds()
+    outside.weights = defaults.weights().tolist()
+    outside.targets = defaults.targets().tolist()
+    channel.tx = Transmitter(bench.rng, outside, channel.tx.data.shape[0] // m.SYMBOLS)
+
+    # registers back to their reset values, which restarts the window
+    addresses = (m.ADDR_LOCK_LIMIT, m.ADDR_SLICER, m.ADDR_WEIGHT, m.ADDR_TARGET)
+    bench.quiet_ops([("W", a, m.RW_RESET[a]) for a in addresses])
+    restart = bench.edge
+    seen = len(bench.full_windows)
+    bench.traffic(channel, lock_after(restart), 4000)
+    bench.traffic(channel, released_for(300), 4000)
+
+    # a block one data amplitude off differs by one amplitude at each end, so
+    # unit weights give it a score of 0 or 2
+    core = bench.core
+    windows = bench.full_windows[seen:]
+    best = nearest + m.CANDIDATES // 2
+    bench.check({k for k, _, _ in windows} == {best}, f"outside {offset} picked {windows[:3]}")
+    bench.check(max(s for _, s, _ in windows) <= 2 * m.WINDOW_ENTRIES, "best sum above 512")
+    bench.check(min(g for _, _, g in windows) >= core.regs.margin_limit(), "margin test refused")
+    lock = min(n for n in bench.event_edges("block lock") if n > restart)
+
+    # released start flags one data amplitude from the true boundary
+    pos = core.frame_sync.pos
+    flag = m.release_start(pos, best)
+    true_start = (4 * (pos + 1) + offset) % 256
+    early, late = sorted((flag, true_start), key=lambda a: (a - true_start + 128) % 256)
+    pilot = {(4 * pos + i) % 256 for i in range(4)}
+    between = {(early + i) % 256 for i in range((late - early) % 256)}
+    bench.check(len(between - pilot) == 1, f"start flag {flag}, true boundary {true_start}")
+    starts = {int(line[2:10], 16) for line in bench.expect[lock:] if line[0] == "1"} - {0}
+    bench.check(starts == {1 << (flag % 32)}, f"released start flags {starts}")
+
+    bench.quiet_ops(window_reads())
+    return ("outside", offset, "restart", restart, "block", lock, "start", flag,
+            "true", true_start, "best_sum", windows[-1][1], "margin", windows[-1][2])
+
+
+def case_tie(name, seed, position, outside, nearest):
     bench, config, channel = new_bench(name, seed, 20000, position=position, offset=0)
     start(bench, config)
     acquire(bench, config, channel)
     bench.check(bench.core.window.kstar == m.CANDIDATES // 2, "tie not resolved to offset 0")
     sums = bench.core.window.sums
     bench.check(len(set(int(s) for s in sums[m.PILOT_CLASS])) == 1, "pilot class sums differ")
-    ops = [("R", m.ADDR_STATUS), ("R", m.ADDR_WINDOW), ("R", m.ADDR_MARGIN)]
-    ops += [("R", m.ADDR_SUM + k) for k in range(m.CANDIDATES)]
-    bench.quiet_ops(ops)
-    return bench, config, []
+    bench.quiet_ops(window_reads())
+    note = outside_capture(bench, config, channel, outside, nearest)
+    return bench, config, [note]
 
 
 def case_neg128(name, seed):
@@ -795,8 +844,8 @@ CASES = {
     "acquire": (case_acquire, 101),
     "noise": (case_noise, 202),
     "relock": (case_relock, 303),
-    "tie7": (lambda name, seed: case_tie(name, seed, 7), 404),
-    "tie63": (lambda name, seed: case_tie(name, seed, 63), 505),
+    "tie7": (lambda name, seed: case_tie(name, seed, 7, 4, 3), 404),
+    "tie63": (lambda name, seed: case_tie(name, seed, 63, -5, 0), 505),
     "neg128": (case_neg128, 606),
     "slip": (case_slip, 707),
     "rotswitch": (case_rotswitch, 808),

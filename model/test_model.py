@@ -6,6 +6,7 @@ import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cases  # noqa: E402
 import psa_model as m  # noqa: E402
 
 
@@ -587,3 +588,51 @@ def test_score_and_bins_read_zero_above_the_candidates():
     assert core.read(m.ADDR_SCORE + last + 1) == 0
     assert core.read(m.ADDR_SUM + m.CANDIDATES) == 0
     assert core.read(m.ADDR_BINS + m.CANDIDATES) == 0
+
+
+# capture range
+
+def default_stream(core, position, offset, seed):
+    rng = np.random.default_rng(seed)
+    config = cases.Config(rng, position=position, offset=offset, phase=0)
+    config.thresholds = core.regs.thresholds()
+    config.weights = core.regs.weights().tolist()
+    config.targets = core.regs.targets().tolist()
+    tx = cases.Transmitter(rng, config, 12500)
+    return config, cases.Channel(np.random.default_rng(seed + 1), tx, 1, 2)
+
+
+@pytest.mark.parametrize("position, offset, nearest", [(14, 4, 3), (63, -5, 0)])
+def test_boundary_outside_capture_range_locks_one_amplitude_off(position, offset, nearest):
+    core = powered_core()
+    for _ in range(3):
+        core.step(0, 1)
+    config, channel = default_stream(core, position, offset, seed=position)
+    for j, word in enumerate(config.pilot_words()):
+        core.step(0, 1, write=(m.ADDR_PILOT + j, word))
+
+    # 128 entries of a full window, with release under way
+    results = []
+    flags = set()
+    while len(results) < 128 or len(flags) < 2:
+        core.step(1, 1, channel.next_beat())
+        w = core.window
+        if w.result_ready and w.fill == m.WINDOW_ENTRIES:
+            results.append((w.best, w.best_sum, w.margin))
+        flags.add(core.outputs()[1])
+
+    # a neighbour one data amplitude away differs by one amplitude at each
+    # end, so unit weights bound its block score by 2
+    assert core.frame_sync.pos == position and core.window.lock
+    assert {best for best, _, _ in results} == {candidate(nearest)}
+    assert max(s for _, s, _ in results) <= 2 * m.WINDOW_ENTRIES < core.regs.sum_limit()
+    assert min(g for _, _, g in results) >= core.regs.margin_limit()
+
+    # the released start flag misses the true boundary by one data amplitude
+    start = m.release_start(position, candidate(nearest))
+    assert flags == {0, 1 << (start % 32)}
+    true_start = (4 * (position + 1) + offset) % 256
+    early, late = sorted((start, true_start), key=lambda a: (a - true_start + 128) % 256)
+    pilot = {(4 * position + i) % 256 for i in range(4)}
+    between = {(early + i) % 256 for i in range((late - early) % 256)}
+    assert len(between - pilot) == 1
