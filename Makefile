@@ -1,4 +1,5 @@
 PYTHON ?= python3
+SHELL := /bin/bash
 CONFIG := signoff/painter_psa.toml
 SIGNOFF_CORES ?= 8
 
@@ -21,8 +22,11 @@ mutants:
 coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# every stage from a clean checkout to GDS, then sign-off and the own scripts
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log; echo $${PIPESTATUS[0]} > build/signoff.status
+	$(MAKE) -k own-routed
+	test "$$(cat build/signoff.status)" = 0
 
 # four-state reset simulation in Icarus
 reset-xsim:
@@ -63,4 +67,33 @@ scan-shift:
 scan-shift-bad:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --break-link; test $$? -eq 1
 
-ci: model-test mutants place early check-placed check-floorplan check-slices check-own
+ci: model-test mutants coverage reset-xsim reset-xsim-bad place early check-placed check-floorplan check-slices check-own
+
+# own scripts on the routed design
+RESULTS := build/flow/results/asap7/painter_psa/base
+ROUTED := $(RESULTS)/6_final.odb
+PORT_SKEW = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit scripts/port_skew.tcl
+
+.PHONY: port-skew port-skew-routed check-routed check-own-routed own-routed
+
+# IN and OUT rows against the mean clock arrival, one corner a session
+port-skew: cts
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(RESULTS)/4_cts.odb $(PORT_SKEW) > build/flow/port_skew_cts_$$corner.log || exit 1; tail -4 build/flow/port_skew_cts_$$corner.log; done
+
+port-skew-routed: final
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(PORT_SKEW) > build/flow/port_skew_routed_$$corner.log || exit 1; tail -4 build/flow/port_skew_routed_$$corner.log; done
+
+check-routed: final port-skew-routed
+	PSA_ODB=$(ROUTED) openroad -no_init -no_splash -exit scripts/check_placed.tcl
+	python3 scripts/check_floorplan.py $(ROUTED) --build build/flow
+	python3 scripts/check_slice_sites.py $(ROUTED) --sites build/flow/floorplan/slice_sites.tsv
+
+# each check must fail on a broken copy of the routed design
+check-own-routed: final
+	! PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_PERTURB=late $(PORT_SKEW) > build/flow/perturb_port_skew.log
+	grep -q '^perturbed' build/flow/perturb_port_skew.log
+	! python3 scripts/check_slice_sites.py $(ROUTED) --sites build/flow/floorplan/slice_sites.tsv --move 60 > build/flow/perturb_slices_routed.log
+	! PSA_ODB=$(ROUTED) PSA_PERTURB=slvt openroad -no_init -no_splash -exit scripts/check_placed.tcl > build/flow/perturb_slvt_routed.log
+	$(MAKE) scan-shift-bad reset-xsim-bad
+
+own-routed: reset-xsim scan-shift check-routed check-own-routed

@@ -12,8 +12,8 @@ Placement and pins
 ==================  ========================================================
 Item                Value
 ==================  ========================================================
-Outline             257.904 x 64.26 um die, 255.744 x 62.1 um core (from the
-                    current synthesis; fixed at RTL freeze)
+Outline             229.5 x 57.24 um die, 227.34 x 55.08 um core, fixed at
+                    RTL freeze
 North edge          sym_in_valid (middle) and sym_in_data, lane 0 westmost
 South edge          sym_out_valid (middle), sym_out_data and sym_out_start,
                     lane 0 westmost, each start flag beside its lane's data

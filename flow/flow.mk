@@ -78,7 +78,7 @@ $(eval $(call flow_stage,route,cts))
 $(eval $(call flow_stage,final,route))
 
 # placed design checks and picture
-.PHONY: check-floorplan check-slices picture
+.PHONY: check-floorplan check-slices picture routed-picture
 check-floorplan: $(FLOW_STAMPS)/place
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --build $(FLOW_BUILD)
 
@@ -90,3 +90,8 @@ picture: $(FLOW_STAMPS)/place
 	PSA_ODB=$(FLOW_RESULTS)/3_place.odb PSA_PICTURE=$(FLOW_BUILD)/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
 	convert $(FLOW_BUILD)/placed.png -filter Box -resize 800x -colors 32 -strip $(FLOW_BUILD)/placed.png
+
+routed-picture: $(FLOW_STAMPS)/final
+	PSA_ODB=$(FLOW_RESULTS)/6_final.odb PSA_PICTURE=$(FLOW_BUILD)/routed.png PSA_LAYERS="M4 M5 M6 M7" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
+	convert $(FLOW_BUILD)/routed.png -filter Box -resize 800x -colors 32 -strip $(FLOW_BUILD)/routed.png

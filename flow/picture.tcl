@@ -1,9 +1,15 @@
 # Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,
-# with PSA_ODB and PSA_PICTURE set. Layers are hidden, so the cells show, and
-# the image is drawn at 0.2 um a pixel because smaller cells are not drawn.
+# with PSA_ODB and PSA_PICTURE set. Layers are hidden unless PSA_LAYERS names
+# some, so the cells show, and the image is drawn at 0.2 um a pixel because
+# smaller cells are not drawn.
 read_db $::env(PSA_ODB)
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible false
+if {[info exists ::env(PSA_LAYERS)]} {
+  foreach layer $::env(PSA_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
 gui::set_display_controls "Misc/Instances/*" visible false
 
 set die [[ord::get_db_block] getDieArea]

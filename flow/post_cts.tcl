@@ -55,6 +55,32 @@ foreach entry $::psa_memory_clocks {
   utl::info FLW 943 "clock tree: $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
 }
 
+# clock pin buffers
+# The tree's root sits in the middle of the strip. A BUFx16f beside each
+# clock pin drives the untapped feed to it, so that the driver outside sees
+# only a short wire (core_clk had 226 ps of slew at the pin without it).
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach clock {core_clk cfg_clk} {
+  set bterm [$block findBTerm $clock]
+  set net [$bterm getNet]
+  set feed [odb::dbNet_create $block ${clock}_feed]
+  $feed setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${clock}_pin_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set row_height [ord::microns_to_dbu 0.27]
+  set y [expr {[$core yMin] + (([$pin yMin] - [$core yMin]) / $row_height) * $row_height}]
+  $buffer setLocation [expr {[$core xMin] + [ord::microns_to_dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 source $::env(FLOW_DIR)/port_balance.tcl
 
 # port budgets against the built tree
@@ -67,3 +93,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# new buffers join the supply nets
+global_connect

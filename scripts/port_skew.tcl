@@ -58,6 +58,22 @@ set rows [dict create]
 dict set rows in [clocked [port_registers sym_in_* forward]]
 dict set rows out [clocked [port_registers sym_out_* backward]]
 
+# PSA_PERTURB=late slows the leaf buffer of one IN register by 100 ps, a
+# broken tree that the check must reject
+if {[info exists ::env(PSA_PERTURB)] && $::env(PSA_PERTURB) eq "late"} {
+  set victim [[ord::get_db_block] findInst [lindex [dict get $rows in] 0]]
+  set leaf [[$victim findITerm CLK] getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  set_annotated_delay -cell -from [get_pins -of_objects [get_cells $buffer] -filter "direction == input"] \
+    -to [get_pins -of_objects [get_cells $buffer] -filter "direction == output"] 100
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  puts "perturbed: leaf buffer $buffer of [$victim getName] 100 ps slower"
+}
+
 set failures 0
 set mean 0.0
 set count 0
