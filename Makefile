@@ -2,6 +2,7 @@ PYTHON ?= python3
 SHELL := /bin/bash
 CONFIG := signoff/painter_psa.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 -include flow/flow.mk
 
@@ -23,8 +24,8 @@ coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 # every stage from a clean checkout to GDS, then sign-off and the own scripts
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log; echo $${PIPESTATUS[0]} > build/signoff.status
+signoff: gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) -k own-routed
 	test "$$(cat build/signoff.status)" = 0
 

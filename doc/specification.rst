@@ -493,3 +493,13 @@ clock-to-output, setup, 27 ps of uncertainty and 5% derating, and a buffered
 wire across the whole strip takes about 250 ps, so every path that crosses
 the strip (level bus, configuration, pilot taps, lock to the formatter) is
 given a stage of its own.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c3181f3, the last commit that changes rtl/.
+CANDIDATES is 8. Synthesis gives 35,907 cells (4,766 flops, 118 clock gates
+and 5 memories), with 4,685.7 um2 of cells and 1,825.8 um2 of memories, which
+fill 52% of the frozen core of 227.34 x 55.08 um (die 229.5 x 57.24 um,
+4.01:1). A later change of the RTL needs a reason from a report, a review or
+a failing test, given in its commit.

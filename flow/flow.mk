@@ -28,6 +28,7 @@ flow_inputs_cts = $(FLOW_STAMPS)/place \
   $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_balance.tcl port_registers.tcl)
 flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl
 flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
+flow_inputs_gds = $(FLOW_STAMPS)/final
 
 # Each stage also counts its own section of config.mk, and synthesis every
 # line above the floorplan section.
@@ -38,6 +39,7 @@ flow_config_place = sed -n '/^\# placement/,/^\# clock tree/p' $(FLOW_CONFIG)
 flow_config_cts = sed -n '/^\# clock tree/,/^\# routing/p' $(FLOW_CONFIG)
 flow_config_route = sed -n '/^\# routing/,/^\# reports/p' $(FLOW_CONFIG)
 flow_config_final = sed -n '/^\# reports/,$$p' $(FLOW_CONFIG)
+flow_config_gds = true
 
 # stage commands
 flow_run_synth = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
@@ -48,6 +50,7 @@ flow_run_place = $(ORFS) do-place
 flow_run_cts = $(ORFS) do-cts
 flow_run_route = $(ORFS) do-route
 flow_run_final = $(ORFS) do-finish
+flow_run_gds = $(ORFS) do-gds
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksum, and the next stage counts that stamp among its inputs.
@@ -76,6 +79,7 @@ $(eval $(call flow_stage,place,floorplan))
 $(eval $(call flow_stage,cts,place))
 $(eval $(call flow_stage,route,cts))
 $(eval $(call flow_stage,final,route))
+$(eval $(call flow_stage,gds,final))
 
 # placed design checks and picture
 .PHONY: check-floorplan check-slices picture routed-picture
