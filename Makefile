@@ -98,3 +98,17 @@ check-own-routed: final
 	$(MAKE) scan-shift-bad reset-xsim-bad
 
 own-routed: reset-xsim scan-shift check-routed check-own-routed
+
+# hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: gds
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef \
+	  PSA_SDC=constraints/func.sdc PSA_HANDOFF=$(HANDOFF) openroad -no_init -no_splash -exit flow/handoff.tcl \
+	  > $(HANDOFF)/handoff_$$corner.log || exit 1; done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/painter_psa.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/painter_psa.spef
+	cp constraints/func.sdc $(HANDOFF)/painter_psa_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/painter_psa_shift.sdc

@@ -73,8 +73,10 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # clock crossings
 # The clocks stay asynchronous in shift mode, and no chain crosses between
 # them. The functional crossings keep their bound of one functional core_clk period.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# They start at registers, so scan_en, which is timed against both clocks,
+# keeps its 10 ns budget.
+set_max_delay -ignore_clock_latency 889 -from [all_registers -clock cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 889 -from [all_registers -clock core_clk] -to [get_clocks cfg_clk]
 # The crossings have no common edge, so they carry no hold check.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -52,6 +52,10 @@ export PLACE_DENSITY = 0.62
 # did not leave and then stops (bad optional access), so it is skipped.
 export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 10
+# Slew and capacitance are repaired with 20% to spare, since placement and
+# global-route estimates left four pins over the slew limit once extracted (run 05).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree

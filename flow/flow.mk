@@ -9,11 +9,16 @@ FLOW_THREADS = 8
 # given on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Fill after routing is fillers alone. The platform appends decap cells to
+# FILL_CELLS, and their M1 shapes short the routed M1 wires (run 05).
+FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  FILL_CELLS="$(FLOW_FILL)"
 
 FLOW_RTL := $(addprefix $(FLOW_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_PROJECT)/design.json'))['files']))"))
 
@@ -26,7 +31,7 @@ flow_inputs_place = $(FLOW_STAMPS)/floorplan \
   $(addprefix $(FLOW_PROJECT)/flow/,slices.tcl scan_stitch.tcl place_connect.tcl)
 flow_inputs_cts = $(FLOW_STAMPS)/place \
   $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_balance.tcl port_registers.tcl)
-flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl
+flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl $(FLOW_PROJECT)/flow/flow.mk
 flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
 flow_inputs_gds = $(FLOW_STAMPS)/final
 

@@ -1,6 +1,6 @@
 # memory clock pins onto the register tree
-# Each pin joins the nearest leaf net of its clock's ungated tree, so the
-# memory is clocked with the registers around it.
+# Each pin joins the leaf net of its clock's ungated tree that has a register
+# nearest to it, so the memory is clocked with the registers around it.
 set block [ord::get_db_block]
 proc leaf_nets {block root} {
   set nets {}
@@ -24,14 +24,16 @@ proc leaf_nets {block root} {
   }
   return $nets
 }
-proc net_driver_location {net} {
+proc nearest_sink {net x y} {
+  set best 1e18
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set best [expr {min($best, abs($sink_x - $x) + abs($sink_y - $y))}]
   }
-  return ""
+  return $best
 }
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $::psa_memory_clocks {
   lassign $entry inst_name pin_name root
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -41,8 +43,7 @@ foreach entry $::psa_memory_clocks {
   set best ""
   set best_distance 1e18
   foreach net [leaf_nets $block $root] {
-    lassign [net_driver_location $net] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [nearest_sink $net $pin_x $pin_y]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -52,7 +53,15 @@ foreach entry $::psa_memory_clocks {
     utl::error FLW 942 "clock tree: no leaf net of $root for $inst_name/$pin_name"
   }
   $iterm connect $best
-  utl::info FLW 943 "clock tree: $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+
+  # The ungated leaves are few and wide, so the leaf that takes a memory is
+  # driven by the strongest buffer to keep its registers' clock slew low.
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      [$driver getInst] swapMaster $strong
+    }
+  }
+  utl::info FLW 943 "clock tree: $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its nearest register"
 }
 
 # clock pin buffers

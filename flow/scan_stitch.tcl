@@ -166,10 +166,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # the port's tie-off and any buffer left driving nothing are removed
+  # The port gets a buffer of its own, since the last flop's output also
+  # drives logic inside.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  lassign [[lindex $order end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $scan_out connect $port_net
   while {$old ne "" && [llength [$old getBTerms]] == 0} {
     set drivers {}
     set loads 0
