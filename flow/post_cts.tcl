@@ -1,68 +1,60 @@
 # memory clock pins onto the register tree
-# Each pin joins the leaf net of its clock's ungated tree that has a register
-# nearest to it, so the memory is clocked with the registers around it.
+# Each memory gets a leaf buffer of its own beside its clock pins, fed from
+# the net that feeds the nearest leaf buffer of its clock's ungated tree, so
+# it is clocked at the registers' depth. The ungated leaves are few and wide,
+# and joining them put up to 170 ps of slew on their registers (run 05).
 set block [ord::get_db_block]
-proc leaf_nets {block root} {
-  set nets {}
-  foreach net [$block getNets] {
-    # the tree builder splits the registers of a net carrying macros onto NAME_regs
-    if {![string match "clknet_*_$root" [$net getName]] && ![string match "clknet_*_${root}_regs" [$net getName]]} continue
-    set registers 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match "DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
-        incr registers
-      } elseif {[string match "clkbuf*" [[$iterm getInst] getName]]} {
-        incr buffers
-      }
-    }
-    if {$registers > 0 && $buffers == 0} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-proc nearest_sink {net x y} {
-  set best 1e18
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    set best [expr {min($best, abs($sink_x - $x) + abs($sink_y - $y))}]
-  }
-  return $best
-}
-set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set memories {}
 foreach entry $::psa_memory_clocks {
   lassign $entry inst_name pin_name root
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box [$iterm getBBox]
+  dict lappend memories $inst_name [list $pin_name $root]
+}
+set index 0
+dict for {inst_name pins} $memories {
+  set memory [$block findInst $inst_name]
+  lassign [lindex $pins 0] first_pin root
+  set box [[$memory findITerm $first_pin] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # nearest leaf buffer of the ungated tree, which the tree builder names
+  # ROOT_regs where the root also feeds clock gates
+  set names [lmap inst [$block getInsts] {$inst getName}]
+  set leaves [lsearch -all -inline $names "clkbuf_leaf_*_${root}_regs"]
+  if {![llength $leaves]} {
+    set leaves [lsearch -all -inline $names "clkbuf_leaf_*_$root"]
+  }
   set best ""
   set best_distance 1e18
-  foreach net [leaf_nets $block $root] {
-    set distance [nearest_sink $net $pin_x $pin_y]
+  foreach name $leaves {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 942 "clock tree: no leaf net of $root for $inst_name/$pin_name"
+    utl::error FLW 942 "clock tree: no leaf buffer of $root for $inst_name"
   }
-  $iterm connect $best
+  set feed [[$best findITerm A] getNet]
 
-  # The ungated leaves are few and wide, so the leaf that takes a memory is
-  # driven by the strongest buffer to keep its registers' clock slew low.
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal]} {
-      [$driver getInst] swapMaster $strong
-    }
+  set leaf [odb::dbNet_create $block "memory_clock_$index"]
+  $leaf setSigType CLOCK
+  set buffer [odb::dbInst_create $block $leaf_master "memory_clock_buffer_$index"]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation $pin_x [expr {$pin_y - $pin_y % [ord::microns_to_dbu 0.27]}]
+  $buffer setPlacementStatus PLACED
+  foreach entry $pins {
+    [$memory findITerm [lindex $entry 0]] connect $leaf
   }
-  utl::info FLW 943 "clock tree: $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its nearest register"
+  utl::info FLW 943 "clock tree: $inst_name on its own leaf buffer, fed from [$feed getName] of [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  incr index
 }
+detailed_placement
 
 # clock pin buffers
 # The tree's root sits in the middle of the strip. A BUFx16f beside each
