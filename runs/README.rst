@@ -13,8 +13,18 @@ Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   O
 02    10 candidates            a47e48e   placement  +95.4    0       not run   n/a   not run    55.2% util
 03    stock clock tree         a47e48e   cts        -13.5    -21     -27.0 FF  n/a   not run    not read
 04    first global route       a47e48e   grt        stopped  n/a     n/a       n/a   n/a        DRT-0073
+05    8 candidates, upright    2fddd04   grt        n/a      n/a     n/a       6     n/a        n/a
+05    reserve 0.15 on M2/M4/M6 5270026   sign-off   +8.0     0       +2.5 FF   0     2,373 (1)  5,715 um2
 ====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
 
+(1) Router markers found by sign-off's check, nearly all at decap cells
+that the fill step added after routing; the router itself ended with none.
+Shift-mode setup was -47.1 ps at SS on scan_en, fixed in the constraints
+after this run.
+
 Records: r01_first_synthesis.rst (the candidate count), r02_placement.rst
-(placed timing and the supply connection), r03_clock_tree.rst (the stock tree's skew), r04_global_route.rst (pin access of the memories). placed.png is the placed layout of
-run 02.
+(placed timing and the supply connection), r03_clock_tree.rst (the stock
+tree's skew), r04_global_route.rst (pin access of the memories),
+r05_upright_score_memory.rst (the score memory change, the clock tree, the
+first routed database and the first whole sign-off run). placed.png is the
+placed layout of run 02.
