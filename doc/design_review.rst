@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by reading
 only, and read again later for further cases. Each row gives the failing case
 that was shown, its severity, the fix now in the specification, and the bench
 run, script or flow run that covers it. Bench runs are named as in
-design.json (``+test=NAME``). A cover marked *planned* has not run yet.
+design.json (``+test=NAME``). Every cover named here has run.
 
 First review
 ------------
@@ -34,15 +34,17 @@ First review
        window keeps 255 blocks scored against the old boundary.
      - high
      - Sums, fill counter and block lock clear on reset and on every restart.
-     - slip; gate simulation from random starts (sign-off gatesim, planned)
+     - slip; sign-off gatesim from three random starts and all ones on the
+       synthesized and final netlists (24 of 24, run 05)
    * - R3
      - scan_en held constant in every mode, so no mode times the scan-enable
        tree.
      - high
      - scan_en free in shift mode with input delays on both clocks; no chain
        ends on a synchronizer's first stage.
-     - ``signoff run --early`` in func and shift (passes, run 02);
-       scripts/check_floorplan.py (chain ends)
+     - ``signoff run --early`` in func and shift (passes, runs 02 and 05);
+       scripts/check_floorplan.py (chain ends); shift-mode setup in the
+       whole sign-off run (run 05 found scan_en held to the crossing bound)
    * - R4
      - With a two-flop synchronizer and synchronous reset, outputs move for
        cycles after the pin falls, beats after release are dropped, a write
@@ -124,7 +126,7 @@ First review
        count it twice.
      - medium
      - No macro_mw in the limits; the goal macro_power_mw >= 27 holds it.
-     - sign-off power and ir (planned)
+     - sign-off power and ir: macro_power_mw 28.1, IR drop 1.66% (run 05)
    * - R16
      - 90 flops a candidate cannot hold 64 level bits, 32 bin bits and a score.
      - medium
