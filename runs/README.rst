@@ -15,6 +15,7 @@ Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   O
 04    first global route       a47e48e   grt        stopped  n/a     n/a       n/a   n/a        DRT-0073
 05    8 candidates, upright    2fddd04   grt        n/a      n/a     n/a       6     n/a        n/a
 05    reserve 0.15 on M2/M4/M6 5270026   sign-off   +8.0     0       +2.5 FF   0     2,373 (1)  5,715 um2
+06    clean checkout           70eb9d4   sign-off   +15.4    0       -4.2 FF   0     0          5,623 um2
 ====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -26,5 +27,9 @@ Records: r01_first_synthesis.rst (the candidate count), r02_placement.rst
 (placed timing and the supply connection), r03_clock_tree.rst (the stock
 tree's skew), r04_global_route.rst (pin access of the memories),
 r05_upright_score_memory.rst (the score memory change, the clock tree, the
-first routed database and the first whole sign-off run). placed.png is the
-placed layout of run 02.
+first routed database and the first whole sign-off run),
+r06_clean_signoff.rst (the build from a clean checkout and its sign-off run,
+with the worst paths and the congestion report). placed.png is the placed
+layout of run 02, routed.png the routed layout of run 06 (M4 to M7 shown).
+signoff.csv holds the main figures of run 06, written by the sign-off
+command with --record.
