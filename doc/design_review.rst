@@ -90,9 +90,10 @@ First review
    * - R10
      - R90 turns the score memory's pins south.
      - medium
-     - R270.
-     - scripts/check_floorplan.py (orientation and pin edge, passes in run
-       02); first global route fails pin access (run 04, S7)
+     - R270 at first; since S7 the memory stands upright (R0) with its pins
+       facing west.
+     - scripts/check_floorplan.py (orientation and pin edge, runs 02 to 06);
+       pin access of run 05 (S7)
    * - R11
      - Four flat rings and the flat score memory do not fit the strip.
      - high

@@ -40,10 +40,13 @@ scan_en selects shift in every clock gate and scan flop. The block has eight
 chains: scan_in[0] to scan_out[0] holds the cfg_clk flops, the other seven the
 core_clk flops. Both clocks shift at up to 100 MHz.
 
-Not yet delivered
------------------
+Hand-off views
+--------------
 
-The GDS, LEF abstract, Liberty views at SS and FF, the final netlist, SPEF and
-the signed-off SDC are made by the flow's later stages, which have not run
-yet. Every figure that rests on the memories' typical-only views is an
-estimate.
+``make handoff`` writes the GDS, the LEF abstract, Liberty timing models at
+SS and FF (one corner a session, with the ports' driving cell removed so the
+chip level supplies its own), the routed netlist, the SPEF and the SDC of
+both modes into build/handoff. The block is not signed off yet: three small
+misses of run 06 stand in signoff/pending. The SDC sources the sign-off
+command's sdc.tcl for its at_mean_arrival reference pins. Every figure that
+rests on the memories' typical-only views is an estimate.
