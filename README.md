@@ -81,7 +81,9 @@ Open:
 - There is one level, so no flat-timing script is needed.
 
 Own checks on the routed database of run 06 (`make own-routed`, inside
-`make signoff`), each also run on a broken input that must fail:
+`make signoff`), each also run on a broken input that must fail. In run 06
+every own check passed and every broken input failed; `make signoff` then
+exited with the sign-off command's FAIL.
 
 | Script | Run 06 | Broken input |
 |---|---|---|
