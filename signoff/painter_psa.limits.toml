@@ -60,3 +60,9 @@ max = 136
 [[goal]]
 figure = "macro_power_mw"
 min = 27.0
+
+# die outline fixed at RTL freeze (229.5 x 57.24 um, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 13136.0
+max = 13137.2
