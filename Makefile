@@ -68,7 +68,7 @@ scan-shift:
 scan-shift-bad:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --break-link; test $$? -eq 1
 
-ci: model-test mutants coverage reset-xsim reset-xsim-bad place early check-placed check-floorplan check-slices check-own
+ci: model-test mutants coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
 
 # own scripts on the routed design
 RESULTS := build/flow/results/asap7/painter_psa/base
@@ -95,9 +95,21 @@ check-own-routed: final
 	grep -q '^perturbed' build/flow/perturb_port_skew.log
 	! python3 scripts/check_slice_sites.py $(ROUTED) --sites build/flow/floorplan/slice_sites.tsv --move 60 > build/flow/perturb_slices_routed.log
 	! PSA_ODB=$(ROUTED) PSA_PERTURB=slvt openroad -no_init -no_splash -exit scripts/check_placed.tcl > build/flow/perturb_slvt_routed.log
+	! PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_LIMIT_PS=1 $(CLOCK_INSERTION) > build/flow/perturb_clock_insertion.log
+	grep -q '^FAIL register spread' build/flow/perturb_clock_insertion.log
 	$(MAKE) scan-shift-bad reset-xsim-bad
 
-own-routed: reset-xsim scan-shift check-routed check-own-routed
+own-routed: reset-xsim scan-shift check-routed clock-insertion-routed check-own-routed
+
+# core_clk insertion delay at every register and memory, one corner a session
+CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit -threads 2 scripts/clock_insertion.tcl
+
+.PHONY: clock-insertion clock-insertion-routed
+clock-insertion: cts
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(RESULTS)/4_cts.odb $(CLOCK_INSERTION) > build/flow/clock_insertion_cts_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_cts_$$corner.log; done
+
+clock-insertion-routed: final
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(CLOCK_INSERTION) > build/flow/clock_insertion_routed_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_routed_$$corner.log; done
 
 # hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC
 HANDOFF := build/handoff
@@ -112,3 +124,19 @@ handoff: gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/painter_psa.spef
 	cp constraints/func.sdc $(HANDOFF)/painter_psa_func.sdc
 	cp constraints/shift.sdc $(HANDOFF)/painter_psa_shift.sdc
+
+# failing and near-failing endpoints of the last sign-off and flow run
+.PHONY: triage triage-bad
+triage:
+	$(PYTHON) scripts/timing_triage.py --json build/timing_triage.json
+
+# The cut case must pass, and a copy whose hold.rpt breaks off inside a path
+# must stop the triage with status 2 at that file and line.
+TRIAGE_CASE := tests/cases/triage/func_ff
+TRIAGE_BAD := build/triage_bad
+triage-bad:
+	$(PYTHON) scripts/timing_triage.py --only signoff --signoff $(TRIAGE_CASE) > /dev/null
+	rm -rf $(TRIAGE_BAD) && mkdir -p build && cp -r $(TRIAGE_CASE) $(TRIAGE_BAD)
+	head -n 80 $(TRIAGE_CASE)/timing/func/FF/hold.rpt > $(TRIAGE_BAD)/timing/func/FF/hold.rpt
+	$(PYTHON) scripts/timing_triage.py --only signoff --signoff $(TRIAGE_BAD) 2> $(TRIAGE_BAD).log; test $$? -eq 2
+	grep -q 'hold.rpt:80: the path from line 54 ends without a slack line' $(TRIAGE_BAD).log
