@@ -28,11 +28,9 @@ set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # scan enable
-# scan_en reaches registers of both clocks, so it is timed against each.
+# scan_en is timed against core_clk, which clocks all but 85 of its registers.
 set_input_delay {*}$core_outside -max 310 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$cfg_outside -max 310 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
 
 # scan ports
 # Chain 0 holds the cfg_clk registers and chains 1 to 7 the core_clk ones.
@@ -73,10 +71,12 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # clock crossings
 # The clocks stay asynchronous in shift mode, and no chain crosses between
 # them. The functional crossings keep their bound of one functional core_clk period.
-# They start at registers, so scan_en, which is timed against both clocks,
-# keeps its 10 ns budget.
 set_max_delay -ignore_clock_latency 889 -from [all_registers -clock cfg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 889 -from [all_registers -clock core_clk] -to [get_clocks cfg_clk]
 # The crossings have no common edge, so they carry no hold check.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [all_registers -clock cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks cfg_clk]
+# scan_en settles before the chains shift, so the cfg_clk registers take it
+# like a crossing, bounded by one functional core_clk period and without hold.
+set_max_delay -ignore_clock_latency 889 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
