@@ -28,21 +28,24 @@ flow_inputs_synth = $(FLOW_PROJECT)/design.json $(FLOW_RTL) \
 flow_inputs_floorplan = $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/flow/floorplan.py \
   $(addprefix $(FLOW_PROJECT)/flow/,footprint.tcl macros.tcl pdn.tcl scan_swap.tcl)
 flow_inputs_place = $(FLOW_STAMPS)/floorplan \
-  $(addprefix $(FLOW_PROJECT)/flow/,slices.tcl scan_stitch.tcl place_connect.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/,slices.tcl scan_common.tcl scan_stitch.tcl scan_enable.tcl place_connect.tcl)
 flow_inputs_cts = $(FLOW_STAMPS)/place \
-  $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_balance.tcl port_registers.tcl)
-flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl $(FLOW_PROJECT)/flow/flow.mk
+  $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_balance.tcl port_registers.tcl clock_balance.tcl \
+    scan_common.tcl scan_restitch.tcl)
+flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl
 flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
 flow_inputs_gds = $(FLOW_STAMPS)/final
 
 # Each stage also counts its own section of config.mk, and synthesis every
-# line above the floorplan section.
+# line above the floorplan section. Routing counts the cell lists and the
+# thread count given on the command line, since the router's result depends
+# on the thread count.
 FLOW_CONFIG = $(FLOW_PROJECT)/flow/config.mk
 flow_config_synth = sed -n '1,/^\# floorplan/p' $(FLOW_CONFIG)
 flow_config_floorplan = sed -n '/^\# floorplan/,/^\# placement/p' $(FLOW_CONFIG)
 flow_config_place = sed -n '/^\# placement/,/^\# clock tree/p' $(FLOW_CONFIG)
 flow_config_cts = sed -n '/^\# clock tree/,/^\# routing/p' $(FLOW_CONFIG)
-flow_config_route = sed -n '/^\# routing/,/^\# reports/p' $(FLOW_CONFIG)
+flow_config_route = { sed -n '/^\# routing/,/^\# reports/p' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS)'; }
 flow_config_final = sed -n '/^\# reports/,$$p' $(FLOW_CONFIG)
 flow_config_gds = true
 

@@ -82,7 +82,9 @@ foreach clock {core_clk cfg_clk} {
 }
 detailed_placement
 
+source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/port_balance.tcl
+source $::env(FLOW_DIR)/scan_restitch.tcl
 
 # port budgets against the built tree
 # The SDC is read again once the tree exists, so that at_mean_arrival gives
