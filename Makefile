@@ -111,19 +111,31 @@ clock-insertion: cts
 clock-insertion-routed: final
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(CLOCK_INSERTION) > build/flow/clock_insertion_routed_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_routed_$$corner.log; done
 
-# hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC
+# hand-off views of the routed block; an ECO variant passes its own HANDOFF_ODB and HANDOFF_GDS
 HANDOFF := build/handoff
+HANDOFF_ODB ?= $(ROUTED)
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --odb $(HANDOFF_ODB)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-bad
 handoff: gds
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef \
-	  PSA_SDC=constraints/func.sdc PSA_HANDOFF=$(HANDOFF) openroad -no_init -no_splash -exit flow/handoff.tcl \
-	  > $(HANDOFF)/handoff_$$corner.log || exit 1; done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/painter_psa.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/painter_psa.spef
-	cp constraints/func.sdc $(HANDOFF)/painter_psa_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/painter_psa_shift.sdc
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
+	for corner in slow fast; do FLOW_HOME=$(FLOW_HOME) PSA_CORNER=$$corner PSA_ODB=$(HANDOFF_ODB) PSA_GDS=$(HANDOFF_GDS) \
+	  PSA_SDC=constraints/func.sdc PSA_HANDOFF=$(HANDOFF) openroad -no_init -no_splash -threads 2 -exit flow/handoff.tcl \
+	  > $(HANDOFF)/work/handoff_$$corner.log || exit 1; done
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_sdc.py --odb $(HANDOFF_ODB) --out $(HANDOFF) \
+	  --spef-slow $(HANDOFF)/painter_psa_slow.spef --spef-fast $(HANDOFF)/painter_psa_fast.spef \
+	  constraints/func.sdc constraints/shift.sdc
+
+handoff-check:
+	$(HANDOFF_CHECK) | tee $(HANDOFF)/work/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# Each broken copy must fail on its view (status 1), not on a setup error (status 2).
+handoff-bad:
+	$(HANDOFF_CHECK) --break swap-pins --work $(HANDOFF)/work/bad_pins > $(HANDOFF)/work/bad_pins.log; test $$? -eq 1
+	grep -q '^FAIL sym_in_data on the north edge in bit order' $(HANDOFF)/work/bad_pins.log
+	$(HANDOFF_CHECK) --break edit-arc --work $(HANDOFF)/work/bad_arc > $(HANDOFF)/work/bad_arc.log; test $$? -eq 1
+	grep -q '^FAIL SS: Liberty against the routed block' $(HANDOFF)/work/bad_arc.log
 
 # failing and near-failing endpoints of the last sign-off and flow run
 .PHONY: triage triage-bad

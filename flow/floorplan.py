@@ -3,10 +3,11 @@
 
 import argparse
 import math
+import os
 import re
+import sys
 from pathlib import Path
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 STAT = "reports/asap7/painter_psa/base/synth_stat.txt"
 
 UTILIZATION = 0.52
@@ -31,6 +32,18 @@ TILE_REGISTERS = 108
 FROZEN_CORE = (227.34, 55.08)
 
 
+def platform():
+    if os.environ.get("PLATFORM_DIR"):
+        path = Path(os.environ["PLATFORM_DIR"])
+    elif os.environ.get("FLOW_HOME"):
+        path = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    else:
+        sys.exit("floorplan: set FLOW_HOME or PLATFORM_DIR to find the ASAP7 platform")
+    if not (path / "lef").is_dir():
+        sys.exit(f"floorplan: no ASAP7 platform at {path}")
+    return path
+
+
 def candidates():
     text = (Path(__file__).resolve().parent.parent / "rtl" / "painter_psa.sv").read_text()
     return int(re.search(r"parameter\s+int\s+CANDIDATES\s*=\s*(\d+)", text)[1])
@@ -52,7 +65,7 @@ def on_pin_track(value):
 
 
 def macro_size(name):
-    text = (PLATFORM / "lef" / f"{name}.lef").read_text()
+    text = (platform() / "lef" / f"{name}.lef").read_text()
     width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups()
     return float(width), float(height)
 

@@ -1,4 +1,7 @@
-FLOW_HOME ?= /opt/orfs/flow
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
+endif
+export FLOW_HOME
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD = $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/painter_psa/base

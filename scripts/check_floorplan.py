@@ -3,13 +3,13 @@
 
 import argparse
 import math
+import os
 import re
 import subprocess
 import sys
 import tempfile
 from pathlib import Path
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 PROJECT = Path(__file__).resolve().parent.parent
 STAT = "reports/asap7/painter_psa/base/synth_stat.txt"
 
@@ -31,6 +31,18 @@ SUPPLY_LAYER = "M9"
 # DEF orientation: the edge of the LEF's west side after the turn
 WEST_EDGE_AFTER = {"N": "west", "FN": "east", "S": "east", "FS": "west",
                    "W": "south", "FW": "south", "E": "north", "FE": "north"}
+
+
+def platform():
+    if os.environ.get("PLATFORM_DIR"):
+        path = Path(os.environ["PLATFORM_DIR"])
+    elif os.environ.get("FLOW_HOME"):
+        path = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    else:
+        sys.exit("check_floorplan: set FLOW_HOME or PLATFORM_DIR to find the ASAP7 platform")
+    if not (path / "lef").is_dir():
+        sys.exit(f"check_floorplan: no ASAP7 platform at {path}")
+    return path
 
 
 class Design:
@@ -82,7 +94,7 @@ class Design:
 
 def lef_sizes():
     sizes = {}
-    for lef in PLATFORM.glob("lef/*.lef"):
+    for lef in platform().glob("lef/*.lef"):
         master = None
         for line in lef.read_text().splitlines():
             match = re.match(r"\s*MACRO\s+(\S+)", line)

@@ -24,7 +24,7 @@ if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
 } elseif {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
 } else {
-  set platform_dir /opt/orfs/flow/platforms/asap7
+  utl::error FLW 954 "clock insertion: neither PLATFORM_DIR nor FLOW_HOME names the platform"
 }
 set tag [dict get {slow SS fast FF} $corner]
 set nldm $platform_dir/lib/NLDM

@@ -1,16 +1,21 @@
 # Clock arrival at the port registers against the mean of all registers, one
 # corner a session (PSA_CORNER slow or fast). Reads PSA_ODB and, if given,
 # PSA_SPEF; otherwise parasitics are estimated from placement.
-set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+  set platform $::env(PLATFORM_DIR)
+} else {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+}
+set nldm $platform/lib/NLDM
 set corner $::env(PSA_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
-set libraries [glob $platform/asap7sc7p5t_*_LVT_${tag}_*.lib* $platform/asap7sc7p5t_*_SLVT_${tag}_*.lib*]
-lappend libraries $platform/fakeram_256x64.lib $platform/fakeregfile_128x64.lib
+set libraries [glob $nldm/asap7sc7p5t_*_LVT_${tag}_*.lib* $nldm/asap7sc7p5t_*_SLVT_${tag}_*.lib*]
+lappend libraries $nldm/fakeram_256x64.lib $nldm/fakeregfile_128x64.lib
 foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(PSA_ODB)
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
+source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PSA_SDC)
 if {[info exists ::env(PSA_SPEF)] && $::env(PSA_SPEF) ne ""} {

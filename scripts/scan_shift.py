@@ -13,8 +13,12 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
-FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-PLATFORM = FLOW_HOME / "platforms/asap7"
+if os.environ.get("PLATFORM_DIR"):
+    PLATFORM = Path(os.environ["PLATFORM_DIR"])
+elif os.environ.get("FLOW_HOME"):
+    PLATFORM = Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
+else:
+    sys.exit("scan shift: neither PLATFORM_DIR nor FLOW_HOME names the platform")
 STDCELL = PLATFORM / "verilog/stdcell"
 CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
