@@ -23,8 +23,8 @@ mutants:
 coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
-# every stage from a clean checkout to GDS, then sign-off and the own scripts
-signoff: gds
+# every stage from a clean checkout to the ECO's GDS, then sign-off and the own scripts
+signoff: eco
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) -k own-routed
 	test "$$(cat build/signoff.status)" = 0
@@ -71,7 +71,8 @@ scan-shift-bad:
 ci: model-test mutants coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
 
 # own scripts on the routed design
-RESULTS := build/flow/results/asap7/painter_psa/base
+BASE_RESULTS := build/flow/results/asap7/painter_psa/base
+RESULTS := build/flow/results/asap7/painter_psa/eco
 ROUTED := $(RESULTS)/6_final.odb
 PORT_SKEW = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit scripts/port_skew.tcl
 
@@ -79,18 +80,18 @@ PORT_SKEW = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit scri
 
 # IN and OUT rows against the mean clock arrival, one corner a session
 port-skew: cts
-	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(RESULTS)/4_cts.odb $(PORT_SKEW) > build/flow/port_skew_cts_$$corner.log || exit 1; tail -4 build/flow/port_skew_cts_$$corner.log; done
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(BASE_RESULTS)/4_cts.odb $(PORT_SKEW) > build/flow/port_skew_cts_$$corner.log || exit 1; tail -4 build/flow/port_skew_cts_$$corner.log; done
 
-port-skew-routed: final
+port-skew-routed: eco
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(PORT_SKEW) > build/flow/port_skew_routed_$$corner.log || exit 1; tail -4 build/flow/port_skew_routed_$$corner.log; done
 
-check-routed: final port-skew-routed
+check-routed: eco port-skew-routed
 	PSA_ODB=$(ROUTED) openroad -no_init -no_splash -exit scripts/check_placed.tcl
 	python3 scripts/check_floorplan.py $(ROUTED) --build build/flow
 	python3 scripts/check_slice_sites.py $(ROUTED) --sites build/flow/floorplan/slice_sites.tsv
 
 # each check must fail on a broken copy of the routed design
-check-own-routed: final
+check-own-routed: eco
 	! PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_PERTURB=late $(PORT_SKEW) > build/flow/perturb_port_skew.log
 	grep -q '^perturbed' build/flow/perturb_port_skew.log
 	! python3 scripts/check_slice_sites.py $(ROUTED) --sites build/flow/floorplan/slice_sites.tsv --move 60 > build/flow/perturb_slices_routed.log
@@ -106,9 +107,9 @@ CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exi
 
 .PHONY: clock-insertion clock-insertion-routed
 clock-insertion: cts
-	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(RESULTS)/4_cts.odb $(CLOCK_INSERTION) > build/flow/clock_insertion_cts_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_cts_$$corner.log; done
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(BASE_RESULTS)/4_cts.odb $(CLOCK_INSERTION) > build/flow/clock_insertion_cts_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_cts_$$corner.log; done
 
-clock-insertion-routed: final
+clock-insertion-routed: eco
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(CLOCK_INSERTION) > build/flow/clock_insertion_routed_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_routed_$$corner.log; done
 
 # hand-off views of the routed block; an ECO variant passes its own HANDOFF_ODB and HANDOFF_GDS
@@ -118,7 +119,7 @@ HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --odb $(HANDOFF_ODB)
 
 .PHONY: handoff handoff-check handoff-bad
-handoff: gds
+handoff: eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
 	for corner in slow fast; do FLOW_HOME=$(FLOW_HOME) PSA_CORNER=$$corner PSA_ODB=$(HANDOFF_ODB) PSA_GDS=$(HANDOFF_GDS) \
 	  PSA_SDC=constraints/func.sdc PSA_HANDOFF=$(HANDOFF) openroad -no_init -no_splash -threads 2 -exit flow/handoff.tcl \

@@ -38,6 +38,7 @@ flow_inputs_cts = $(FLOW_STAMPS)/place \
 flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl
 flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
 flow_inputs_gds = $(FLOW_STAMPS)/final
+flow_inputs_eco = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/constraints/func.sdc
 
 # Each stage also counts its own section of config.mk, and synthesis every
 # line above the floorplan section. Routing counts the cell lists and the
@@ -51,6 +52,7 @@ flow_config_cts = sed -n '/^\# clock tree/,/^\# routing/p' $(FLOW_CONFIG)
 flow_config_route = { sed -n '/^\# routing/,/^\# reports/p' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS)'; }
 flow_config_final = sed -n '/^\# reports/,$$p' $(FLOW_CONFIG)
 flow_config_gds = true
+flow_config_eco = { cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS)'; }
 
 # stage commands
 flow_run_synth = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
@@ -62,6 +64,13 @@ flow_run_cts = $(ORFS) do-cts
 flow_run_route = $(ORFS) do-route
 flow_run_final = $(ORFS) do-finish
 flow_run_gds = $(ORFS) do-gds
+# The ECO variant starts from the routed database, which it leaves as it is.
+# ORFS's run target pipes the log through tee, so errors are read from the log.
+FLOW_ECO_LOG = $(FLOW_BUILD)/logs/asap7/painter_psa/eco/6_0_eco.log
+flow_run_eco = rm -rf $(FLOW_BUILD)/results/asap7/painter_psa/eco && \
+  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+  ! grep -q '^\[ERROR' $(FLOW_ECO_LOG) && \
+  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksum, and the next stage counts that stamp among its inputs.
@@ -91,6 +100,7 @@ $(eval $(call flow_stage,cts,place))
 $(eval $(call flow_stage,route,cts))
 $(eval $(call flow_stage,final,route))
 $(eval $(call flow_stage,gds,final))
+$(eval $(call flow_stage,eco,route))
 
 # placed design checks and picture
 .PHONY: check-floorplan check-slices picture routed-picture
@@ -106,7 +116,8 @@ picture: $(FLOW_STAMPS)/place
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
 	convert $(FLOW_BUILD)/placed.png -filter Box -resize 800x -colors 32 -strip $(FLOW_BUILD)/placed.png
 
-routed-picture: $(FLOW_STAMPS)/final
-	PSA_ODB=$(FLOW_RESULTS)/6_final.odb PSA_PICTURE=$(FLOW_BUILD)/routed.png PSA_LAYERS="M4 M5 M6 M7" \
+routed-picture: $(FLOW_STAMPS)/eco
+	PSA_ODB=$(FLOW_BUILD)/results/asap7/painter_psa/eco/6_final.odb PSA_PICTURE=$(FLOW_BUILD)/routed.png \
+	  PSA_LAYERS="M2 M3 M4 M5 M6 M7" PSA_CLOCK=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
-	convert $(FLOW_BUILD)/routed.png -filter Box -resize 800x -colors 32 -strip $(FLOW_BUILD)/routed.png
+	convert $(FLOW_BUILD)/routed.png -filter Box -resize 1000x -colors 64 -strip $(FLOW_BUILD)/routed.png

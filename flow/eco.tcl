@@ -1,0 +1,316 @@
+source $::env(PLATFORM_TCL)
+
+set routed $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base/5_route.odb
+
+# routed parasitics
+# extract_parasitics rewrites the wires it reads and drops the router's patch
+# shapes, so the routed database is extracted in a session of its own and this
+# one keeps its wires as routed.
+set routed_spef $::env(OBJECTS_DIR)/5_route.spef
+file delete $routed_spef
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) << "
+  read_db $routed
+  define_process_corner -ext_model_index 0 routed
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $routed_spef
+" >@ stdout 2>@ stderr
+if {![file exists $routed_spef]} {
+  utl::error FLW 990 "eco: no parasitics extracted from $routed"
+}
+
+# libraries and corners
+# The typical corner serves the clock-pin slew, which sign-off limits there.
+set libraries [dict create \
+  slow $::env(SLOW_LIB_FILES) \
+  fast $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+define_corners {*}[dict keys $libraries]
+dict for {corner files} $libraries {
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+
+read_db $routed
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Placement estimates come first, so that the resizer estimates the nets it
+# changes, and the extracted parasitics then replace them on every net. The
+# rules hold one model, so the same extraction serves every corner.
+estimate_parasitics -placement
+foreach corner [dict keys $libraries] {
+  read_spef -corner $corner $routed_spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PSA_SDC)
+
+proc typical_slew {pin} {
+  set scene [sta::find_scene typical]
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scene max 0 4])}]
+    }
+  }
+  return $slew
+}
+
+proc timing_figures {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set clock_slew 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set clock_slew [expr {max($clock_slew, [typical_slew $pin])}]
+  }
+  return [dict create \
+    setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    hold_endpoints [sta::endpoint_violation_count min] \
+    slew_pins [sta::max_slew_violation_count] \
+    slew_spare [expr {100.0 * [sta::max_slew_check_slack_limit]}] \
+    cap_pins [sta::max_capacitance_violation_count] \
+    cap_spare [expr {100.0 * [sta::max_capacitance_check_slack_limit]}] \
+    clock_slew $clock_slew]
+}
+
+proc report_figures {label figures} {
+  dict with figures {
+    utl::info FLW 991 [format "eco %s: setup SS %.1f ps, hold FF %.1f ps (%d endpoints), %d slew and %d capacitance pins over, spare slew %.0f%% and cap %.0f%%, clock pin slew TT %.1f ps" \
+      $label $setup $hold $hold_endpoints $slew_pins $cap_pins $slew_spare $cap_spare $clock_slew]
+  }
+}
+
+proc signal_nets {} {
+  return [lmap net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [signal_nets] {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc wire_length {} {
+  tee -quiet -variable text {report_wire_length -net * -detailed_route -summary}
+  set length 0.0
+  foreach {line value} [regexp -all -inline -line {^M\d+\s+([\d.]+)um} $text] {
+    set length [expr {$length + $value}]
+  }
+  return $length
+}
+
+set before [timing_figures]
+report_figures before $before
+set length_before [wire_length]
+set pins_before [net_pins]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# a buffer at every switching port
+# The chains are stitched after the ports were buffered, so a scan input can
+# reach its first flop directly once the chains are stitched again by leaf
+# (scan_in[3] in the release build).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set port [get_ports [$bterm getName]]
+  set bare {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    if {[get_property $pin direction] eq "input" && ![string match "BUF*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend bare $pin
+    }
+  }
+  if {![llength $bare]} continue
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {max([$box xMin], [[$block getCoreArea] xMin] + [ord::microns_to_dbu 1.0])}]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  insert_buffer -net [get_nets -of_objects $port] -load_pins $bare -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name port_buffer_ -net_name port_buffer_
+  utl::info FLW 988 "eco: [$bterm getName] reached [llength $bare] pins without a buffer, one added"
+}
+
+# clock leaves over the slew target
+# Sign-off allows 60 ps at the typical corner. The leaves that miss 50 ps are
+# long wires whose drivers' own slew is low, so a buffer beside the far
+# registers takes them over.
+set slew_target 50.0
+set leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[typical_slew $pin] > $slew_target} {
+    dict lappend leaves [$pin net] $pin
+  }
+}
+dict for {net pins} $leaves {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+    set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
+    set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+  }
+  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name clock_leaf_buffer_ -net_name clock_leaf_
+  set leaf [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $leaf setSigType CLOCK
+  utl::info FLW 992 "eco: [llength $pins] clock pins of [get_full_name $net] moved to [$leaf getName]"
+}
+report_figures clock [timing_figures]
+
+# slew, capacitance and hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell at
+# its own pin, named here since insert_buffer crashes without the names.
+# HB1xp67 adds about 10 ps at the fast corner and 23 ps at the slow one, so
+# an endpoint takes one only with 50 ps of setup to spare.
+set margin $::env(HOLD_SLACK_MARGIN)
+foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+               -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [[$end vertex] pin]
+  set setup [get_property $pin slack_max]
+  if {$setup < 50.0} {
+    utl::warn FLW 993 "eco: [get_full_name $pin] misses the hold margin by [format %.1f [expr {$margin - [sta::time_sta_ui [$end slack]]}]] ps with [format %.1f $setup] ps of setup"
+    continue
+  }
+  insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_L -buffer_name hold_pin_ -net_name hold_pin_
+}
+
+set repaired [timing_figures]
+report_figures repaired $repaired
+# Setup is repaired with 5 ps to spare, against the differences between this
+# extraction and sign-off's.
+if {[dict get $repaired setup] < 5.0} {
+  repair_timing -setup -setup_margin 5 -verbose
+}
+
+# new and resized cells
+set added {}
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    dict incr added $master
+  } elseif {[dict get $masters_before $name] ne $master} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Unchanged cells are locked, so legalization moves only the new and resized ones.
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of nets whose pins changed or moved
+set rerouted {}
+set pins_after [net_pins]
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
+    continue
+  }
+  lappend rerouted $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 994 "eco: [llength $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed routing
+# The router's result depends on its thread count, which is therefore fixed.
+# A pin without an access point (DRT-1231) can stop it on a net that was not
+# touched. That net's wire is destroyed too and the router run again.
+set_thread_count 6
+for {set pass 1} {1} {incr pass} {
+  set failed [catch {
+    tee -variable route_log {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+    }
+  } message]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$pass == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted [$net getName]
+    utl::warn FLW 995 "eco: $pin has no access point, [$net getName] routed again"
+  }
+}
+set_thread_count $::env(NUM_CORES)
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set length_after [wire_length]
+set violations [drt::detailed_route_num_drvs]
+
+# timing on the routed result
+# The database is written first, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 eco
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(OBJECTS_DIR)/6_1_fill.spef
+write_spef $eco_spef
+foreach corner [dict keys $libraries] {
+  read_spef -corner $corner $eco_spef
+}
+set after [timing_figures]
+
+# summary
+utl::info FLW 996 "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, by master:"
+dict for {master count} [lsort -stride 2 $added] {
+  utl::info FLW 996 [format "eco:   %-24s %4d" $master $count]
+}
+utl::info FLW 997 "eco: $resized cells resized, [llength [lsort -unique $rerouted]] nets routed again"
+utl::info FLW 998 [format "eco: wire length %.0f um before, %.0f um after" $length_before $length_after]
+report_figures before $before
+report_figures after $after
+
+# The stage fails on routing violations. A timing miss is left to sign-off,
+# which judges it, and is only reported here.
+if {$violations} {
+  utl::error FLW 999 "eco: $violations routing violations left"
+}
+dict with after {
+  if {$setup < 0 || $hold < 0 || $slew_pins || $cap_pins || $clock_slew > 60.0} {
+    utl::warn FLW 989 "eco: the result still misses sign-off's timing or slew limits"
+  }
+}
