@@ -440,6 +440,37 @@ Both together
    Both of the above. No access is performed twice, no stale acknowledge
    remains, and neither side waits for the other after both resets end.
 
+Constraints
+-----------
+
+constraints/func.sdc and constraints/shift.sdc hold the two modes. Both are in
+ps and fF. The port delays count from the mean clock arrival at the
+registers, which the sign-off command's at_mean_arrival resolves once the
+tree is built. Every exception is listed below with the endpoints it covers
+at SS, as the sign-off command counts them (the covers lines of its audit).
+
+======================================================  =====  =====  ==========================================
+Exception                                               func   shift  Why it holds
+======================================================  =====  =====  ==========================================
+max delay 889 ps from core_rst_n and cfg_rst_n          2      2      each pin enters a two-flop reset
+                                                                      synchronizer of its own clock
+no hold from core_rst_n and cfg_rst_n                   2      2      the synchronizer resolves the pin
+max delay 889 ps from cfg_clk registers to core_clk     486    486    every crossing is a synchronized level or
+                                                                      data held by the handshake
+max delay 889 ps from core_clk registers to cfg_clk     34     34     as above
+no hold from cfg_clk registers to core_clk              486    486    the clocks have no common edge
+no hold from core_clk registers to cfg_clk              34     34     as above
+max delay 889 ps from scan_en to cfg_clk                       85     scan_en settles before the chains shift;
+                                                                      its 85 cfg_clk pins take it like a crossing
+no hold from scan_en to cfg_clk                                85     as above
+======================================================  =====  =====  ==========================================
+
+In func mode the crossing exceptions are written from clock to clock and in
+shift mode from the registers of each clock. The two cover the same
+endpoints in func mode, where scan_en is held at 0 by case analysis. In shift
+mode scan_en is timed against core_clk, which clocks all but 85 of its 4,884
+pins. The counts come from an early sign-off run on the placed database.
+
 Floorplan
 ---------
 

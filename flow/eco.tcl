@@ -132,9 +132,9 @@ global_route -start_incremental
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set port [get_ports [$bterm getName]]
+  set port_net [sta::find_net [$net getName]]
   set bare {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+  foreach pin [get_pins -of_objects $port_net] {
     if {[get_property $pin direction] eq "input" && ![string match "BUF*" [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend bare $pin
     }
@@ -143,7 +143,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [ord::dbu_to_microns [expr {max([$box xMin], [[$block getCoreArea] xMin] + [ord::microns_to_dbu 1.0])}]]
   set y [ord::dbu_to_microns [$box yMin]]
-  insert_buffer -net [get_nets -of_objects $port] -load_pins $bare -buffer_cell BUFx2_ASAP7_75t_L \
+  insert_buffer -net $port_net -load_pins $bare -buffer_cell BUFx2_ASAP7_75t_L \
     -location [list $x $y] -buffer_name port_buffer_ -net_name port_buffer_
   utl::info FLW 988 "eco: [$bterm getName] reached [llength $bare] pins without a buffer, one added"
 }
