@@ -3,8 +3,11 @@ Painter-PSA integration notes
 
 Painter-PSA is delivered as one hard block, ``painter_psa``, placed in the
 strip between carrier recovery (north) and the demapper and FEC (south). This
-note collects what the chip level needs to connect and time it. Port and
-register details are in the interface description.
+note collects what the chip level needs to connect, time, power and test it.
+Function and registers are in the Painter-PSA specification and the
+Painter-PSA interface description. Figures marked as measured come from the
+release build (Release 1.0 in the README), with the memories' typical-only
+timing views, so every figure that involves a memory is an estimate.
 
 Placement and pins
 ------------------
@@ -14,39 +17,145 @@ Item                Value
 ==================  ========================================================
 Outline             229.5 x 57.24 um die, 227.34 x 55.08 um core, fixed at
                     RTL freeze
-North edge          sym_in_valid (middle) and sym_in_data, lane 0 westmost
+North edge          sym_in_valid (middle) and sym_in_data, lane 0 westmost,
+                    on M5
 South edge          sym_out_valid (middle), sym_out_data and sym_out_start,
-                    lane 0 westmost, each start flag beside its lane's data
-West edge           core_clk, cfg_clk, both resets, register port and scan
-Supplies            VDD and VSS on M9; M8 and M9 carry only power
-Signal layers       M1 to M7
+                    lane 0 westmost, each start flag beside its lane's data,
+                    on M5
+West edge           core_clk, cfg_clk, both resets, register port and scan,
+                    on M4
+Supplies            VDD and VSS as M9 straps, 1.6 um wide on a 21.6 um pitch
+Signal layers       M1 to M7, obstructed in the abstract over the whole block
 ==================  ========================================================
+
+The pin order on each edge is that of the interface description's port
+table. scripts/check_handoff.py compares the LEF abstract with it.
+
+Clocks and latency
+------------------
+
+core_clk and cfg_clk are asynchronous. Each clock pin drives one BUFx16f
+beside it, so the chip's clock driver sees a short wire and one input. The
+block's own tree is built and balanced inside; the chip level balances its
+own tree to the block's insertion delay.
+
+=========  =======================  =======================  ==========================
+Clock      Mean insertion at SS     Mean insertion at FF     Register spread (SS / FF)
+=========  =======================  =======================  ==========================
+core_clk   @@ ps                    @@ ps                    @@ / @@ ps
+cfg_clk    @@ ps                    @@ ps
+=========  =======================  =======================  ==========================
 
 Timing at the boundary
 ----------------------
 
-Budgets are those of the specification, counted from the mean clock arrival
-at the block's port registers: sym_in 310 ps of input delay, sym_out 356 ps
-of output delay, the register port 2.0 ns on cfg_clk. Every port is driven
-by a BUFx2_ASAP7_75t_L and loads 4 fF. core_clk and cfg_clk are asynchronous.
-The resets are asynchronous at the pins and synchronized inside, so they need
-no timing at the chip level beyond their minimum low times (8 core_clk cycles
-and 4 cfg_clk cycles).
+Budgets are those of the specification and count from the mean clock arrival
+at the block's registers: sym_in 310 ps of input delay, sym_out 356 ps of
+output delay, the register port 2.0 ns on cfg_clk. Every port is driven by a
+BUFx2_ASAP7_75t_L and loads 4 fF. The minimum delays are 0 ps, so the chip
+needs no hold margin of its own at the block's inputs beyond its clock skew
+to the block's mean arrival. The hand-off SDC gives every port delay with
+its reference register resolved, and its header gives the mean arrivals for
+tools that take no reference pin.
+
+The resets are asynchronous at the pins and synchronized inside. Their only
+timing is a bound of 889 ps from the pin to the first synchronizer stage and
+the minimum low times below.
+
+Resets
+------
+
+=======================  ==================  ==================
+Item                     core_rst_n          cfg_rst_n
+=======================  ==================  ==================
+Minimum low time         8 core_clk cycles   4 cfg_clk cycles
+Registers reset at       edge 4              edge 4
+First input sampled at   edge 4 after        edge 4 after
+                         release             release
+=======================  ==================  ==================
+
+The two resets may be asserted and released in any order. A core reset must
+last its minimum so that the register port sees the core's in-reset flag, and
+an access in flight then completes after the reset, once. The specification
+(Resets) gives the behaviour of each order.
+
+Power
+-----
+
+==============================  ==========================================
+Item                            Value (measured, SS unless noted)
+==============================  ==========================================
+Total power, workload           @@ mW at TT, @@ of it in the memories
+Static IR drop                  @@% of VDD, worst rail
+IR-drop share                   the whole 3% budget is the block's own,
+                                since it is flat and fed on its M9 straps
+==============================  ==========================================
+
+The power figure comes from the workload bench's activity over the routed
+netlist at the typical corner.
 
 Test
 ----
 
-scan_en selects shift in every clock gate and scan flop. The block has eight
-chains: scan_in[0] to scan_out[0] holds the cfg_clk flops, the other seven the
-core_clk flops. Both clocks shift at up to 100 MHz.
+scan_en selects shift in every clock gate and scan flop. There are eight
+chains of SDFH flops, whose only output is QN, so every link inverts.
+
+=========  ====================  ======  ===============
+Chain      Ports                 Flops   Clock
+=========  ====================  ======  ===============
+0          scan_in[0] to         83      cfg_clk
+           scan_out[0]
+k, 1 to 7  scan_in[k] to         669     core_clk
+           scan_out[k]
+=========  ====================  ======  ===============
+
+Both clocks shift at up to 100 MHz (the shift mode's 10 ns). scan_en is timed
+against core_clk with the symbol ports' 310 ps input budget, and must be
+stable one core_clk period before the first shift edge of cfg_clk. Every
+scan port has a buffer of its own. The chains are stitched by clock leaf
+after the tree is built, so their order differs from build to build; the
+routed netlist gives it, and scripts/scan_shift.py traces and shifts every
+chain in it.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty timing models at
-SS and FF (one corner a session, with the ports' driving cell removed so the
-chip level supplies its own), the routed netlist, the SPEF and the SDC of
-both modes into build/handoff. The block is not signed off yet: three small
-misses of run 06 stand in signoff/pending. The SDC sources the sign-off
-command's sdc.tcl for its at_mean_arrival reference pins. Every figure that
-rests on the memories' typical-only views is an estimate.
+``make handoff`` writes the views from the final database of the ECO stage
+into build/handoff, and ``make handoff-check`` reads each one back.
+
+=================================  =============================================
+View                               Contents and what it rests on
+=================================  =============================================
+painter_psa.gds                    the block merged with the standard cells;
+                                   the memories are empty cells, since the kit
+                                   gives them as LEF abstracts only
+painter_psa.lef                    abstract with pins on the edges, M1 to M8
+                                   obstructed, VDD and VSS pins on M9
+painter_psa_slow.lib, _fast.lib    port timing at SS and FF from the routed
+                                   block with extracted parasitics, one corner
+                                   a session, no derate, driving cell or load
+painter_psa_slow_min.lib,          early delays of the same arcs, for hold
+_fast_min.lib                      (read with -min)
+painter_psa.v                      routed netlist
+painter_psa_physical.v             the same with fill, taps and supplies
+painter_psa_slow.spef, _fast.spef  OpenRCX extraction; the kit has one rule
+                                   set, so the two are the same
+painter_psa_func.sdc, _shift.sdc   both modes, stand-alone, reference pins
+                                   resolved
+=================================  =============================================
+
+Output arcs are exact at the 4 fF budget load and follow the output buffer's
+table at other loads. Input check arcs are single values at zero input slew.
+The model is written in func mode only and has no arcs for scan_en.
+
+Known limits
+------------
+
+- The block locks only to a boundary B to B+3 of the pilot position (the
+  capture range in the specification). A boundary outside it locks one
+  amplitude off with the default limits.
+- Two mutant classes change no output for any input sequence (the open flag
+  of a block set by a restart, and some compare bits of the argmin among the
+  pilot class); the verification plan gives the argument.
+- The memories have typical-only timing views. Paths through them carry a
+  10% derate, and every figure that rests on them is an estimate.

@@ -525,6 +525,59 @@ wire across the whole strip takes about 250 ps, so every path that crosses
 the strip (level bus, configuration, pilot taps, lock to the formatter) is
 given a stage of its own.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock pin drives a BUFx16f beside it, which feeds the root of the
+clock's tree in the middle of the strip. core_clk's tree is built by the
+tree builder as an H-tree of LVT buffers, with leaf clusters of at most 16
+registers within 20 um, and clock wires estimated on M5. The 118 clock gates
+hang on it like registers, each with a subtree of its own. The memories'
+clock pins are taken off before the tree is built, and each memory then gets
+a BUFx12f leaf of its own, fed from the branch that feeds the nearest ungated
+leaf.
+
+The tree builder balances gated subtrees against ungated leaves coarsely, so
+the flow balances them itself. Every leaf buffer further than 3 um from the
+centre of its registers is moved there, and every branch whose registers
+arrive earlier than the 90th percentile of all arrivals by more than half a
+BUFx4 (27 ps at SS) gets BUFx4 delay cells at its input. The memories stay
+early, since each of their inputs needs about 50 ps of hold. The registers
+at the IN and OUT rows are then moved to the leaf, within 25 um, whose
+arrival is nearest the mean, and the scan chains are stitched again so that
+flops of one leaf follow one another.
+
+=========================================  =============  =============
+core_clk, release build, extracted         SS             FF
+=========================================  =============  =============
+Mean insertion delay at the registers      @@ ps          @@ ps
+Register spread, min to max                @@ ps          @@ ps
+IN and OUT rows, worst from the mean       @@ ps          @@ ps
+Worst clock-pin slew at TT                 @@ ps
+=========================================  =============  =============
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow the rows. M5 (0.12 um) and M6 (0.288 um) straps run on a
+5.4 um pitch, M7 on 21.6 um, M8 on 10.8 um and M9 on 21.6 um, each 1.6 um
+wide on M8 and M9, with cut pitches above M6 that the kit's rules need. Over
+the memories, M5 straps on a 2.16 um pitch cross their M4 supply rails. The
+block's supply pins are its M9 straps. The static IR drop of the release
+build is @@% of VDD at the worst rail, against the 3% budget.
+
+Scan
+~~~~
+
+Every flop is an SDFH, whose only output is QN, so every link inverts. The
+cfg_clk flops (83) form chain 0 and the core_clk flops seven chains of 669
+in columns west to east. A synchronizer's first stage is always followed by
+its own second stage and never ends a chain. Each scan port has a buffer.
+scan_en reaches 4,884 pins through a tree planned after global placement:
+256 BUFx6f leaves of at most 24 pins, 32 BUFx8 and 4 BUFx12f above them and
+a BUFx16f at the port, with four BUFx6f leaves of their own for the 85
+cfg_clk pins.
+
 RTL freeze
 ~~~~~~~~~~
 
