@@ -176,14 +176,20 @@ dict for {net pins} $leaves {
 report_figures clock [timing_figures]
 
 # slew, capacitance and hold
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The margins are smaller than the flow's. Every new cell beside a flop can
+# take away the access point of one of its pins, and the router then stops
+# (DRT-1231): with the flow's margins, 45 new cells stopped it three times
+# in the release build. Against extracted parasitics, 5% of slew and 2 ps of
+# hold are enough spare.
+set ::eco_hold_margin 2.0
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell at
 # its own pin, named here since insert_buffer crashes without the names.
 # HB1xp67 adds about 10 ps at the fast corner and 23 ps at the slow one, so
 # an endpoint takes one only with 50 ps of setup to spare.
-set margin $::env(HOLD_SLACK_MARGIN)
+set margin $::eco_hold_margin
 foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
                -group_path_count 1000 -endpoint_path_count 1] {
   set pin [[$end vertex] pin]
