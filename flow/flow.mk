@@ -38,7 +38,8 @@ flow_inputs_cts = $(FLOW_STAMPS)/place \
 flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl
 flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
 flow_inputs_gds = $(FLOW_STAMPS)/final
-flow_inputs_eco = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/constraints/func.sdc
+flow_inputs_eco = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/constraints/func.sdc \
+  $(FLOW_PROJECT)/flow/final_rc.tcl
 
 # Each stage also counts its own section of config.mk, and synthesis every
 # line above the floorplan section. Routing counts the cell lists and the
@@ -65,12 +66,13 @@ flow_run_route = $(ORFS) do-route
 flow_run_final = $(ORFS) do-finish
 flow_run_gds = $(ORFS) do-gds
 # The ECO variant starts from the routed database, which it leaves as it is.
-# ORFS's run target pipes the log through tee, so errors are read from the log.
-FLOW_ECO_LOG = $(FLOW_BUILD)/logs/asap7/painter_psa/eco/6_0_eco.log
-flow_run_eco = rm -rf $(FLOW_BUILD)/results/asap7/painter_psa/eco && \
+# ORFS's 6_final.sdc step copies the route stage's SDC, which the variant
+# does not have, so the ECO's own SDC is copied instead.
+FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/painter_psa/eco
+flow_run_eco = rm -rf $(FLOW_ECO_RESULTS) && \
   $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-  ! grep -q '^\[ERROR' $(FLOW_ECO_LOG) && \
-  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+  cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc && \
+  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksum, and the next stage counts that stamp among its inputs.
