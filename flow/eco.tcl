@@ -176,20 +176,14 @@ dict for {net pins} $leaves {
 report_figures clock [timing_figures]
 
 # slew, capacitance and hold
-# The margins are smaller than the flow's. Every new cell beside a flop can
-# take away the access point of one of its pins, and the router then stops
-# (DRT-1231): with the flow's margins, 45 new cells stopped it three times
-# in the release build. Against extracted parasitics, 5% of slew and 2 ps of
-# hold are enough spare.
-set ::eco_hold_margin 2.0
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell at
 # its own pin, named here since insert_buffer crashes without the names.
 # HB1xp67 adds about 10 ps at the fast corner and 23 ps at the slow one, so
 # an endpoint takes one only with 50 ps of setup to spare.
-set margin $::eco_hold_margin
+set margin $::env(HOLD_SLACK_MARGIN)
 foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
                -group_path_count 1000 -endpoint_path_count 1] {
   set pin [[$end vertex] pin]
@@ -233,50 +227,36 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of nets whose pins changed or moved
-set rerouted {}
+# nets whose pins changed or moved
+set changed {}
 set pins_after [net_pins]
 foreach net [signal_nets] {
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+    lappend changed $name
   }
-  lappend rerouted $name
+}
+utl::info FLW 994 "eco: [llength $changed] nets with changed pins"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The router's incremental passes skip every routed net but still sweep the
+# whole die, each at the cost of a full pass, and in the third of them pins
+# lost their access points (DRT-1231), with 4 new cells as with 180. Every wire is therefore
+# destroyed, and the block is routed again from its guides: the changed nets'
+# from the incremental global route, the others' from the route stage.
+set rerouted 0
+foreach net [signal_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-utl::info FLW 994 "eco: [llength $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# detailed routing
 # The router's result depends on its thread count, which is therefore fixed.
-# A pin without an access point (DRT-1231) can stop it on a net that was not
-# touched. That net's wire is destroyed too and the router run again.
-set_thread_count 6
-for {set pass 1} {1} {incr pass} {
-  set failed [catch {
-    tee -variable route_log {
-      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-    }
-  } message]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$pass == 3 || ![llength $pins]} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend rerouted [$net getName]
-    utl::warn FLW 995 "eco: $pin has no access point, [$net getName] routed again"
-  }
-}
+set_thread_count 14
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 set_thread_count $::env(NUM_CORES)
 
 # fill and supplies
@@ -305,7 +285,7 @@ utl::info FLW 996 "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, 
 dict for {master count} [lsort -stride 2 $added] {
   utl::info FLW 996 [format "eco:   %-24s %4d" $master $count]
 }
-utl::info FLW 997 "eco: $resized cells resized, [llength [lsort -unique $rerouted]] nets routed again"
+utl::info FLW 997 "eco: $resized cells resized, [llength $changed] nets changed, $rerouted wires routed again"
 utl::info FLW 998 [format "eco: wire length %.0f um before, %.0f um after" $length_before $length_after]
 report_figures before $before
 report_figures after $after
