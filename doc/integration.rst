@@ -24,7 +24,7 @@ South edge          sym_out_valid (middle), sym_out_data and sym_out_start,
                     on M5
 West edge           core_clk, cfg_clk, both resets, register port and scan,
                     on M4
-Supplies            VDD and VSS as M9 straps, 1.6 um wide on a 21.6 um pitch
+Supplies            VDD and VSS on M9, straps 1.6 um wide on a 21.6 um pitch
 Signal layers       M1 to M7, obstructed in the abstract over the whole block
 ==================  ========================================================
 
