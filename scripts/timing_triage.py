@@ -264,7 +264,9 @@ def signoff(root, margin, near, items, notes, covered):
                 raise InputError(f"{folder / name}: worst path slack differs from sta.tsv ({worst:.1f} ps)")
         types = []
         for name in ("max_slew.rpt", "max_capacitance.rpt", "max_fanout.rpt", "min_pulse_width.rpt"):
-            types += parse_types(folder / name, read_lines(folder / name), 1)
+            # The pulse-width report has no title line of its own.
+            kind = "pulse width" if name == "min_pulse_width.rpt" else None
+            types += parse_types(folder / name, read_lines(folder / name), 1, kind)
         loaded[(mode, corner)] = (tsv, types)
 
     covered.update(["setup", "hold"])
