@@ -5,8 +5,8 @@ Painter-PSA is delivered as one hard block, ``painter_psa``, placed in the
 strip between carrier recovery (north) and the demapper and FEC (south). This
 note collects what the chip level needs to connect, time, power and test it.
 Function and registers are in the Painter-PSA specification and the
-Painter-PSA interface description. Figures marked as measured come from the
-release build (Release 1.0 in the README), with the memories' typical-only
+Painter-PSA interface description. Figures marked as measured come from run 08,
+the release build, with the memories' typical-only
 timing views, so every figure that involves a memory is an estimate.
 
 Placement and pins
@@ -42,8 +42,8 @@ own tree to the block's insertion delay.
 =========  =======================  =======================  ==========================
 Clock      Mean insertion at SS     Mean insertion at FF     Register spread (SS / FF)
 =========  =======================  =======================  ==========================
-core_clk   @@ ps                    @@ ps                    @@ / @@ ps
-cfg_clk    @@ ps                    @@ ps
+core_clk   308.4 ps                 194.0 ps                 56.8 / 43.7 ps
+cfg_clk    145.0 ps                 87.6 ps
 =========  =======================  =======================  ==========================
 
 Timing at the boundary
@@ -83,10 +83,11 @@ Power
 -----
 
 ==============================  ==========================================
-Item                            Value (measured, SS unless noted)
+Item                            Value (measured)
 ==============================  ==========================================
-Total power, workload           @@ mW at TT, @@ of it in the memories
-Static IR drop                  @@% of VDD, worst rail
+Total power, workload           43.3 mW at TT, 28.1 mW of it in the
+                                memories and 4.2 mW in the clock tree
+Static IR drop                  1.66% of VDD (11.6 mV), worst rail
 IR-drop share                   the whole 3% budget is the block's own,
                                 since it is flat and fed on its M9 straps
 ==============================  ==========================================

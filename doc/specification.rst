@@ -548,12 +548,13 @@ arrival is nearest the mean, and the scan chains are stitched again so that
 flops of one leaf follow one another.
 
 =========================================  =============  =============
-core_clk, release build, extracted         SS             FF
+core_clk, run 08, extracted                SS             FF
 =========================================  =============  =============
-Mean insertion delay at the registers      @@ ps          @@ ps
-Register spread, min to max                @@ ps          @@ ps
-IN and OUT rows, worst from the mean       @@ ps          @@ ps
-Worst clock-pin slew at TT                 @@ ps
+Mean insertion delay at the registers      308.4 ps       194.0 ps
+Register spread, min to max                56.8 ps        43.7 ps
+Register spread, 5th to 95th percentile    23.4 ps        16.8 ps
+IN and OUT rows, worst from the mean       14.7 ps        12.2 ps
+Worst clock-pin slew at TT                 42.0 ps
 =========================================  =============  =============
 
 Power grid
@@ -563,8 +564,9 @@ M1 and M2 follow the rows. M5 (0.12 um) and M6 (0.288 um) straps run on a
 5.4 um pitch, M7 on 21.6 um, M8 on 10.8 um and M9 on 21.6 um, each 1.6 um
 wide on M8 and M9, with cut pitches above M6 that the kit's rules need. Over
 the memories, M5 straps on a 2.16 um pitch cross their M4 supply rails. The
-block's supply pins are its M9 straps. The static IR drop of the release
-build is @@% of VDD at the worst rail, against the 3% budget.
+block's supply pins are its M9 straps. The static IR drop of run 08 is
+1.66% of VDD (11.6 mV) at the worst rail, beside ring memory 2, against the
+3% budget.
 
 Scan
 ~~~~

@@ -16,6 +16,8 @@ Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   O
 05    8 candidates, upright    2fddd04   grt        n/a      n/a     n/a       6     n/a        n/a
 05    reserve 0.15 on M2/M4/M6 5270026   sign-off   +8.0     0       +2.5 FF   0     2,373 (1)  5,715 um2
 06    clean checkout           70eb9d4   sign-off   +15.4    0       -4.2 FF   0     0          5,623 um2
+07    tree balance, trial F    44b5bf4   grt        met      0       met       0     n/a        5,510 um2
+08    ECO stage, release       de0e6bd   sign-off   +9.8     0       +6.9 FF   0     0          5,526 um2
 ====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -29,7 +31,10 @@ tree's skew), r04_global_route.rst (pin access of the memories),
 r05_upright_score_memory.rst (the score memory change, the clock tree, the
 first routed database and the first whole sign-off run),
 r06_clean_signoff.rst (the build from a clean checkout and its sign-off run,
-with the worst paths and the congestion report). placed.png is the placed
-layout of run 02, routed.png the routed layout of run 06 (M4 to M7 shown).
-signoff.csv holds the main figures of run 06, written by the sign-off
-command with --record.
+with the worst paths and the congestion report), r07_clock_balance.rst (the
+clock tree balance, the chains stitched by leaf and the planned scan_en tree,
+judged at the clock tree and global routing), r08_release_signoff.rst (the
+release build, its ECO stage and SIGNOFF PASS). placed.png is the placed
+layout of run 02, routed.png the routed layout of run 08 (macros, slice
+registers and clock wires). signoff.csv holds the main figures of run 08,
+written by the sign-off command with --record.
