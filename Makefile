@@ -58,7 +58,7 @@ check-own: place
 	! python3 scripts/check_slice_sites.py $(PLACED) --sites build/flow/floorplan/slice_sites.tsv --move 60 > build/flow/perturb_slices.log
 
 # scan shift through every chain of the routed design, or of SCAN_NETLIST
-SCAN_NETLIST ?= build/flow/results/asap7/painter_psa/base/6_final.odb
+SCAN_NETLIST ?= build/flow/results/asap7/painter_psa/eco/6_final.odb
 
 .PHONY: scan-shift scan-shift-bad
 scan-shift:

@@ -469,7 +469,8 @@ In func mode the crossing exceptions are written from clock to clock and in
 shift mode from the registers of each clock. The two cover the same
 endpoints in func mode, where scan_en is held at 0 by case analysis. In shift
 mode scan_en is timed against core_clk, which clocks all but 85 of its 4,884
-pins. The counts come from an early sign-off run on the placed database.
+pins. The counts come from the sign-off run of run 08 and equal those of an
+early run on the placed database.
 
 Floorplan
 ---------
