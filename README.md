@@ -8,39 +8,48 @@ among eight candidates by windowed histogram scores, and releases the symbols
 131 cycles later with per-lane block-start flags. It is hardened flat on ASAP7
 with OpenROAD-flow-scripts as one level, `painter_psa`, with five SRAMs.
 
-![Routed layout, run 06](runs/routed.png)
+![Routed layout, run 08](runs/routed.png)
 
-*Routed layout of run 06 (229.5 x 57.24 um, M4 to M7 shown): the four ring
-memories upright in the middle band and the score memory upright in the
-middle of the strip above the south row.*
+*Routed layout of run 08 (229.5 x 57.24 um): the four ring memories and the
+score memory (black), the slice registers of the IN, ROT and OUT rows and of
+the candidates (highlighted) and the routed clock wires on M2 to M7.*
 
-**Status: not signed off.** The design is routed to GDS from a clean checkout
-(run 06), and the whole sign-off run on it gives SIGNOFF FAIL with 24 checks
-passed and three small misses, listed in signoff/pending: 29 pins 3 to 16 ps
-over the slew limit on the scan_en tree, 8 scan links 4.2 ps short of hold at
-FF, and 7 clock pins at 71 ps against the 60 ps clock slew limit. The ECO
-stage that is to mend them is not written yet. The RTL is frozen at commit
-c3181f3. The figures below come from run 06: the flow at commit 70eb9d4 and
-the sign-off command at commit 0c53045 (runs/r06_clean_signoff.rst).
+**Status: signed off.** Run 08, built from a clean checkout placed beside
+the locked limits, gives **SIGNOFF PASS** (28 checks passed, the lock
+compared; frozen, antenna, rebuilt, levels and faults not applicable, and
+record not applicable in that run because it wrote runs/signoff.csv), and
+every own script passes on it while every broken input fails
+(runs/r08_release_signoff.rst). The flow of run 08 is at commit 363d029 up
+to routing and de0e6bd for the ECO stage and sign-off; the figures below
+come from that run. The RTL is frozen at commit c3181f3.
 
-| Target (specification) | Required | Measured, run 06 | Source |
+**Release 1.0: commit b67bab5.** In the same clean checkout, after `make
+signoff` (at de0e6bd) and `make handoff` with `make handoff-check` and
+`make handoff-bad` (PASS, and both broken views failed), `signoff run
+signoff/painter_psa.toml --release` at b67bab5 printed `SIGNOFF PASS
+painter_psa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with the record check comparing runs/signoff.csv (17 of 17 items).
+The commits from de0e6bd to b67bab5 change only the integration notes and
+runs/signoff.csv.
+
+| Target (specification) | Required | Measured, run 08 | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | >= 0 at 889 ps | +15.4 ps (func), +149.6 ps (shift) | sign-off slack |
-| Hold, 8 ps uncertainty, SS and FF | >= 0 | +15.4 ps at SS, **-4.2 ps at FF** (8 scan links) | sign-off slack, pending |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | >= 0 at 889 ps | +9.8 ps (func), +87.3 ps (shift) | sign-off slack |
+| Hold, 8 ps uncertainty, SS and FF | >= 0 | +14.3 ps at SS, +6.9 ps at FF (both modes) | sign-off slack |
 | Throughput | 8 symbols per cycle | 8.0 | bench, workload |
 | Latency pin to pin | 128 to 136 cycles | 131 | bench, workload |
-| Port skew at the IN and OUT rows | within 44.45 ps of the mean | 33.9 ps at SS, 25.2 ps at FF | sign-off clocks, scripts/port_skew.tcl |
-| Clock slew at TT | <= 60 ps | **71.3 ps** (7 pins of one leaf) | sign-off clocks, pending |
-| Slew at SS | Liberty's 320 ps | **335.5 ps** (29 scan_en pins) | sign-off electrical, pending |
+| Port skew at the IN and OUT rows | within 44.45 ps of the mean | 14.7 ps at SS, 12.2 ps at FF | sign-off clocks |
+| Clock slew at TT | <= 60 ps | 42.0 ps | sign-off clocks |
+| Slew at SS | Liberty's 320 ps | 260.7 ps | sign-off electrical |
 | Symbol input and output delay | 310 ps, 356 ps | in the SDC, met | sign-off sdc, slack |
 | Register port delay | 2.0 ns on cfg_clk | in the SDC, met | sign-off sdc, slack |
-| SLVT share | <= 28% of cells | see own checks below | scripts/check_placed.tcl |
-| Starting utilization, 4:1 outline | 52% | 52.0%, 229.5 x 57.24 um (4.01:1), frozen | scripts/check_floorplan.py |
-| Routing layers | signals M1 to M7, power M8 and M9 | met; no router marker, no DRC marker, no LVS short | sign-off routing, drc, lvs |
-| Slice registers within 1 um | >= 98% after detailed placement and after routing | see own checks below | scripts/check_slice_sites.py |
-| Static IR drop | <= 3% per rail | 1.66% | sign-off ir |
-| Macro power | >= 27 mW | 28.1 mW (43.4 mW in all) | sign-off power |
-| Size | about 50,000 placed cells | 41,160 placed, 35,902 at synthesis | sign-off placement, size |
+| SLVT share | <= 28% of cells | 8.2% of 39,725 cells | scripts/check_placed.tcl |
+| Starting utilization, 4:1 outline | 52% | 52.0%, 229.5 x 57.24 um (4.01:1), frozen; 59.2% placed | scripts/check_floorplan.py, sign-off placement, goals |
+| Routing layers | signals M1 to M7, power M8 and M9 | met; no router marker, no DRC marker, no LVS short or open | sign-off routing, drc, lvs |
+| Slice registers within 1 um | >= 98% after detailed placement and after routing | 1,664 of 1,664 (100%) after detailed placement and after routing | scripts/check_slice_sites.py |
+| Static IR drop | <= 3% per rail | 1.66% (11.6 mV) | sign-off ir |
+| Macro power | >= 27 mW | 28.1 mW (43.3 mW in all, workload at TT) | sign-off power |
+| Size | about 50,000 placed cells | 39,725 placed, 35,902 at synthesis | sign-off placement, size |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 
@@ -51,48 +60,60 @@ S10).
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, design review (three reviews, every finding with
-  a fix or a stated reason and a test or run that covers it) and verification
-  plan, in doc/.
-- RTL of every unit, frozen at c3181f3 with CANDIDATES = 8 and the outline
-  fixed; a cycle-exact Python reference model; twelve bench runs.
-- The flow from synthesis to GDS on the designed floorplan, with the plan's
-  clock structure (an H-tree from the middle of the strip, memories on leaf
-  buffers of their own, port registers held near the mean arrival, buffers at
-  the clock pins), slice placement, eight scan chains and the power grid.
-  `make signoff` rebuilds every stage and runs the sign-off command and the
-  own scripts; run 06 did so from a clean checkout.
-- Sign-off checks that pass on run 06: design, bench, coverage, mutants,
-  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-  routing, power, ir, drc, lvs, corners, parasitics, constrained, exceptions,
-  sdc and goals.
+- Specification, interface, integration notes, design review and
+  verification plan, in doc/. The specification describes the design as
+  built: floorplan, sizes, constraints with every exception and its endpoint
+  count, clock tree, power grid and scan.
+- RTL of every unit, frozen at c3181f3 with CANDIDATES = 8; a cycle-exact
+  Python reference model; twelve bench runs.
+- The flow from synthesis through an ECO stage to GDS. The clock tree is
+  balanced at its cause: leaf buffers moved among their registers, delay
+  buffers on early branches up to the 90th percentile arrival, the memories
+  kept early, port registers on leaves near the mean, and the scan chains
+  stitched again by leaf (run 07: 2,297 hold buffers after global routing
+  instead of 3,827). scan_en has a planned buffer tree. The ECO stage on the
+  routed database repairs against extracted parasitics and routes again.
+- The shift mode's exceptions are no wider than their reasons: 2,258
+  excepted endpoints instead of 6,972.
+- Sign-off: SIGNOFF PASS on run 08 with the lock compared; its figures are
+  in runs/signoff.csv. The three misses of run 06 are mended, and
+  signoff/pending is empty.
+- Hand-off views (`make handoff`), each read back by `make handoff-check`,
+  which fails on a LEF with two pins swapped and on a Liberty with one arc
+  edited (`make handoff-bad`); both passed on run 08.
 
-Open:
-- Three sign-off misses, each in signoff/pending with its figure and cause:
-  electrical slew on the scan_en tree, hold at FF on eight scan links and
-  clock slew on one gated leaf. They are to be mended by an ECO stage on the
-  routed database, which is not written yet.
-- The sign-off record check compares against runs/signoff.csv, which run 06
-  wrote; it was not compared in that run.
-- Hand-off views are built by `make handoff` (GDS, LEF abstract, Liberty at
-  SS and FF, netlist, SPEF and SDC); the Liberty views rest on the memories'
-  typical-only models and are estimates. The hand-off SDC sources the
-  sign-off command's `sdc.tcl` for `at_mean_arrival`.
-- There is one level, so no flat-timing script is needed.
+Open and known weaknesses:
+- Size: 39,725 placed cells against about 50,000. Eight candidates are what
+  the upright 64-bit score memory holds (review case S10).
+- The routed insertion spread of core_clk is 56.8 ps at SS, larger than the
+  37.0 ps that the balance step estimated from placement; the latest sinks
+  are gated subtrees that a delay buffer cannot pull in, and one ECO leaf.
+- The ECO stage routes the whole block again (31 minutes at 14 threads); an
+  incremental route stopped three times on DRT-1231.
+- The chains are stitched after the ports were buffered, so a scan input can
+  reach its first flop directly; the ECO stage adds the missing buffer
+  (scan_in[3] in run 08). The stitch itself does not yet add it.
+- The memories have typical-only timing views, so every figure that rests on
+  them is an estimate. Fanout has no limit in the Liberty or the SDC and is
+  not checked.
 
-Own checks on the routed database of run 06 (`make own-routed`, inside
-`make signoff`), each also run on a broken input that must fail. In run 06
-every own check passed and every broken input failed; `make signoff` then
-exited with the sign-off command's FAIL.
+## Own checks
 
-| Script | Run 06 | Broken input |
+Own scripts on the routed database of run 08 (`make own-routed`, inside
+`make signoff`), each also run on a broken input that must fail. In run 08
+every own check passed and every broken input failed.
+
+| Script | Run 08 | Broken input |
 |---|---|---|
-| scripts/port_skew.tcl (IN and OUT rows, extracted, SS and FF) | worst 33.9 ps at SS and 25.2 ps at FF from the mean, limit 44.45 ps | a leaf buffer swapped for a delay cell fails (116.8 ps, on run 05) |
-| scripts/check_placed.tcl (legal placement, supplies, SLVT share) | PASS, SLVT 8.0% of 41,160 cells | SLVT limit broken by script option fails |
+| scripts/port_skew.tcl (IN and OUT rows, extracted, SS and FF) | PASS, worst 14.7 ps at SS and 12.2 ps at FF from the mean, limit 44.45 ps | a leaf buffer swapped for a delay cell fails |
+| scripts/clock_insertion.tcl (core_clk insertion, extracted) | spread 56.8 ps at SS and 43.7 ps at FF, mean 308.4 and 194.0 ps | a spread limit of 1 ps fails |
+| scripts/check_placed.tcl (legal placement, supplies, SLVT share) | PASS, SLVT 8.2% of 39,725 cells | SLVT limit broken by script option fails |
 | scripts/check_floorplan.py (outline, utilization, macros, pins, layers, chains) | PASS, 4.01:1, 52.0% starting, 8 chains | turned score memory and moved pin fail |
 | scripts/check_slice_sites.py | 1,664 of 1,664 within 1 um after detailed placement and after routing | registers moved 60 um fail |
 | scripts/reset_xsim.sh (four-state Icarus, RTL) | PASS, 0 unknown samples of 2,034 | no cfg reset and a 2-cycle core reset fail |
-| scripts/scan_shift.py (all eight chains, routed netlist) | PASS, 8 of 8 chains (83 and 7 x 669 flops) shifted without error | one swapped link fails (on the placed database) |
+| scripts/scan_shift.py (all eight chains, routed netlist) | PASS, 8 of 8 chains (83 and 7 x 669 flops) shifted without error, on the route stage's netlist; the ECO netlist is the default since run 08 | one swapped link fails |
+| scripts/timing_triage.py (sign-off and flow reports) | run 08: no failing endpoint; worst setup 9.8 ps, hold 6.9 ps | a cut hold report stops it (in `make ci`) |
+| scripts/check_handoff.py (every hand-off view read back) | PASS | two LEF pins swapped and a Liberty arc edited fail |
 
 ## Building and testing
 
@@ -102,22 +123,27 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's unit tests, `signoff run signoff/painter_psa.toml --only
 lock,design,bench,mutants` and `--only coverage`, the four-state reset
-simulation, the flow through detailed placement, `signoff run --early` on the
-placed database in both modes, and the project's own checks of the placed
-design (`scripts/check_placed.tcl`, `scripts/check_floorplan.py`,
+simulation, the timing triage on its cut case and on a broken copy, the flow
+through detailed placement, `signoff run --early` on the placed database in
+both modes, and the project's own checks of the placed design
+(`scripts/check_placed.tcl`, `scripts/check_floorplan.py`,
 `scripts/check_slice_sites.py`). Each own check is also run on a broken input
-and must fail there. A fresh clone passed it in about 10 minutes on this
-machine.
+and must fail there. `.ci/run` needs `FLOW_HOME` to name the flow folder of
+OpenROAD-flow-scripts. A fresh clone at commit ba54f3e passed it with an
+empty HOME in about 12 minutes.
 
 Other targets: `make cases` regenerates tests/cases from the model;
-`make -f flow/flow.mk synth|floorplan|place|cts|route|final|gds` runs the
-flow up to a stage (a stage runs again only when the content of its inputs
-changes); `make signoff` builds every stage to GDS, runs the whole sign-off
-and then `make own-routed` (port skew, placement and SLVT share, floorplan
-and scan targets, slice sites, reset and scan shift simulations, each also on
-a broken input); `make handoff` writes the hand-off views into build/handoff.
-From an empty build folder, `make signoff` takes about two hours on 8 cores,
-an hour of it in detailed routing.
+`make -f flow/flow.mk synth|floorplan|place|cts|route|eco` runs the flow up
+to a stage (a stage runs again only when the content of its inputs changes);
+`make signoff` builds every stage through the ECO stage, runs the whole
+sign-off and then `make own-routed`; `make handoff`, `make handoff-check` and
+`make handoff-bad` write the hand-off views into build/handoff and read them
+back; `make triage` groups the failing and near-failing endpoints of the last
+sign-off and flow run; `make clock-insertion` and `make
+clock-insertion-routed` report core_clk's insertion delay. From an empty
+build folder `make signoff` takes about two and a half hours on this machine, most
+of it in the two detailed routes (the route stage at 8 threads and the ECO
+stage at 14).
 
 Required tools: `signoff`, the machine's sign-off command, which is the
 project's sign-off (only SIGNOFF PASS is signed off); OpenROAD-flow-scripts
@@ -131,12 +157,12 @@ KLayout, Icarus Verilog 13, Verilator, Python 3.11 with numpy and pytest
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/models holds the ring memory's model |
 | model/ | reference model, case generator and its unit tests |
-| tests/cases/ | generated bench vectors (made by model/cases.py) |
+| tests/cases/ | generated bench vectors (made by model/cases.py) and the triage's cut case |
 | tests/xsim/, tests/scan/ | benches of the reset and scan shift simulations |
 | tb/ | self-checking testbench |
 | constraints/ | SDC for func and shift |
-| flow/ | ORFS configuration, floorplan generator and hooks |
-| scripts/ | the project's own checks and simulations |
+| flow/ | ORFS configuration, floorplan generator, hooks and the ECO stage |
+| scripts/ | the project's own checks, simulations, triage and hand-off writers |
 | signoff/ | sign-off configuration and the specification's limits |
-| doc/ | specification, interface, design review, verification |
+| doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | run table, run records, recorded sign-off figures and layout pictures |
