@@ -97,6 +97,22 @@ late arrival, extracted); the others from sign-off. Shift setup is now
 limited by scan_en reaching the cfg_clk registers within one core_clk period,
 which the earlier constraints did not bound.
 
+Release 1.0
+-----------
+
+In the same checkout, ``make handoff``, ``make handoff-check`` and ``make
+handoff-bad`` passed (the check read every view back; a LEF with two pins
+swapped and a Liberty with one arc edited failed it). The checkout was then
+brought to commit b67bab5, which adds runs/signoff.csv and one reworded row of
+the integration notes, and ``signoff run signoff/painter_psa.toml --release``
+printed
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS painter_psa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Worst paths
 -----------
 
