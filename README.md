@@ -111,7 +111,7 @@ every own check passed and every broken input failed.
 | scripts/check_floorplan.py (outline, utilization, macros, pins, layers, chains) | PASS, 4.01:1, 52.0% starting, 8 chains | turned score memory and moved pin fail |
 | scripts/check_slice_sites.py | 1,664 of 1,664 within 1 um after detailed placement and after routing | registers moved 60 um fail |
 | scripts/reset_xsim.sh (four-state Icarus, RTL) | PASS, 0 unknown samples of 2,034 | no cfg reset and a 2-cycle core reset fail |
-| scripts/scan_shift.py (all eight chains, routed netlist) | PASS, 8 of 8 chains (83 and 7 x 669 flops) shifted without error, on the route stage's netlist; the ECO netlist is the default since run 08 | one swapped link fails |
+| scripts/scan_shift.py (all eight chains, routed netlist) | PASS, 8 of 8 chains (83 and 7 x 669 flops) shifted without error, on the route stage's netlist inside `make signoff` and again on the ECO stage's netlist | one swapped link fails |
 | scripts/timing_triage.py (sign-off and flow reports) | run 08: no failing endpoint; worst setup 9.8 ps, hold 6.9 ps | a cut hold report stops it (in `make ci`) |
 | scripts/check_handoff.py (every hand-off view read back) | PASS | two LEF pins swapped and a Liberty arc edited fail |
 
