@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
 -include flow/flow.mk
+include eco/events/events.mk
 
 .PHONY: ci model-test cases bench mutants coverage early check-placed check-own signoff reset-xsim reset-xsim-bad
 

@@ -1,0 +1,677 @@
+source $::env(PLATFORM_TCL)
+source $::env(FLOW_DIR)/scan_common.tcl
+package require json
+
+set start $::env(PSA_START_ODB)
+set patch [json::json2dict [read [open $::env(PSA_PATCH)]]]
+set prefix events_
+
+# libraries and corners
+set libraries [dict create \
+  slow $::env(SLOW_LIB_FILES) \
+  fast $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+define_corners {*}[dict keys $libraries]
+dict for {corner files} $libraries {
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+
+read_db $start
+set db [ord::get_db]
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The released parasitics serve every unchanged net. New and changed nets keep
+# their placement estimates until the block is extracted again.
+estimate_parasitics -placement
+foreach corner [dict keys $libraries] {
+  read_spef -corner $corner $::env(PSA_START_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(PSA_SDC)
+
+# Cells and nets made through the database leave the estimates stale, so they
+# are estimated and the released parasitics read again before each repair.
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(PSA_START_SPEF)
+  }
+}
+
+proc typical_slew {pin} {
+  set scene [sta::find_scene typical]
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scene max 0 4])}]
+    }
+  }
+  return $slew
+}
+
+proc timing_figures {} {
+  set clock_slew 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set clock_slew [expr {max($clock_slew, [typical_slew $pin])}]
+  }
+  return [dict create \
+    setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+    hold_slow [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
+    hold_endpoints [sta::endpoint_violation_count min] \
+    slew_pins [sta::max_slew_violation_count] \
+    cap_pins [sta::max_capacitance_violation_count] \
+    clock_slew $clock_slew]
+}
+
+proc report_figures {label figures} {
+  dict with figures {
+    utl::info FLW 891 [format "events %s: setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps (%d endpoints), %d slew and %d capacitance pins over, clock pin slew TT %.1f ps" \
+      $label $setup $hold $hold_slow $hold_endpoints $slew_pins $cap_pins $clock_slew]
+  }
+}
+
+proc signal_nets {} {
+  return [lmap net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [signal_nets] {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc location_um {inst} {
+  lassign [centre $inst] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set before [timing_figures]
+report_figures before $before
+set pins_before [net_pins]
+set start_insts {}
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# fillers
+# Every filler is recorded and removed, so that the new cells can be legalized.
+# Those that the new cells leave free are put back under their own names.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# new nets and cells
+# The database writes the brackets of flattened names escaped.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc reference_net {reference} {
+  set block [ord::get_db_block]
+  lassign [split $reference :] kind name
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    reg - net {
+      set pin [lindex [split $reference :] end]
+      set inst_name [join [lrange [split $reference :] 1 end-1] :]
+      set inst [$block findInst [db_name $inst_name]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 880 "events: no instance $inst_name in the released database"
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        if {$kind eq "net"} {
+          utl::error FLW 881 "events: $inst_name/$pin has no net"
+        }
+        set net [odb::dbNet_create $block "${::prefix}[$inst getName]_$pin"]
+        $iterm connect $net
+      }
+      return $net
+    }
+  }
+  return ""
+}
+
+set new_insts {}
+set clock_pins {}
+set scan_enable_pins {}
+set new_flops {}
+foreach cell [dict get $patch cells] {
+  set master_name [dict get $cell master]
+  set register [expr {[dict get $cell register] eq "true" || [dict get $cell register] == 1}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+    set master_name SDFHx${drive}_ASAP7_75t_$flavour
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 882 "events: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master [db_name [dict get $cell name]]]
+  lappend new_insts $inst
+  if {[string match "SDFH*" $master_name]} {
+    lappend new_flops $inst
+  }
+  dict for {pin reference} [dict get $cell pins] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 883 "events: $master_name has no pin $pin"
+    }
+    switch -glob $reference {
+      clock:* { lappend clock_pins $iterm }
+      scan_en { lappend scan_enable_pins $iterm }
+      const:* { utl::error FLW 884 "events: constant at [dict get $cell name]/$pin" }
+      port:* { utl::error FLW 885 "events: port input at [dict get $cell name]/$pin" }
+      default { $iterm connect [reference_net $reference] }
+    }
+  }
+  if {[string match "SDFH*" $master_name]} {
+    lappend scan_enable_pins [$inst findITerm SE]
+  }
+}
+foreach entry [dict get $patch rewire] {
+  set inst [$block findInst [db_name [dict get $entry inst]]]
+  set iterm [$inst findITerm [dict get $entry pin]]
+  $iterm disconnect
+  $iterm connect [reference_net [dict get $entry net]]
+}
+utl::info FLW 870 "events: [llength $new_insts] cells created, [llength $new_flops] of them scan flops, [llength [dict get $patch rewire]] pins rewired"
+
+# starting places
+# Each new cell starts at the mean place of the start cells that it connects to,
+# and cells that connect only to new cells at the mean of their neighbours.
+set anchor {}
+set neighbours {}
+foreach inst $new_insts {
+  set points {}
+  set linked {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[dict exists $start_insts [$other_inst getName]]} {
+        # a high-fanout net pulls towards its driver only
+        if {[llength [$net getITerms]] > 12 && ![$other isOutputSignal]} continue
+        lappend points [location_um $other_inst]
+      } else {
+        lappend linked $other_inst
+      }
+    }
+  }
+  dict set anchor $inst $points
+  dict set neighbours $inst $linked
+}
+set place {}
+foreach inst $new_insts {
+  set points [dict get $anchor $inst]
+  if {[llength $points]} {
+    set x 0.0; set y 0.0
+    foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+    dict set place $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+}
+for {set round 0} {$round < 30} {incr round} {
+  set next {}
+  foreach inst $new_insts {
+    set points [dict get $anchor $inst]
+    foreach other [dict get $neighbours $inst] {
+      if {[dict exists $place $other]} {
+        lappend points [dict get $place $other]
+      }
+    }
+    if {![llength $points]} continue
+    set x 0.0; set y 0.0
+    foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+    dict set next $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  set place $next
+}
+foreach inst $new_insts {
+  if {![dict exists $place $inst]} {
+    utl::error FLW 886 "events: no place for [$inst getName]"
+  }
+  lassign [dict get $place $inst] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Start cells are locked, so legalization moves only the new ones.
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize
+
+# clock
+# Free-running new flops hang on the nearest ungated core_clk leaf. The clock gate
+# hangs one level up, on the net that feeds that leaf's buffer, since the gate
+# and the buffer behind it make up for the leaf buffer's delay.
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $start_insts [$inst getName]] && [string match "SDFH*" [[$inst getMaster] getName]]
+        && ![string match "u_reg_if.*" [$inst getName]] && ![string match "u_cfg_rst_sync.*" [$inst getName]]} {
+      lappend sinks [location_um $inst]
+    }
+  }
+  if {[llength $sinks] < 4} continue
+  set x 0.0; set y 0.0
+  foreach point $sinks { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+  dict set leaves $net [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+proc nearest_leaf {point} {
+  set best ""
+  set best_distance 1e9
+  dict for {net centre} $::leaves {
+    set d [distance $point $centre]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  return $best
+}
+foreach iterm $clock_pins {
+  set inst [$iterm getInst]
+  set leaf [nearest_leaf [location_um $inst]]
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    set driver ""
+    foreach other [$leaf getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $iterm connect $upstream
+    utl::info FLW 871 "events: [$inst getName] clocked from [$upstream getName], ahead of leaf [$leaf getName]"
+  } else {
+    $iterm connect $leaf
+    utl::info FLW 872 "events: [$inst getName] clocked from leaf [$leaf getName]"
+  }
+}
+
+# the gate's own leaf
+refresh_parasitics
+foreach inst $new_insts {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set loads {}
+  set x 0.0; set y 0.0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [location_um [$iterm getInst]] px py
+    set x [expr {$x + $px}]; set y [expr {$y + $py}]
+  }
+  set count [llength $loads]
+  insert_buffer -net [sta::find_net [$gated getName]] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name ${prefix}clock_buffer_ -net_name ${prefix}clock_leaf_
+  set leaf [[[lindex [$gated getITerms] 0] getInst] getName]
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      lappend new_insts $buffer
+    }
+  }
+  utl::info FLW 873 "events: $count pins behind [$inst getName] on a buffer"
+}
+
+# scan enable from the nearest scan_en tree leaf
+set enable_leaves {}
+foreach net [$block getNets] {
+  set se 0
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SE" && [dict exists $start_insts [[$iterm getInst] getName]]} {
+      incr se
+      lappend points [location_um [$iterm getInst]]
+    }
+  }
+  if {$se < 4} continue
+  set x 0.0; set y 0.0
+  foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+  dict set enable_leaves $net [list [expr {$x / $se}] [expr {$y / $se}] $se]
+}
+set enable_added {}
+foreach iterm $scan_enable_pins {
+  set point [location_um [$iterm getInst]]
+  set best ""
+  set best_distance 1e9
+  dict for {net centre} $enable_leaves {
+    set d [distance $point [lrange $centre 0 1]]
+    if {$d < $best_distance} { set best $net; set best_distance $d }
+  }
+  $iterm connect $best
+  dict incr enable_added [$best getName]
+}
+dict for {net count} $enable_added {
+  utl::info FLW 874 "events: $count scan enable pins on [$net getName]"
+}
+
+# scan chain
+# The new flops form one segment, ordered from the nearest, and the segment is
+# put into the core_clk chain link whose ends lie nearest to it. A link that
+# leaves a synchronizer's first stage is never broken.
+proc is_scan_flop {inst} {
+  return [string match "SDFH*" [[$inst getMaster] getName]]
+}
+proc scan_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list port $bterm]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[is_scan_flop $driver]} { return [list flop $driver] }
+    if {![string match "BUF*" [[$driver getMaster] getName]] && ![string match "HB*" [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set successor {}
+set heads {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst] || ![dict exists $start_insts [$inst getName]]} continue
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {$source eq ""} {
+    utl::error FLW 875 "events: no flop or port feeds [$inst getName] SI"
+  }
+  lassign $source kind object
+  if {$kind eq "port"} {
+    dict set heads [$object getName] $inst
+  } else {
+    dict set successor [$object getName] [list $inst [$object getName]]
+  }
+}
+set chain_of {}
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set inst [dict get $heads "scan_in\[$chain\]"]
+  set length 0
+  while {1} {
+    dict set chain_of [$inst getName] $chain
+    incr length
+    if {![dict exists $successor [$inst getName]]} break
+    set inst [lindex [dict get $successor [$inst getName]] 0]
+  }
+  dict set lengths $chain $length
+}
+set x 0.0; set y 0.0
+foreach inst $new_flops {
+  lassign [location_um $inst] px py
+  set x [expr {$x + $px}]; set y [expr {$y + $py}]
+}
+set segment_centre [list [expr {$x / [llength $new_flops]}] [expr {$y / [llength $new_flops]}]]
+set best ""
+set best_distance 1e9
+dict for {source entry} $successor {
+  lassign $entry target
+  set source_inst [$block findInst $source]
+  if {[dict get $chain_of [$target getName]] == 0 || [first_stage $source_inst]} continue
+  set d [expr {[distance [location_um $source_inst] $segment_centre] + [distance [location_um $target] $segment_centre]}]
+  if {$d < $best_distance} {
+    set best [list $source_inst $target]
+    set best_distance $d
+  }
+}
+lassign $best link_source link_target
+set order {}
+set remaining $new_flops
+set point [location_um $link_source]
+while {[llength $remaining]} {
+  set nearest ""
+  set nearest_distance 1e9
+  foreach inst $remaining {
+    set d [distance $point [location_um $inst]]
+    if {$d < $nearest_distance} { set nearest $inst; set nearest_distance $d }
+  }
+  lappend order $nearest
+  set remaining [lsearch -all -inline -not -exact $remaining $nearest]
+  set point [location_um $nearest]
+}
+set target_si [$link_target findITerm SI]
+set link_net [$target_si getNet]
+[[lindex $order 0] findITerm SI] connect $link_net
+for {set index 1} {$index < [llength $order]} {incr index} {
+  [[lindex $order $index] findITerm SI] connect [output_net [lindex $order [expr {$index - 1}]]]
+}
+$target_si disconnect
+$target_si connect [output_net [lindex $order end]]
+set chain [dict get $chain_of [$link_target getName]]
+utl::info FLW 876 "events: [llength $order] scan flops between [$link_source getName] and [$link_target getName] in chain $chain, now [expr {[dict get $lengths $chain] + [llength $order]}] flops long"
+foreach chain [lsort -integer [dict keys $lengths]] {
+  utl::info FLW 877 "events: chain $chain holds [dict get $lengths $chain] start flops"
+}
+
+legalize
+refresh_parasitics
+report_figures placed [timing_figures]
+
+# repair
+# Start cells keep their sizes, so that no start cell has to move. Only new
+# cells and new buffers change.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]]} {
+    set_dont_touch [sta::find_instance [$inst getName]] true
+  }
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set repaired [timing_figures]
+if {[dict get $repaired setup] < 5.0} {
+  repair_timing -setup -setup_margin 5
+}
+legalize
+check_placement -verbose
+report_figures repaired [timing_figures]
+
+# changed nets
+set changed {}
+set pins_after [net_pins]
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+    lappend changed $name
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_events.rpt
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 878 "events: [llength $changed] nets with changed pins, their wires destroyed"
+
+# detailed route of the changed nets
+# A pin of an untouched net can lose its access point (DRT-1231). Its net's
+# wires are then destroyed as well and the route runs again, at most three times.
+set_thread_count $::env(PSA_ROUTE_THREADS)
+set rerouted $changed
+for {set attempt 1} {1} {incr attempt} {
+  set start_time [clock seconds]
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_events_drc.rpt -verbose 1
+  } message]
+  utl::info FLW 879 "events: detailed route attempt $attempt took [expr {[clock seconds] - $start_time}] s"
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {DRT-1231\]? Pin (\S+)/(\w+) does not have access point} $message -> pin_inst pin_name]} {
+    utl::error FLW 869 "events: detailed route stopped: $message"
+  }
+  set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]
+  utl::warn FLW 868 "events: $pin_inst/$pin_name has no access point; the wires of [$net getName] are destroyed"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
+set_thread_count $::env(NUM_CORES)
+set violations [drt::detailed_route_num_drvs]
+
+# fillers back in place where the new cells left them room
+set taken {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set displaced {}
+foreach entry $fillers {
+  lassign $entry name master_name location orient
+  set master [$db findMaster $master_name]
+  lassign $location x y
+  set x_end [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {$x < [lindex $span 1] && $x_end > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} {
+    lappend displaced $name
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+filler_placement -prefix ${prefix}filler_ $::env(FILL_CELLS)
+check_placement
+global_connect
+utl::info FLW 867 "events: $restored fillers put back, [llength $displaced] gave their sites to new cells"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# timing on the routed result
+define_process_corner -ext_model_index 0 events
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set events_spef $::env(OBJECTS_DIR)/6_1_fill.spef
+write_spef $events_spef
+foreach corner [dict keys $libraries] {
+  read_spef -corner $corner $events_spef
+}
+set after [timing_figures]
+
+# summary
+set added {}
+set moved {}
+set resized {}
+set removed {}
+dict for {name entry} $start_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  lassign $entry master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized $name
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend moved $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
+  }
+}
+utl::info FLW 896 "events: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, by master:"
+dict for {master count} [lsort -stride 2 $added] {
+  utl::info FLW 896 [format "events:   %-28s %4d" $master $count]
+}
+set removed_logic [lsearch -all -inline -not -exact $removed {}]
+foreach name $displaced {
+  set removed_logic [lsearch -all -inline -not -exact $removed_logic $name]
+}
+utl::info FLW 897 "events: [llength $moved] start cells moved, [llength $resized] resized, [llength $removed] removed ([llength $displaced] of them fillers)"
+utl::info FLW 898 "events: [llength [lsort -unique $rerouted]] nets routed again, [expr {[llength $rerouted] - [llength $changed]}] of them for pin access"
+report_figures before $before
+report_figures after $after
+
+if {$violations} {
+  utl::error FLW 899 "events: $violations routing violations left"
+}
+if {[llength $moved] || [llength $resized] || [llength $removed_logic]} {
+  utl::error FLW 866 "events: start cells changed: moved [lrange $moved 0 9], resized [lrange $resized 0 9], removed [lrange $removed_logic 0 9]"
+}
+dict with after {
+  if {$setup < 0 || $hold < 0 || $hold_slow < 0 || $slew_pins || $cap_pins || $clock_slew > 60.0} {
+    utl::warn FLW 865 "events: the result still misses sign-off's timing or slew limits"
+  }
+}
