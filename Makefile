@@ -24,11 +24,20 @@ mutants:
 coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
-# every stage from a clean checkout to the ECO's GDS, then sign-off and the own scripts
-signoff: eco
+# every stage from a clean checkout to both releases' GDS, then sign-off and the own scripts on both
+EVENTS_CONFIG := signoff/painter_psa_events.toml
+signoff: eco events-eco
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; echo $${PIPESTATUS[0]} > build/signoff.status
+	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_events.log; echo $${PIPESTATUS[0]} > build/signoff_events.status
 	$(MAKE) -k own-routed
+	$(MAKE) -k own-routed-events events-diff-bad
 	test "$$(cat build/signoff.status)" = 0
+	test "$$(cat build/signoff_events.status)" = 0
+
+# the patched copy's bench and mutants, for CI
+.PHONY: events-mutants
+events-mutants: events-copy
+	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/events_mutants
 
 # four-state reset simulation in Icarus
 reset-xsim:
@@ -60,16 +69,17 @@ check-own: place
 
 # scan shift through every chain of the routed design, or of SCAN_NETLIST
 SCAN_NETLIST ?= build/flow/results/asap7/painter_psa/eco/6_final.odb
+SCAN_OUT ?= build/scan
 
 .PHONY: scan-shift scan-shift-bad
 scan-shift:
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_OUT)
 
 # The broken copy must fail on its chains (status 1), not on a setup error (status 2).
 scan-shift-bad:
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --break-link; test $$? -eq 1
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_OUT) --break-link; test $$? -eq 1
 
-ci: model-test mutants coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
+ci: model-test mutants events-mutants coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
 
 # own scripts on the routed design
 BASE_RESULTS := build/flow/results/asap7/painter_psa/base
@@ -102,6 +112,24 @@ check-own-routed: eco
 	$(MAKE) scan-shift-bad reset-xsim-bad
 
 own-routed: reset-xsim scan-shift check-routed clock-insertion-routed check-own-routed
+
+# the same scripts on release 1.1's database
+EVENTS_ROUTED := build/flow/results/asap7/painter_psa/events
+.PHONY: own-routed-events events-diff-bad handoff-events
+own-routed-events: events-eco
+	$(MAKE) scan-shift check-routed clock-insertion-routed check-own-routed RESULTS=$(EVENTS_ROUTED) \
+	  SCAN_NETLIST=$(EVENTS_ROUTED)/6_final.odb SCAN_OUT=build/scan_events
+
+# The comparison must fail, with status 1, on an expectation that leaves out
+# the flag registers.
+events-diff-bad: events-synth
+	$(PYTHON) scripts/eco_diff.py $(BASE_RESULTS)/1_2_yosys.v $(EVENTS_SYNTH) --json build/events/diff_bad.json \
+	  --expect tests/cases/eco/expected_without_flags.json --work build/events/diff_bad > build/events/diff_bad.log; test $$? -eq 1
+	grep -q '^FAIL added u_regs.u_events.delayed_q\[0\]' build/events/diff_bad.log
+
+handoff-events: events-eco
+	$(MAKE) handoff handoff-check HANDOFF=build/handoff_events HANDOFF_ODB=$(EVENTS_ROUTED)/6_final.odb \
+	  HANDOFF_GDS=$(EVENTS_ROUTED)/6_final.gds
 
 # core_clk insertion delay at every register and memory, one corner a session
 CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit -threads 2 scripts/clock_insertion.tcl

@@ -269,3 +269,84 @@ requirements and the plan.
      - The memory clocks are free-running and ce_in selects the accesses.
      - sign-off power (macro_power_mw)
 
+
+Review of the EVENTS change
+---------------------------
+
+The plan of the EVENTS register (release 1.1) and its post-route ECO was
+reviewed by reading only, with the interface and the specification, before
+the RTL was patched. The covers named here are the events bench runs of the
+patched copy and the runs of the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The block_lock fall detector equals the formatter's lock register.
+       Flat synthesis merges the two, so the comparison of netlists finds a
+       register removed and 35 formatter registers changed.
+     - medium
+     - The formatter exports its lock register, and the event counters take
+       the delayed block_lock from it. A keep attribute on the copy did not
+       stop the merge.
+     - register comparison of the ECO (36 added, 32 changed, none removed)
+   * - E2
+     - Synthesis gives plain flops, so the new registers copied from the
+       patched netlist have no scan pins and would be left off every chain.
+     - medium
+     - The ECO stage builds each new flop as the scan flop of the same drive
+       and Vt, with SE on the nearest scan_en leaf, and stitches them into a
+       chain.
+     - scan shift simulation on the ECO database
+   * - E3
+     - A read of EVENTS followed by a clearing write loses every fall counted
+       between the two serve edges (about 30 core_clk cycles), for example the
+       block fall that comes five edges after a frame loss.
+     - medium
+     - None in the register, whose clear is defined as a plain clear. The
+       interface states the window and how software avoids it (read without
+       clearing, difference modulo 256).
+     - interface, Event counters
+   * - E4
+     - The incremental route of the closure ECO stopped on DRT-1231 on nets
+       far from the new cells, at about ten minutes a pass.
+     - medium
+     - The ECO routes the changed nets, and where a pin loses its access
+       point it destroys that net's wires and routes again, at most three
+       times, before the stage fails.
+     - ECO stage log (routing attempts)
+   * - E5
+     - The new clock gate cannot drive 32 clock pins within the clock slew
+       limit, and gate and buffer put the counters about 80 ps after their
+       leaf.
+     - low
+     - A buffer always follows the gate, and the gate takes its clock from the
+       net ahead of the nearest leaf buffer.
+     - clock insertion script on the ECO database
+   * - E6
+     - Breaking the nearest chain link could separate a synchronizer's two
+       stages near the register file.
+     - low
+     - Links that leave a synchronizer's first stage, and links of the
+       cfg_clk chain, are never broken.
+     - sign-off crossings; scan shift simulation
+   * - E7
+     - The reset trials never write EVENTS, so no trial puts a reset into an
+       EVENTS write.
+     - low
+     - EVENTS writes join the reset trials of the events runs.
+     - evresets
+   * - E8
+     - The documents and the figures of the constraints and scan sections
+       change, and ID reads the same in both releases.
+     - low
+     - The interface, specification and integration notes give release 1.1.
+       ID stays, because changing it would change read registers that the
+       ECO otherwise leaves alone; the interface says so.
+     - interface, specification

@@ -73,6 +73,7 @@ Address    Name         Access  Fields                                         R
 0x10       STATUS       RO      see below                                      0x00000000
 0x11       WINDOW       RO      8:0 fill counter, 31:16 best sum               0x00000000
 0x12       MARGIN       RO      15:0 margin, 21:16 sequence index              0x00000000
+0x13       EVENTS       RW      see Event counters (release 1.1)               0x00000000
 0x20-0x3F  SUM[k]       RO      15:0 windowed sum of candidate k               0x00000000
 0x40-0x47  SCORE[j]     RO      score of candidate 4j+i in bits 8i+7:8i         see note
 0x60-0x7F  BINS[k]      RO      7:0 h0, 15:8 h1, 23:16 h2, 31:24 h3            see note
@@ -108,6 +109,46 @@ are not reset (they read unknown data until each candidate has closed a
 block after power-up). SUM, WINDOW, MARGIN and best_candidate read the window
 as it stood after its last counted entry or restart.
 
+Event counters
+~~~~~~~~~~~~~~
+
+EVENTS is added in release 1.1. In release 1.0 address 0x13 is unlisted, and
+ID reads the same value in both releases. EVENTS holds four 8-bit counters,
+each of which counts the falling edges of one STATUS flag.
+
+======  ===========  ===================================
+Bits    Counter      Flag whose falls it counts
+======  ===========  ===================================
+7:0     frame        frame_lock (STATUS bit 0)
+15:8    block        block_lock (STATUS bit 2)
+23:16   x            resolved_x (STATUS bit 20)
+31:24   y            resolved_y (STATUS bit 21)
+======  ===========  ===================================
+
+A fall is counted at the first core_clk edge that samples the flag low, one
+edge after the flag itself falls. Every fall counts, whatever its cause. A
+frame loss clears the resolved flags and restarts the score window, so one
+loss counts in all four counters, over about six cycles (frame first, x and y
+one edge later, block five edges after frame). A write to SLICER, WEIGHT or
+TARGET counts one block fall if block lock was high, and a resolved flag lost
+to rotation misses also counts a block fall, because the window restarts.
+
+Each counter stops at 255. All four are 0 after a core reset, and the falls
+that the reset itself causes are not counted. A cfg reset leaves them as they
+are.
+
+A write to EVENTS clears all four counters, whatever its data, at the edge
+that serves it. A fall counted at that same edge leaves its counter at 1, so
+no fall is lost to the clear. A fall at 255 leaves the counter at 255. Reads
+return the counts as they stood at the serving edge and change nothing.
+
+Note that falls counted between a read of EVENTS and the write that clears it
+are lost. An access takes about six cfg_clk cycles, so after a read and a
+clear the counts can miss the falls of about 30 core_clk cycles. Software that
+needs every event reads the counters without clearing them and takes the
+difference modulo 256, which holds as long as no counter saturates between
+two reads.
+
 Writes with side effects
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -116,6 +157,7 @@ value is unchanged. A write to LOCK_LIMIT applies from the next counted entry.
 A write to PILOT changes the expected sequence from the next beat that the
 frame sync processes, and can cause a frame loss.
 
-Reads are free of side effects. Values that change with the symbol stream
-are stable only while no valid beat is in flight; the testbench reads them
-in gaps of sym_in_valid of at least 140 cycles.
+A write to EVENTS clears the event counters. Reads are free of side
+effects. Values that change with the symbol stream are stable only while no
+valid beat is in flight; the testbench reads them in gaps of sym_in_valid of
+at least 140 cycles.

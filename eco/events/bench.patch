@@ -507,7 +507,7 @@ index cba02df..986ff17 100644
 +    core = powered_core()
 +    assert core.read(m.ADDR_EVENTS) == 0
 diff --git a/tb/painter_psa_tb.sv b/tb/painter_psa_tb.sv
-index a88e87c..4ba2b74 100644
+index a88e87c..ffd2c00 100644
 --- a/tb/painter_psa_tb.sv
 +++ b/tb/painter_psa_tb.sv
 @@ -1,5 +1,9 @@
@@ -666,7 +666,7 @@ index a88e87c..4ba2b74 100644
        if (ack_time < 0) continue;
        if (ack_time >= core_edge_time(operation.edge_index + 60))
          fail($sformatf("%s: reg_ack at edge %0d, later than edge %0d", what, core_edge_at(ack_time),
-@@ -774,6 +825,75 @@ module painter_psa_tb;
+@@ -774,6 +825,194 @@ module painter_psa_tb;
      end
    endtask
  
@@ -710,9 +710,113 @@ index a88e87c..4ba2b74 100644
 +      fail($sformatf("%s: read %08h, expected 0", what, data));
 +  endtask
 +
++  // an EVENTS write that a reset meets; kind 0 core reset, 1 cfg reset, 2 both
++  int events_trials  = 0;
++  int events_cleared = 0;
++  int events_kept    = 0;
++  int events_lost    = 0;
++
++  task automatic events_reset_trial(int kind, int offset, inout logic [31:0] counts);
++    string       what;
++    logic [31:0] data;
++    logic [31:0] read_value;
++    longint      ack_time;
++    longint      request_time;
++    longint      seen_start;
++    longint      seen_end;
++    int          outcome;
++    bit          ok;
++
++    what = $sformatf("EVENTS write under %s at offset %0d",
++                     kind == 0 ? "core reset" : kind == 1 ? "cfg reset" : "cfg and core reset", offset);
++    repeat (6) @(negedge cfg_clk);
++    repeat ($urandom_range(0, 3)) @(negedge core_clk);
++    @(negedge cfg_clk);
++    ack_log.delete();
++
++    // a negative offset drops the cfg reset pin that many cfg_clk cycles before the request
++    if (offset < 0) begin
++      fork
++        pulse_cfg_reset();
++      join_none
++      repeat (-offset) @(negedge cfg_clk);
++    end
++    host_raise(1'b1, 8'h13, $urandom);
++    request_time = now_ps();
++
++    fork
++      begin
++        if (kind == 1) begin
++          if (offset >= 0) begin
++            repeat (offset) @(negedge cfg_clk);
++            pulse_cfg_reset();
++          end
++        end
++        else begin
++          repeat (offset + 1) @(negedge core_clk);
++          if (kind == 0) pulse_core_reset(8);
++          else fork
++            pulse_core_reset(8);
++            pulse_cfg_reset();
++          join
++        end
++      end
++      begin
++        host_wait(request_time + 100 * CfgPeriodPs, outcome, data, ack_time);
++        if (outcome == 2) begin
++          // the dead request is held past the reset and then dropped, with no second write
++          wait (cfg_rst_n === 1'b1);
++          repeat ($urandom_range(0, 10)) @(negedge cfg_clk);
++          host_drop();
++          wait_until(cfg_request_time(now_ps()));
++        end
++        else if (outcome == 0) fail({what, ": write never acknowledged"});
++      end
++    join
++    wait (cfg_rst_n === 1'b1);
++    repeat (12) @(negedge cfg_clk);
++
++    if (ack_log.size() > 1)
++      fail($sformatf("%s: %0d acknowledges for one transfer", what, ack_log.size()));
++    if (outcome == 1 && ack_log.size() == 0) fail({what, ": acknowledge not seen by the port checker"});
++
++    if (kind != 1) begin
++      seen_start = cfg_edge_after(core_edge_time(core_edge_at(core_fall_time) + 4)) + 2 * CfgPeriodPs;
++      seen_end   = cfg_edge_after(core_edge_time(core_edge_at(core_rise_time) + 1)) + CfgPeriodPs;
++      foreach (ack_log[i])
++        if (ack_log[i] >= seen_start && ack_log[i] <= seen_end)
++          fail($sformatf("%s: reg_ack at edge %0d while the core was in reset", what, core_edge_at(ack_log[i])));
++    end
++    ack_log.delete();
++
++    // the core reset clears the counts, and so does a write that was served; a write lost to
++    // the cfg reset may have been served or not
++    check_read_value(8'h13, what, read_value);
++    if (kind != 1 || outcome == 1) ok = (read_value === 32'h0);
++    else ok = (read_value === 32'h0 || read_value === counts);
++    if (!ok)
++      fail($sformatf("%s: EVENTS reads %08h, expected 0%s", what, read_value,
++                     (kind == 1 && outcome != 1) ? $sformatf(" or %08h", counts) : ""));
++
++    events_trials++;
++    if (outcome == 2) events_lost++;
++    if (counts != 0 && read_value === counts) events_kept++;
++    else if (counts != 0 && read_value === 32'h0) events_cleared++;
++    counts = read_value;
++
++    // a stale repeat of the lost write would clear the counts later
++    repeat ($urandom_range(0, 8)) @(negedge cfg_clk);
++    check_read(8'h13, counts, {what, ": second read"});
++  endtask
++
 +  task automatic events_reset_suite();
 +    logic [31:0] status;
++    logic [31:0] counts;
++    logic [31:0] unused;
 +    longint      ack_time;
++    longint      request_time;
++    int          core_cycles;
++    int          cfg_cycles;
 +
 +    sym_in_valid = 1'b0;
 +    repeat (150) @(negedge core_clk);
@@ -724,12 +828,27 @@ index a88e87c..4ba2b74 100644
 +    events_after_cfg_reset(1'b1, 32'h0, "EVENTS write after cfg reset");
 +    check_read(8'h13, 32'h0, "EVENTS after its write following a cfg reset");
 +
++    // transfer time of an undisturbed EVENTS write
++    repeat (6) @(negedge cfg_clk);
++    request_time = now_ps() + CfgPeriodPs;
++    host_access(1'b1, 8'h13, $urandom, unused, ack_time, "undisturbed EVENTS write");
++    core_cycles = int'((ack_time - request_time + core_period_ps - 1) / core_period_ps);
++    cfg_cycles  = int'((ack_time - request_time) / CfgPeriodPs);
++
 +    // block lock falls to a restart without traffic
 +    host_access(1'b0, 8'h10, $urandom, status, ack_time, "STATUS before the restart");
 +    if ((status & 32'h0030_0007) != 32'h0030_0007)
 +      fail($sformatf("STATUS %08h before the restart, expected every lock flag high", status));
 +    write_register(8'h02, $urandom, "WEIGHT write with block lock high");
 +    check_read(8'h13, 32'h0000_0100, "EVENTS after the restart");
++
++    // EVENTS writes met by each reset kind, the cfg reset first while the counts are not 0
++    counts = 32'h0000_0100;
++    for (int offset = -3; offset <= cfg_cycles + 2; offset++) events_reset_trial(1, offset, counts);
++    for (int offset = 0; offset <= core_cycles + 4; offset++) events_reset_trial(0, offset, counts);
++    for (int offset = 0; offset <= core_cycles + 4; offset++) events_reset_trial(2, offset, counts);
++    $display("EVENTS reset trials: %0d, write lost to the cfg reset in %0d, counts cleared in %0d and kept in %0d of those that began above 0",
++             events_trials, events_lost, events_cleared, events_kept);
 +
 +    // the core reset clears the counts and counts none of its own falls
 +    events_after_core_reset(1'b0, "EVENTS read after core reset");
@@ -742,7 +861,7 @@ index a88e87c..4ba2b74 100644
    task automatic reset_suite();
      int core_cycles;
      int cfg_cycles;
-@@ -824,15 +944,16 @@ module painter_psa_tb;
+@@ -824,15 +1063,16 @@ module painter_psa_tb;
      end
  
      load_case();
@@ -758,11 +877,11 @@ index a88e87c..4ba2b74 100644
  
 -    limit_ns = real'(cycles + 2000) * period_ns + (test_name == "resets" ? 200000.0 : 0.0);
 +    limit_ns = real'(cycles + 2000) * period_ns + (test_name == "resets" ? 200000.0 : 0.0) +
-+               (events_suite ? 20000.0 : 0.0);
++               (events_suite ? 60000.0 : 0.0);
      fork
        begin
          #(limit_ns);
-@@ -850,6 +971,7 @@ module painter_psa_tb;
+@@ -850,6 +1090,7 @@ module painter_psa_tb;
      run_operations();
      wait (vectors_done);
      if (test_name == "resets") reset_suite();

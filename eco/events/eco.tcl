@@ -409,7 +409,7 @@ foreach iterm $scan_enable_pins {
   dict incr enable_added [$best getName]
 }
 dict for {net count} $enable_added {
-  utl::info FLW 874 "events: $count scan enable pins on [$net getName]"
+  utl::info FLW 874 "events: $count scan enable pins on $net"
 }
 
 # scan chain
@@ -517,13 +517,48 @@ refresh_parasitics
 report_figures placed [timing_figures]
 
 # repair
-# Start cells keep their sizes, so that no start cell has to move. Only new
-# cells and new buffers change.
+# Each start net that feeds new cells reaches them through a buffer of its
+# own, so that the start net gains one load. The resizer may then buffer new
+# nets, and leaves start cells at their sizes.
+set buffered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [string match "${prefix}*" [$net getName]]} continue
+  if {[string match "scan_en*" [$net getName]]} continue
+  set loads {}
+  set driver_new 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $start_insts [$inst getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver_new 1
+    } elseif {[[$iterm getMTerm] getName] ni {SI CLK}} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver_new || [llength $loads] < 2} continue
+  set x 0.0; set y 0.0
+  foreach iterm $loads {
+    lassign [location_um [$iterm getInst]] px py
+    set x [expr {$x + $px}]; set y [expr {$y + $py}]
+  }
+  set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] \
+    -buffer_name ${prefix}branch_ -net_name ${prefix}branch_
+  incr buffered
+}
+utl::info FLW 864 "events: $buffered start nets reach their new loads through a buffer"
 foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]]} {
-    set_dont_touch [sta::find_instance [$inst getName]] true
+  if {![dict exists $start_insts [$inst getName]] && [lsearch -exact $new_insts $inst] < 0} {
+    lappend new_insts $inst
   }
 }
+legalize
+refresh_parasitics
+report_figures buffered [timing_figures]
+report_check_types -max_slew -violators
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set repaired [timing_figures]
@@ -552,11 +587,60 @@ foreach name $changed {
 }
 utl::info FLW 878 "events: [llength $changed] nets with changed pins, their wires destroyed"
 
+# The new cells sit where fillers were, under wires of untouched nets that
+# crossed the fillers on M1 and M2. Those nets are found by their route
+# guides over a new cell and routed again from the guides, since leaving
+# their wires made thousands of shorts that the router's repair passes did
+# not clear (more after its second pass than after its first).
+set margin [ord::microns_to_dbu 0.1]
+set tile [ord::microns_to_dbu 2.0]
+set boxes {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend boxes "$tx,$ty" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set crossing {}
+foreach net [signal_nets] {
+  if {[lsearch -exact $changed [$net getName]] >= 0 || [$net getWire] eq "NULL"} continue
+  set hit 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {M1 M2}} continue
+    set box [$guide getBox]
+    set gx0 [$box xMin]; set gy0 [$box yMin]; set gx1 [$box xMax]; set gy1 [$box yMax]
+    for {set tx [expr {$gx0 / $tile}]} {$tx <= $gx1 / $tile && !$hit} {incr tx} {
+      for {set ty [expr {$gy0 / $tile}]} {$ty <= $gy1 / $tile && !$hit} {incr ty} {
+        if {![dict exists $boxes "$tx,$ty"]} continue
+        foreach cell [dict get $boxes "$tx,$ty"] {
+          lassign $cell x0 y0 x1 y1
+          if {$gx0 < $x1 && $gx1 > $x0 && $gy0 < $y1 && $gy1 > $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} break
+  }
+  if {$hit} {
+    odb::dbWire_destroy [$net getWire]
+    lappend crossing [$net getName]
+  }
+}
+utl::info FLW 863 "events: [llength $crossing] untouched nets with M1 or M2 guides over a new cell, their wires destroyed"
+
 # detailed route of the changed nets
 # A pin of an untouched net can lose its access point (DRT-1231). Its net's
 # wires are then destroyed as well and the route runs again, at most three times.
 set_thread_count $::env(PSA_ROUTE_THREADS)
-set rerouted $changed
+set rerouted [concat $changed $crossing]
 for {set attempt 1} {1} {incr attempt} {
   set start_time [clock seconds]
   set failed [catch {
@@ -660,7 +744,7 @@ foreach name $displaced {
   set removed_logic [lsearch -all -inline -not -exact $removed_logic $name]
 }
 utl::info FLW 897 "events: [llength $moved] start cells moved, [llength $resized] resized, [llength $removed] removed ([llength $displaced] of them fillers)"
-utl::info FLW 898 "events: [llength [lsort -unique $rerouted]] nets routed again, [expr {[llength $rerouted] - [llength $changed]}] of them for pin access"
+utl::info FLW 898 "events: [llength [lsort -unique $rerouted]] nets routed again: [llength $changed] changed, [llength $crossing] under new cells, [expr {[llength $rerouted] - [llength $changed] - [llength $crossing]}] for pin access"
 report_figures before $before
 report_figures after $after
 
