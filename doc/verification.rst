@@ -398,4 +398,7 @@ whenever they are drawn.
   comparison with a class member of lower rank is never true, and the win
   flag of the row stays 0 whatever the stuck bit holds. Mutant 28 of the
   current draw (beats[14] of group 0, offset -2 against offset +1) is of this
-  kind.
+  kind, and so is survivor 29 of the release 1.1 copy's draw, the same bit.
+  With that bit stuck at 1 by hand, all 16 runs of the release 1.1 copy pass,
+  and a monitor in a copy of the score window saw the pilot class sums differ
+  in no cycle of any run.

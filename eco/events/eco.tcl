@@ -661,38 +661,14 @@ for {set attempt 1} {1} {incr attempt} {
 set_thread_count $::env(NUM_CORES)
 set violations [drt::detailed_route_num_drvs]
 
-# fillers back in place where the new cells left them room
-set taken {}
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
+# fill
+# The routed database is kept first, since fill is the last step that can
+# fail. filler_placement does not see fillers made through the database, so
+# the start's fillers are not put back: the block is filled again, and every
+# start filler counts as removed (the configuration excepts them).
+write_db $::env(RESULTS_DIR)/6_0_routed.odb
+set displaced [lmap entry $fillers {lindex $entry 0}]
 set restored 0
-set displaced {}
-foreach entry $fillers {
-  lassign $entry name master_name location orient
-  set master [$db findMaster $master_name]
-  lassign $location x y
-  set x_end [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      if {$x < [lindex $span 1] && $x_end > [lindex $span 0]} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {!$free} {
-    lappend displaced $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
 filler_placement -prefix ${prefix}filler_ $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -1,0 +1,80 @@
+Run 09: EVENTS as a functional ECO on release 1.0 (in progress)
+===============================================================
+
+Release 1.1 adds the EVENTS register (Painter-PSA interface, Event counters)
+as a post-route functional ECO of the release 1.0 database. The RTL, model
+and bench changes are patches in eco/events/, which ``make events-copy``
+applies to a copy under build/events/project.
+
+What has run
+------------
+
+The base flow was rebuilt in a clean clone (commit 5cbc402, empty build
+folder). Its closure ECO stage printed the same figures as run 08 (setup SS
++9.8 ps, hold FF +6.9 ps, 40,058 wires routed again), so the release 1.0
+database rebuilds from the committed files.
+
+On the patched copy, ``signoff run signoff/painter_psa_events.toml --only
+lock,design,bench`` passed with 16 of 16 runs (12 in the main bench, four
+released runs in the extra bench), and ``--only mutants,coverage`` passed:
+29 of 30 mutants over all modules and 20 of 20 in control logic, lines and
+branches 100%. The survivor (psa_score_window.sv line 213, beats[14] of group
+0) is of the kind listed in the verification plan under Surviving mutants.
+
+The register comparison (scripts/eco_diff.py, about 3 minutes) of the 1.0
+netlist and the patched one gave
+
+.. code-block:: text
+
+   registers: 4889 in the start netlist, 4925 in the changed one
+   added 36, removed 0, changed 32, outputs changed 0, compared 4807 points (4775 proven)
+   PASS the difference is the expected one
+
+Its first version of the RTL kept a copy of the formatter's lock register,
+which synthesis merged with the formatter's. The comparison then reported one
+register removed and 35 formatter registers changed, and failed (review case
+E1). The patch netlist (scripts/eco_patch.py) holds 251 cells: 35 flops and a
+clock gate, their fan-in copied from the patched netlist, and 96 cells of
+the read rule that ORs the counters into word 0 of the first read stage.
+
+ECO stage attempts
+------------------
+
+All attempts ran on run 08's final database at 6 or 7 threads, outside make.
+
+==  ==========================================  ============================
+#   Change                                      Result
+==  ==========================================  ============================
+1   first run                                   stopped: instance names need
+                                                the database's escaped brackets
+2   clock leaves limited to ungated core_clk    stopped: stale parasitics in
+                                                insert_buffer (EST-0104)
+3   parasitics estimated again after edits      stopped: start cells set
+                                                dont_touch blocked buffering
+                                                (RSZ-3006)
+4   a buffer on each start net with new loads,  route: 3,039 violations after
+    no dont_touch                               the first pass, 7,884 in the
+                                                second; stopped by hand
+5   untouched nets with M1 or M2 guides over a  route clean, 0 violations, in
+    new cell routed again (1,239 nets)          3,754 s; the stage then stopped
+                                                in fill (fillers put back
+                                                through the database were not
+                                                seen by filler_placement)
+6   fill from scratch, routed database kept     running at the time of this
+                                                record
+==  ==========================================  ============================
+
+Before routing, attempt 5 gave setup SS +9.8 ps, hold FF +10.1 ps, hold SS
++14.4 ps, no slew or capacitance pin over, and clock pin slew TT 42.0 ps
+(placement estimates on new nets, released parasitics on the rest). The 35
+new flops went into chain 1 to 7's nearest link, one segment, and 343 nets
+had changed pins.
+
+Not yet run
+-----------
+
+The ECO stage has not finished, so there is no release 1.1 database, and the
+events configuration's layout, timing and frozen checks, the own scripts on
+the ECO database, its hand-off views and the release have not run. The
+incremental route took about an hour at 7 threads, about twice the closure
+stage's full route at 14 threads.

@@ -32,6 +32,13 @@ faults`, with the record check comparing runs/signoff.csv (17 of 17 items).
 The commits from de0e6bd to b67bab5 change only the integration notes and
 runs/signoff.csv.
 
+**Release 1.1 (EVENTS register): open.** The change is made as a functional
+ECO of the release 1.0 database (eco/events/, `make events-eco`). Its patched
+RTL passes the bench, coverage and mutants, and the register comparison finds
+exactly the expected difference, but the ECO stage has not yet produced a
+routed database, so release 1.1 is not signed off and has no target table
+yet (runs/r09_events_eco.rst). The table below is release 1.0's.
+
 | Target (specification) | Required | Measured, run 08 | Source |
 |---|---|---|---|
 | core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | >= 0 at 889 ps | +9.8 ps (func), +87.3 ps (shift) | sign-off slack |
@@ -83,6 +90,12 @@ Closed:
   edited (`make handoff-bad`); both passed on run 08.
 
 Open and known weaknesses:
+- Release 1.1: the ECO stage of the EVENTS register has routed clean once
+  (0 violations, about an hour at 7 threads) but has not yet finished with
+  fill, so its sign-off configuration (signoff/painter_psa_events.toml), its
+  own scripts, hand-off views and release have not run. The route reroutes
+  1,239 untouched nets whose guides cross a new cell, since leaving their
+  wires gave thousands of shorts.
 - Size: 39,725 placed cells against about 50,000. Eight candidates are what
   the upright 64-bit score memory holds (review case S10).
 - The routed insertion spread of core_clk is 56.8 ps at SS, larger than the
