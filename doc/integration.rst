@@ -149,6 +149,17 @@ Output arcs are exact at the 4 fF budget load and follow the output buffer's
 table at other loads. Input check arcs are single values at zero input slew.
 The model is written in func mode only and has no arcs for scan_en.
 
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 only by the EVENTS register at 0x13
+(Painter-PSA interface, Event counters). Ports, pins, outline and the places
+of all release 1.0 cells are the same, and ID reads the same value, so
+software tells the releases apart only from the part's documentation. Its
+views are written by ``make handoff-events`` into build/handoff_events, in
+the same set as release 1.0's. They are not yet written, because the release
+1.1 ECO has not finished (see the README).
+
 Known limits
 ------------
 

@@ -590,3 +590,46 @@ and 5 memories), with 4,685.7 um2 of cells and 1,825.8 um2 of memories, which
 fill 52% of the frozen core of 227.34 x 55.08 um (die 229.5 x 57.24 um,
 4.01:1). A later change of the RTL needs a reason from a report, a review or
 a failing test, given in its commit.
+
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds the EVENTS register (Painter-PSA interface, Event counters)
+to the release 1.0 database by a functional ECO, so that the block keeps its
+pins, outline and cell places. The frozen RTL, scripts and database stay as
+they are, and the change is a patch in eco/events/ that is applied to a copy
+of the project.
+
+The counters live in psa_events inside psa_regs. Three flag registers delay
+frame_lock, resolved_x and resolved_y by one edge, and the formatter's own
+lock register serves as the delayed block_lock, which flat synthesis would
+otherwise merge with a copy. The 32 counter flops sit behind one clock gate
+that opens on a reset, a clear or any fall. The read path is changed at the D
+pins of the 32 first-stage registers of word 0, which read 0 at address 0x13
+in release 1.0, so each takes D = D(1.0) | (address = 0x13 and count bit).
+
+The ECO is made in these steps, each a stage of make:
+
+1. The patched copy is synthesized with the released configuration.
+2. Every register of the two netlists is cut, and each D input is proved
+   equal or not by Yosys. The stage fails unless exactly the 35 flops and the
+   clock gate of the counters are added, the 32 read registers changed and
+   none removed.
+3. The added registers' fan-in is copied from the patched netlist up to
+   registers that release 1.0 has, and the read rule is synthesized with the
+   same cells, which gives 251 cells.
+4. On the released database the fillers are removed, the new flops are built
+   as scan flops, and every cell is placed at the mean place of the cells it
+   connects to and legalized with all start cells locked. Each start net with
+   new loads reaches them through one buffer. The three flag flops hang on
+   the nearest ungated core_clk leaf, and the clock gate on the net ahead of
+   the nearest leaf buffer, with a buffer behind it for the 32 counters.
+5. The 35 scan flops form one segment in the core_clk chain link nearest to
+   them, never after a synchronizer's first stage, and take SE from the
+   nearest scan_en leaf.
+6. Slew, capacitance and hold are repaired without resizing any start cell.
+   The changed nets, and the untouched nets whose M1 or M2 route guides cross
+   a new cell, are routed again from an incremental global route. A pin that
+   loses its access point (DRT-1231) has its net's wires destroyed and the
+   route repeated, at most three times. The block is then filled and
+   extracted, and its report and GDS are written.
