@@ -663,16 +663,23 @@ set violations [drt::detailed_route_num_drvs]
 
 # fill
 # The routed database is kept first, since fill is the last step that can
-# fail. filler_placement does not see fillers made through the database, so
-# the start's fillers are not put back: the block is filled again, and every
-# start filler counts as removed (the configuration excepts them).
+# fail. Fillers made through the database are not seen by filler_placement, so
+# the block is filled again. Filler names follow row and site (FILLER_row_site),
+# so every gap that no new cell touched gets back the same fillers.
 write_db $::env(RESULTS_DIR)/6_0_routed.odb
-set displaced [lmap entry $fillers {lindex $entry 0}]
-set restored 0
-filler_placement -prefix ${prefix}filler_ $::env(FILL_CELLS)
+filler_placement $::env(FILL_CELLS)
+set displaced {}
+foreach entry $fillers {
+  lassign $entry name master_name location
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name || [$inst getLocation] ne $location} {
+    lappend displaced $name
+  }
+}
+set restored [expr {[llength $fillers] - [llength $displaced]}]
 check_placement
 global_connect
-utl::info FLW 867 "events: $restored fillers put back, [llength $displaced] gave their sites to new cells"
+utl::info FLW 867 "events: $restored fillers as before, [llength $displaced] not (their sites taken or split)"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -692,7 +699,12 @@ set added {}
 set moved {}
 set resized {}
 set removed {}
+set displaced_set {}
+foreach name $displaced {
+  dict set displaced_set $name 1
+}
 dict for {name entry} $start_insts {
+  if {[dict exists $displaced_set $name]} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     lappend removed $name
@@ -715,11 +727,8 @@ utl::info FLW 896 "events: [tcl::mathop::+ 0 {*}[dict values $added]] cells adde
 dict for {master count} [lsort -stride 2 $added] {
   utl::info FLW 896 [format "events:   %-28s %4d" $master $count]
 }
-set removed_logic [lsearch -all -inline -not -exact $removed {}]
-foreach name $displaced {
-  set removed_logic [lsearch -all -inline -not -exact $removed_logic $name]
-}
-utl::info FLW 897 "events: [llength $moved] start cells moved, [llength $resized] resized, [llength $removed] removed ([llength $displaced] of them fillers)"
+set removed_logic $removed
+utl::info FLW 897 "events: [llength $moved] start cells moved, [llength $resized] resized, [llength $removed] removed, besides [llength $displaced] fillers"
 utl::info FLW 898 "events: [llength [lsort -unique $rerouted]] nets routed again: [llength $changed] changed, [llength $crossing] under new cells, [expr {[llength $rerouted] - [llength $changed] - [llength $crossing]}] for pin access"
 report_figures before $before
 report_figures after $after
