@@ -546,7 +546,7 @@ foreach net [$block getNets] {
   set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
     -location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] \
-    -buffer_name ${prefix}branch_ -net_name ${prefix}branch_
+    -buffer_name ${prefix}branch_buffer_ -net_name ${prefix}branch_net_
   incr buffered
 }
 utl::info FLW 864 "events: $buffered start nets reach their new loads through a buffer"
