@@ -60,9 +60,54 @@ All attempts ran on run 08's final database at 6 or 7 threads, outside make.
                                                 in fill (fillers put back
                                                 through the database were not
                                                 seen by filler_placement)
-6   fill from scratch, routed database kept     running at the time of this
-                                                record
+6   fill from scratch, routed database kept     routed clean in 3,806 s (7
+                                                threads; 4,399 violations
+                                                after the first pass, then
+                                                1,130, 977 and down to 0);
+                                                filled and written; the
+                                                stage's own timing read-back
+                                                then stopped on its SPEF
+                                                (STA-0341)
 ==  ==========================================  ============================
+
+Sign-off of attempt 6
+---------------------
+
+The database of attempt 6 was given the variant's report and GDS by hand and
+``signoff run signoff/painter_psa_events.toml -j 10`` ran on it (with run 08's
+final database as the frozen start). It printed
+
+.. code-block:: text
+
+   SIGNOFF FAIL painter_psa-events (not signed off): 17 passed; failed: gatesim, equiv,
+   rtl, structure, crossings, frozen, power, ir, parasitics, slack, clocks, goals, record
+
+Passed: lock, design, bench (16 of 16), coverage, mutants, size, placement,
+grid, macros, routing, drc, lvs, corners, electrical, constrained,
+exceptions, sdc. The failures have three causes.
+
+- Names. insert_buffer gave the branch buffers and their nets the same stem
+  (events_branch_6887 is both a cell and a net). The written netlist then
+  does not read back in Yosys, which stops gatesim, equiv, rtl, structure,
+  crossings, frozen, power and ir, and six nets lose their parasitics. The
+  stage now names them apart (commit e170628); no run has used that yet.
+- Clock slew. One BUFx4 behind the new clock gate drives the 32 counters at
+  70.4 ps at TT, against 60 ps (32 pins). The buffer needs to be split or
+  sized up.
+- Timing. Hold misses at SS (-25.6 ps) and TT (-16.2 ps) on the new chain
+  link into u_regs.u_events.events_word[9] SI, from a flop on an early leaf,
+  because the counters are clocked late behind the gate and its buffer,
+  which the pre-route repair saw only as estimates. Setup misses at SS by
+  3.3 ps on the registered reset into a formatter clock gate, whose net
+  gained a branch buffer. A hold repair on extracted parasitics after the
+  route, and a branch buffer placed nearer the reset's driver, are the next
+  fixes.
+- goals and record have no figures to compare (no frozen figures, and the
+  events configuration has no row in runs/signoff.csv yet).
+
+The chain: the 35 new flops went into chain 2 between two flops of
+u_score_window.g_margin[3].minimum_q, which is now 704 flops long; the other
+core_clk chains stay at 669.
 
 Before routing, attempt 5 gave setup SS +9.8 ps, hold FF +10.1 ps, hold SS
 +14.4 ps, no slew or capacitance pin over, and clock pin slew TT 42.0 ps
@@ -73,8 +118,8 @@ had changed pins.
 Not yet run
 -----------
 
-The ECO stage has not finished, so there is no release 1.1 database, and the
-events configuration's layout, timing and frozen checks, the own scripts on
-the ECO database, its hand-off views and the release have not run. The
-incremental route took about an hour at 7 threads, about twice the closure
-stage's full route at 14 threads.
+No ECO run has yet passed its own stage end to end, and the fixes above are
+untested. The own scripts on an ECO database, its hand-off views, ``make
+signoff`` from a clean checkout for both configurations, --record and the
+release have not run. The incremental route took about an hour at 7 threads,
+about twice the closure stage's full route at 14 threads.

@@ -35,9 +35,9 @@ runs/signoff.csv.
 **Release 1.1 (EVENTS register): open.** The change is made as a functional
 ECO of the release 1.0 database (eco/events/, `make events-eco`). Its patched
 RTL passes the bench, coverage and mutants, and the register comparison finds
-exactly the expected difference, but the ECO stage has not yet produced a
-routed database, so release 1.1 is not signed off and has no target table
-yet (runs/r09_events_eco.rst). The table below is release 1.0's.
+exactly the expected difference, but the one routed ECO database fails
+sign-off (17 checks passed, misses listed below), so release 1.1 is not
+signed off and has no target table yet (runs/r09_events_eco.rst). The table below is release 1.0's.
 
 | Target (specification) | Required | Measured, run 08 | Source |
 |---|---|---|---|
@@ -90,12 +90,16 @@ Closed:
   edited (`make handoff-bad`); both passed on run 08.
 
 Open and known weaknesses:
-- Release 1.1: the ECO stage of the EVENTS register has routed clean once
-  (0 violations, about an hour at 7 threads) but has not yet finished with
-  fill, so its sign-off configuration (signoff/painter_psa_events.toml), its
-  own scripts, hand-off views and release have not run. The route reroutes
-  1,239 untouched nets whose guides cross a new cell, since leaving their
-  wires gave thousands of shorts.
+- Release 1.1: the ECO stage of the EVENTS register routed clean (0
+  violations, about an hour at 7 threads) and its database was signed off
+  by hand once: SIGNOFF FAIL, 17 checks passed (bench, coverage, mutants,
+  routing, drc, lvs, placement and more). The misses: cell and net names
+  that collide (now fixed in the stage, not yet run), the clock slew of the
+  32 counters (70.4 ps against 60), hold on the new chain link at SS (-25.6
+  ps) and setup on one reset path (-3.3 ps) (runs/r09_events_eco.rst). Its
+  own scripts, hand-off views, clean-checkout `make signoff` and release have
+  not run. The route reroutes 1,239 untouched nets whose guides cross a new
+  cell, since leaving their wires gave thousands of shorts.
 - Size: 39,725 placed cells against about 50,000. Eight candidates are what
   the upright 64-bit score memory holds (review case S10).
 - The routed insertion spread of core_clk is 56.8 ps at SS, larger than the
