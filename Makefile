@@ -26,13 +26,23 @@ coverage:
 
 # every stage from a clean checkout to both releases' GDS, then sign-off and the own scripts on both
 EVENTS_CONFIG := signoff/painter_psa_events.toml
-signoff: eco events-eco
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; echo $${PIPESTATUS[0]} > build/signoff.status
-	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_events.log; echo $${PIPESTATUS[0]} > build/signoff_events.status
+# Release 1.0's sign-off runs beside release 1.1's ECO stage.
+.PHONY: signoff signoff-base signoff-events
+signoff:
+	rm -f build/signoff.status build/signoff_events.status
+	-$(MAKE) -j2 signoff-base signoff-events
 	$(MAKE) -k own-routed
 	$(MAKE) -k own-routed-events events-diff-bad
 	test "$$(cat build/signoff.status)" = 0
 	test "$$(cat build/signoff_events.status)" = 0
+
+signoff-base: eco
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	tail -3 build/signoff.log
+
+signoff-events: events-eco
+	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff_events.log 2>&1; echo $$? > build/signoff_events.status
+	tail -3 build/signoff_events.log
 
 # the patched copy's bench and mutants, for CI
 .PHONY: events-mutants
@@ -128,7 +138,7 @@ events-diff-bad: events-synth
 	grep -q '^FAIL added u_regs.u_events.delayed_q\[0\]' build/events/diff_bad.log
 
 handoff-events: events-eco
-	$(MAKE) handoff handoff-check HANDOFF=build/handoff_events HANDOFF_ODB=$(EVENTS_ROUTED)/6_final.odb \
+	$(MAKE) handoff-views handoff-check HANDOFF=build/handoff_events HANDOFF_ODB=$(EVENTS_ROUTED)/6_final.odb \
 	  HANDOFF_GDS=$(EVENTS_ROUTED)/6_final.gds
 
 # core_clk insertion delay at every register and memory, one corner a session
@@ -147,8 +157,14 @@ HANDOFF_ODB ?= $(ROUTED)
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --odb $(HANDOFF_ODB)
 
-.PHONY: handoff handoff-check handoff-bad
-handoff: eco
+# Release 1.0's views go to build/handoff and release 1.1's to build/handoff_events,
+# each read back by the hand-off check.
+.PHONY: handoff handoff-views handoff-check handoff-bad
+handoff: eco events-eco
+	$(MAKE) handoff-views handoff-check
+	$(MAKE) handoff-events
+
+handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
 	for corner in slow fast; do FLOW_HOME=$(FLOW_HOME) PSA_CORNER=$$corner PSA_ODB=$(HANDOFF_ODB) PSA_GDS=$(HANDOFF_GDS) \
 	  PSA_SDC=constraints/func.sdc PSA_HANDOFF=$(HANDOFF) openroad -no_init -no_splash -threads 2 -exit flow/handoff.tcl \

@@ -352,24 +352,68 @@ foreach iterm $clock_pins {
   }
 }
 
-# the gate's own leaf
+# the gate's own leaves
+# The gated registers are split into clusters of at most 12 by place, each
+# behind a buffer of its own, as the tree builder's leaves are (run 09: one
+# BUFx4 for all 32 gave 70 ps of clock slew once routed, against 60 allowed).
 refresh_parasitics
+proc clusters {points size} {
+  set count [llength $points]
+  set k [expr {($count + $size - 1) / $size}]
+  set order [lsort -real -index 0 [lmap point $points {list [lindex $point 0] [lindex $point 1]}]]
+  set centres {}
+  for {set i 0} {$i < $k} {incr i} {
+    lappend centres [lindex $order [expr {int(($i + 0.5) * $count / $k)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $k {}]
+    set index 0
+    foreach point $points {
+      set best 0
+      set best_distance 1e9
+      for {set i 0} {$i < $k} {incr i} {
+        set d [distance $point [lindex $centres $i]]
+        if {$d < $best_distance} { set best $i; set best_distance $d }
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set centres [lmap group $members {
+      if {![llength $group]} continue
+      set x 0.0; set y 0.0
+      foreach i $group { set x [expr {$x + [lindex $points $i 0]}]; set y [expr {$y + [lindex $points $i 1]}] }
+      list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    }]
+    set k [llength $centres]
+  }
+  set groups {}
+  set i 0
+  foreach group $members {
+    if {[llength $group]} {
+      lappend groups [list $group [lindex $centres $i]]
+      incr i
+    }
+  }
+  return $groups
+}
 foreach inst $new_insts {
   if {![string match "ICG*" [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   $gated setSigType CLOCK
   set loads {}
-  set x 0.0; set y 0.0
+  set points {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} continue
     lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lassign [location_um [$iterm getInst]] px py
-    set x [expr {$x + $px}]; set y [expr {$y + $py}]
+    lappend points [location_um [$iterm getInst]]
   }
-  set count [llength $loads]
-  insert_buffer -net [sta::find_net [$gated getName]] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name ${prefix}clock_buffer_ -net_name ${prefix}clock_leaf_
-  set leaf [[[lindex [$gated getITerms] 0] getInst] getName]
+  set groups [clusters $points 12]
+  foreach entry $groups {
+    lassign $entry group centre
+    set pins [lmap i $group {lindex $loads $i}]
+    insert_buffer -net [sta::find_net [$gated getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+      -location $centre -buffer_name ${prefix}clock_buffer_ -net_name ${prefix}clock_leaf_
+  }
   foreach iterm [$gated getITerms] {
     if {![$iterm isOutputSignal]} {
       set buffer [$iterm getInst]
@@ -377,7 +421,7 @@ foreach inst $new_insts {
       lappend new_insts $buffer
     }
   }
-  utl::info FLW 873 "events: $count pins behind [$inst getName] on a buffer"
+  utl::info FLW 873 "events: [llength $loads] pins behind [$inst getName] on [llength $groups] buffers of [join [lmap entry $groups {llength [lindex $entry 0]}] {, }] pins"
 }
 
 # scan enable from the nearest scan_en tree leaf
@@ -518,8 +562,11 @@ report_figures placed [timing_figures]
 
 # repair
 # Each start net that feeds new cells reaches them through a buffer of its
-# own, so that the start net gains one load. The resizer may then buffer new
-# nets, and leaves start cells at their sizes.
+# own, so that the start net gains one load. The buffer stands a fifth of the
+# way from the driver to its loads, so that the start net gains little wire
+# (run 09: a buffer among the loads cost a reset net to a formatter clock
+# gate 13 ps, and that path missed setup at SS by 3 ps). The resizer may then
+# buffer new nets, and leaves start cells at their sizes.
 set buffered 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [string match "${prefix}*" [$net getName]]} continue
@@ -543,9 +590,18 @@ foreach net [$block getNets] {
     lassign [location_um [$iterm getInst]] px py
     set x [expr {$x + $px}]; set y [expr {$y + $py}]
   }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [location_um [$iterm getInst]] dx dy
+      set x [expr {$dx + 0.2 * ($x - $dx)}]
+      set y [expr {$dy + 0.2 * ($y - $dy)}]
+    }
+  }
   set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
-    -location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] \
+    -location [list $x $y] \
     -buffer_name ${prefix}branch_buffer_ -net_name ${prefix}branch_net_
   incr buffered
 }
@@ -559,107 +615,205 @@ legalize
 refresh_parasitics
 report_figures buffered [timing_figures]
 report_check_types -max_slew -violators
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set repaired [timing_figures]
-if {[dict get $repaired setup] < 5.0} {
-  repair_timing -setup -setup_margin 5
+
+# Start cells are held at their sizes through setup repair: only new cells are
+# resized there. Slew and hold repair run free, since slew repair then stops
+# on a start net (RSZ-3006, buffering before held loads); neither resized a
+# start cell in run 09, and the summary below fails the stage if one is.
+set start_cells {}
+dict for {name entry} $start_insts {
+  set cell [sta::find_instance $name]
+  if {$cell ne "NULL" && $cell ne ""} {
+    lappend start_cells $cell
+  }
 }
+
+proc repair {hold_margin} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
+  if {[dict get [timing_figures] setup] < 5.0} {
+    set_dont_touch $::start_cells
+    if {[catch {repair_timing -setup -setup_margin 5} message]} {
+      utl::warn FLW 862 "events: setup repair with [llength $::start_cells] start cells held stopped: $message"
+    }
+    unset_dont_touch $::start_cells
+  }
+}
+repair $::env(HOLD_SLACK_MARGIN)
 legalize
 check_placement -verbose
 report_figures repaired [timing_figures]
 
-# changed nets
-set changed {}
-set pins_after [net_pins]
-foreach net [signal_nets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-    lappend changed $name
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_events.rpt
-foreach name $changed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 878 "events: [llength $changed] nets with changed pins, their wires destroyed"
-
-# The new cells sit where fillers were, under wires of untouched nets that
-# crossed the fillers on M1 and M2. Those nets are found by their route
-# guides over a new cell and routed again from the guides, since leaving
-# their wires made thousands of shorts that the router's repair passes did
-# not clear (more after its second pass than after its first).
-set margin [ord::microns_to_dbu 0.1]
-set tile [ord::microns_to_dbu 2.0]
-set boxes {}
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
-    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
-      dict lappend boxes "$tx,$ty" [list $x0 $y0 $x1 $y1]
+proc new_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::start_insts [$inst getName]]} {
+      lappend cells $inst
     }
   }
+  return $cells
 }
-set crossing {}
-foreach net [signal_nets] {
-  if {[lsearch -exact $changed [$net getName]] >= 0 || [$net getWire] eq "NULL"} continue
-  set hit 0
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni {M1 M2}} continue
-    set box [$guide getBox]
-    set gx0 [$box xMin]; set gy0 [$box yMin]; set gx1 [$box xMax]; set gy1 [$box yMax]
-    for {set tx [expr {$gx0 / $tile}]} {$tx <= $gx1 / $tile && !$hit} {incr tx} {
-      for {set ty [expr {$gy0 / $tile}]} {$ty <= $gy1 / $tile && !$hit} {incr ty} {
-        if {![dict exists $boxes "$tx,$ty"]} continue
-        foreach cell [dict get $boxes "$tx,$ty"] {
-          lassign $cell x0 y0 x1 y1
-          if {$gx0 < $x1 && $gx1 > $x0 && $gy0 < $y1 && $gy1 > $y0} {
-            set hit 1
-            break
+
+# The nets of the given cells' sites: new cells sit where fillers were, under
+# wires of untouched nets that crossed the fillers on M1 and M2. Those nets are
+# found by their route guides over a new cell and routed again from the guides,
+# since leaving their wires made thousands of shorts that the router's repair
+# passes did not clear (more after its second pass than after its first).
+proc nets_over {cells skip} {
+  set margin [ord::microns_to_dbu 0.1]
+  set tile [ord::microns_to_dbu 2.0]
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+      for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+        dict lappend boxes "$tx,$ty" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set skipped {}
+  foreach name $skip {
+    dict set skipped $name 1
+  }
+  set crossing {}
+  foreach net [signal_nets] {
+    if {[dict exists $skipped [$net getName]] || [$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2}} continue
+      set box [$guide getBox]
+      set gx0 [$box xMin]; set gy0 [$box yMin]; set gx1 [$box xMax]; set gy1 [$box yMax]
+      for {set tx [expr {$gx0 / $tile}]} {$tx <= $gx1 / $tile && !$hit} {incr tx} {
+        for {set ty [expr {$gy0 / $tile}]} {$ty <= $gy1 / $tile && !$hit} {incr ty} {
+          if {![dict exists $boxes "$tx,$ty"]} continue
+          foreach cell [dict get $boxes "$tx,$ty"] {
+            lassign $cell x0 y0 x1 y1
+            if {$gx0 < $x1 && $gx1 > $x0 && $gy0 < $y1 && $gy1 > $y0} {
+              set hit 1
+              break
+            }
           }
         }
       }
+      if {$hit} break
     }
-    if {$hit} break
+    if {$hit} {
+      lappend crossing [$net getName]
+    }
   }
-  if {$hit} {
-    odb::dbWire_destroy [$net getWire]
-    lappend crossing [$net getName]
-  }
+  return $crossing
 }
-utl::info FLW 863 "events: [llength $crossing] untouched nets with M1 or M2 guides over a new cell, their wires destroyed"
 
-# detailed route of the changed nets
-# A pin of an untouched net can lose its access point (DRT-1231). Its net's
-# wires are then destroyed as well and the route runs again, at most three times.
-set_thread_count $::env(PSA_ROUTE_THREADS)
-set rerouted [concat $changed $crossing]
-for {set attempt 1} {1} {incr attempt} {
-  set start_time [clock seconds]
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_events_drc.rpt -verbose 1
-  } message]
-  utl::info FLW 879 "events: detailed route attempt $attempt took [expr {[clock seconds] - $start_time}] s"
-  if {!$failed} break
-  if {$attempt >= 3 || ![regexp {DRT-1231\]? Pin (\S+)/(\w+) does not have access point} $message -> pin_inst pin_name]} {
-    utl::error FLW 869 "events: detailed route stopped: $message"
+# One routing round: the nets whose pins changed since the last round, and the
+# untouched nets over the cells placed in it, lose their wires and are routed
+# again. A pin of an untouched net can lose its access point (DRT-1231). Its
+# net's wires are then destroyed as well and the route runs again, at most
+# three times.
+set rerouted {}
+set changed_all {}
+set crossing_all {}
+set route_seconds 0
+proc route_round {round pins_before placed} {
+  set block [ord::get_db_block]
+  set changed {}
+  set pins_after [net_pins]
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+      lappend changed $name
+    }
   }
-  set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]
-  utl::warn FLW 868 "events: $pin_inst/$pin_name has no access point; the wires of [$net getName] are destroyed"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_events_$round.rpt
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  lappend rerouted [$net getName]
+  utl::info FLW 878 "events: round $round, [llength $changed] nets with changed pins, their wires destroyed"
+  set crossing [nets_over $placed $changed]
+  foreach name $crossing {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  utl::info FLW 863 "events: round $round, [llength $crossing] untouched nets with M1 or M2 guides over a cell placed in it, their wires destroyed"
+  lappend ::changed_all {*}$changed
+  lappend ::crossing_all {*}$crossing
+  lappend ::rerouted {*}$changed {*}$crossing
+
+  set_thread_count $::env(PSA_ROUTE_THREADS)
+  for {set attempt 1} {1} {incr attempt} {
+    set start_time [clock seconds]
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_events_drc_$round.rpt -verbose 1
+    } message]
+    set seconds [expr {[clock seconds] - $start_time}]
+    incr ::route_seconds $seconds
+    utl::info FLW 879 "events: round $round, detailed route attempt $attempt took $seconds s"
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {DRT-1231\]? Pin (\S+)/(\w+) does not have access point} $message -> pin_inst pin_name]} {
+      utl::error FLW 869 "events: detailed route stopped: $message"
+    }
+    set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]
+    utl::warn FLW 868 "events: $pin_inst/$pin_name has no access point; the wires of [$net getName] are destroyed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::rerouted [$net getName]
+  }
+  set_thread_count $::env(NUM_CORES)
+  return [drt::detailed_route_num_drvs]
 }
-set_thread_count $::env(NUM_CORES)
-set violations [drt::detailed_route_num_drvs]
+
+# Extracted timing: OpenRCX's parasitics for every net at every corner.
+define_process_corner -ext_model_index 0 events
+set events_spef $::env(OBJECTS_DIR)/6_1_fill.spef
+proc extracted_figures {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::events_spef
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::events_spef
+  }
+  set figures [timing_figures]
+  report_figures $label $figures
+  return $figures
+}
+proc misses {figures} {
+  dict with figures {
+    return [expr {$setup < 0 || $hold < 0 || $hold_slow < 0 || $slew_pins || $cap_pins || $clock_slew > 60.0}]
+  }
+}
+
+set violations [route_round 1 $pins_before [new_cells]]
+set routed_figures [extracted_figures "routed, extracted"]
+
+# Repair on extracted parasitics: the hold of a new chain link and the slews
+# of new clock nets are only known once routed (run 09: hold at SS -25.6 ps
+# into a counter's scan input, which the estimates had at +14.4 ps).
+for {set round 2} {$round <= 3 && !$violations && [misses $routed_figures]} {incr round} {
+  write_db $::env(RESULTS_DIR)/6_0_routed_[expr {$round - 1}].odb
+  set pins_round [net_pins]
+  set cells_round [new_cells]
+  global_route -start_incremental
+  repair [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+  legalize
+  check_placement -verbose
+  set placed {}
+  foreach inst [new_cells] {
+    if {[lsearch -exact $cells_round $inst] < 0} {
+      lappend placed $inst
+    }
+  }
+  utl::info FLW 861 "events: round $round places [llength $placed] repair cells"
+  set violations [route_round $round $pins_round $placed]
+  set routed_figures [extracted_figures "round $round, extracted"]
+}
+set changed [lsort -unique $changed_all]
+set crossing [lsort -unique $crossing_all]
+set after $routed_figures
 
 # fill
 # The routed database is kept first, since fill is the last step that can
@@ -683,16 +837,6 @@ utl::info FLW 867 "events: $restored fillers as before, [llength $displaced] not
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# timing on the routed result
-define_process_corner -ext_model_index 0 events
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set events_spef $::env(OBJECTS_DIR)/6_1_fill.spef
-write_spef $events_spef
-foreach corner [dict keys $libraries] {
-  read_spef -corner $corner $events_spef
-}
-set after [timing_figures]
 
 # summary
 set added {}
@@ -729,7 +873,8 @@ dict for {master count} [lsort -stride 2 $added] {
 }
 set removed_logic $removed
 utl::info FLW 897 "events: [llength $moved] start cells moved, [llength $resized] resized, [llength $removed] removed, besides [llength $displaced] fillers"
-utl::info FLW 898 "events: [llength [lsort -unique $rerouted]] nets routed again: [llength $changed] changed, [llength $crossing] under new cells, [expr {[llength $rerouted] - [llength $changed] - [llength $crossing]}] for pin access"
+set rerouted [lsort -unique $rerouted]
+utl::info FLW 898 "events: [llength $rerouted] nets routed again: [llength $changed] changed, [llength $crossing] under new cells, [expr {[llength $rerouted] - [llength [lsort -unique [concat $changed $crossing]]]}] for pin access; detailed route $route_seconds s"
 report_figures before $before
 report_figures after $after
 
