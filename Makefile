@@ -3,6 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/painter_psa.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
+EVENTS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 -include flow/flow.mk
 include eco/events/events.mk
@@ -41,7 +42,7 @@ signoff-base: eco
 	tail -3 build/signoff.log
 
 signoff-events: events-eco
-	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff_events.log 2>&1; echo $$? > build/signoff_events.status
+	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) $(EVENTS_SIGNOFF_ARGS) > build/signoff_events.log 2>&1; echo $$? > build/signoff_events.status
 	tail -3 build/signoff_events.log
 
 # the patched copy's bench and mutants, for CI
