@@ -104,8 +104,9 @@ PORT_SKEW = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit scri
 port-skew: cts
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(BASE_RESULTS)/4_cts.odb $(PORT_SKEW) > build/flow/port_skew_cts_$$corner.log || exit 1; tail -4 build/flow/port_skew_cts_$$corner.log; done
 
+PORT_SKEW_LOG ?= build/flow/port_skew_routed
 port-skew-routed: eco
-	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(PORT_SKEW) > build/flow/port_skew_routed_$$corner.log || exit 1; tail -4 build/flow/port_skew_routed_$$corner.log; done
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(PORT_SKEW) > $(PORT_SKEW_LOG)_$$corner.log || exit 1; tail -4 $(PORT_SKEW_LOG)_$$corner.log; done
 
 check-routed: eco port-skew-routed
 	PSA_ODB=$(ROUTED) openroad -no_init -no_splash -exit scripts/check_placed.tcl
@@ -129,7 +130,8 @@ EVENTS_ROUTED := build/flow/results/asap7/painter_psa/events
 .PHONY: own-routed-events events-diff-bad handoff-events
 own-routed-events: events-eco
 	$(MAKE) scan-shift check-routed clock-insertion-routed check-own-routed RESULTS=$(EVENTS_ROUTED) \
-	  SCAN_NETLIST=$(EVENTS_ROUTED)/6_final.odb SCAN_OUT=build/scan_events
+	  SCAN_NETLIST=$(EVENTS_ROUTED)/6_final.odb SCAN_OUT=build/scan_events \
+	  CLOCK_LIST='*u_regs.u_events.*' CLOCK_LOG=build/flow/clock_insertion_events PORT_SKEW_LOG=build/flow/port_skew_events
 
 # The comparison must fail, with status 1, on an expectation that leaves out
 # the flag registers.
@@ -149,8 +151,11 @@ CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exi
 clock-insertion: cts
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(BASE_RESULTS)/4_cts.odb $(CLOCK_INSERTION) > build/flow/clock_insertion_cts_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_cts_$$corner.log; done
 
+# CLOCK_LIST names sinks to list one by one, such as an ECO's new flops.
+CLOCK_LIST ?=
+CLOCK_LOG ?= build/flow/clock_insertion_routed
 clock-insertion-routed: eco
-	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(CLOCK_INSERTION) > build/flow/clock_insertion_routed_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_routed_$$corner.log; done
+	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_LIST='$(CLOCK_LIST)' $(CLOCK_INSERTION) > $(CLOCK_LOG)_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^sinks matching/,/^listed/p;/^clock insertion/p' $(CLOCK_LOG)_$$corner.log; done
 
 # hand-off views of the routed block; an ECO variant passes its own HANDOFF_ODB and HANDOFF_GDS
 HANDOFF := build/handoff

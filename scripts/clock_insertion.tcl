@@ -310,6 +310,29 @@ foreach {name value} [concat [lrange $by_arrival 0 9] [lrange $by_arrival end-9 
   puts [format "%-8s %7.1f %+7.1f  %s" [dict get $kind_of $name] $value [expr {$value - $mean}] $name]
 }
 
+# the sinks that PSA_LIST names (a pattern on pin names), each against the mean
+if {[info exists ::env(PSA_LIST)] && $::env(PSA_LIST) ne ""} {
+  set listed {}
+  dict for {name value} $arrival {
+    if {[string match $::env(PSA_LIST) [string map {\\ {}} $name]]} {
+      lappend listed $name $value
+    }
+  }
+  puts ""
+  puts "sinks matching $::env(PSA_LIST): [expr {[llength $listed] / 2}]"
+  if {![llength $listed]} {
+    lappend failures "no sink matches $::env(PSA_LIST)"
+  } else {
+    puts [format "%-8s %7s %7s  %-28s %s" kind arrival offset leaf pin]
+    foreach {name value} [lsort -real -stride 2 -index 1 $listed] {
+      puts [format "%-8s %7.1f %+7.1f  %-28s %s" [dict get $kind_of $name] $value [expr {$value - $mean}] [dict get $leaf_of $name] $name]
+    }
+    set values [dict values $listed]
+    lassign [summary $values] count low group_mean high
+    puts [format "listed: %d sinks, %.1f to %.1f ps, mean %.1f ps (%+.1f ps from all sinks' mean)" $count $low $high $group_mean [expr {$group_mean - $mean}]]
+  }
+}
+
 # limit on the register spread
 puts ""
 if {[llength $registers]} {
