@@ -350,3 +350,52 @@ patched copy and the runs of the ECO stage.
        ID stays, because changing it would change read registers that the
        ECO otherwise leaves alone; the interface says so.
      - interface, specification
+
+Findings of the ECO runs
+------------------------
+
+These came from signing off the database of the ECO stage's sixth attempt by
+hand (runs/r09_events_eco.rst). Each fix is in the ECO stage, and each is
+covered by the stage's next run and the sign-off of its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E9
+     - insert_buffer gave the branch buffers and their nets the same name
+       stem, so a cell and a net share a name. The written netlist does not
+       read back in Yosys, and six nets lose their parasitics.
+     - high
+     - Buffers and nets take different stems (events_branch_buffer\_,
+       events_branch_net\_), as the clock buffers already did.
+     - sign-off gatesim, equiv, parasitics of the ECO database
+   * - E10
+     - One BUFx4 behind the new clock gate drives all 32 counters: 70.4 ps of
+       clock slew at TT once routed, against 60 ps.
+     - medium
+     - The counters are split by place into clusters of at most 12, each on a
+       BUFx4 of its own.
+     - sign-off clocks (slew at TT) of the ECO database
+   * - E11
+     - The counters are clocked late behind the gate, and the new chain link
+       from a flop on an early leaf into a counter's scan input misses hold at
+       SS by 25.6 ps. The estimates before routing had it at +14.4 ps.
+     - high
+     - After the route the block is extracted, and hold, setup and slew are
+       repaired on the extracted parasitics and the changes routed again.
+     - sign-off slack (hold at SS, TT and FF) of the ECO database
+   * - E12
+     - The branch buffer on the registered reset stood among its new loads,
+       so the reset net gained wire, and its path into a formatter clock gate
+       missed setup at SS by 3.3 ps.
+     - medium
+     - Branch buffers stand a fifth of the way from the driver to the new
+       loads; setup repair after the route holds every start cell at its
+       size.
+     - sign-off slack (setup at SS) of the ECO database

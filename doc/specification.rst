@@ -621,15 +621,24 @@ The ECO is made in these steps, each a stage of make:
 4. On the released database the fillers are removed, the new flops are built
    as scan flops, and every cell is placed at the mean place of the cells it
    connects to and legalized with all start cells locked. Each start net with
-   new loads reaches them through one buffer. The three flag flops hang on
-   the nearest ungated core_clk leaf, and the clock gate on the net ahead of
-   the nearest leaf buffer, with a buffer behind it for the 32 counters.
+   new loads reaches them through one buffer, placed a fifth of the way from
+   the net's driver towards those loads, so that the start net gains little
+   wire. The three flag flops and the clock gate hang on the nearest
+   ungated core_clk leaf; a gate one level up slowed the branch that
+   launches the block's worst setup path. Behind the gate the 32 counters are
+   split by place into clusters of at most 12, each on a BUFx4 of its own, as
+   the tree builder's leaves are.
 5. The 35 scan flops form one segment in the core_clk chain link nearest to
    them, never after a synchronizer's first stage, and take SE from the
-   nearest scan_en leaf.
-6. Slew, capacitance and hold are repaired without resizing any start cell.
-   The changed nets, and the untouched nets whose M1 or M2 route guides cross
-   a new cell, are routed again from an incremental global route. A pin that
-   loses its access point (DRT-1231) has its net's wires destroyed and the
-   route repeated, at most three times. The block is then filled and
-   extracted, and its report and GDS are written.
+   nearest scan_en leaf. The three flag flops come first and the 32 gated
+   counters last, so that only one link runs from an early clock into the
+   counters, which are clocked about 90 ps later; that link has three
+   buffers of delay.
+6. Slew, capacitance and hold are repaired on estimates; setup repair, where
+   needed, runs with every start cell held at its size. The changed nets,
+   and the untouched nets whose M1 or M2 route guides cross a new cell, are
+   routed again from an incremental global route. A pin that loses its access
+   point (DRT-1231) has its net's wires destroyed and the route repeated, at
+   most three times.
+7. The routed block is extracted by OpenRCX and its timing reported, then
+   filled, and its report and GDS are written.

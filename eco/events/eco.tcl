@@ -286,9 +286,12 @@ proc legalize {} {
 legalize
 
 # clock
-# Free-running new flops hang on the nearest ungated core_clk leaf. The clock gate
-# hangs one level up, on the net that feeds that leaf's buffer, since the gate
-# and the buffer behind it make up for the leaf buffer's delay.
+# Every new clock pin, the clock gate's too, hangs on the nearest ungated
+# core_clk leaf. A gate one level up, on the net that feeds the leaf buffers
+# (21 of them), slowed that whole branch, which launches the registered reset
+# into the formatter's clock gates, the block's worst setup path (run 10a:
+# setup at SS from +9.8 to +0.8 ps once routed), and the gate's input slew
+# there (76 ps at SS) made it as slow as a leaf buffer and the gate together.
 proc ungated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -338,18 +341,8 @@ proc nearest_leaf {point} {
 foreach iterm $clock_pins {
   set inst [$iterm getInst]
   set leaf [nearest_leaf [location_um $inst]]
-  if {[string match "ICG*" [[$inst getMaster] getName]]} {
-    set driver ""
-    foreach other [$leaf getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    set upstream [[$driver findITerm A] getNet]
-    $iterm connect $upstream
-    utl::info FLW 871 "events: [$inst getName] clocked from [$upstream getName], ahead of leaf [$leaf getName]"
-  } else {
-    $iterm connect $leaf
-    utl::info FLW 872 "events: [$inst getName] clocked from leaf [$leaf getName]"
-  }
+  $iterm connect $leaf
+  utl::info FLW 872 "events: [$inst getName] clocked from leaf [$leaf getName]"
 }
 
 # the gate's own leaves
@@ -528,20 +521,41 @@ dict for {source entry} $successor {
   }
 }
 lassign $best link_source link_target
-set order {}
-set remaining $new_flops
-set point [location_um $link_source]
-while {[llength $remaining]} {
-  set nearest ""
-  set nearest_distance 1e9
-  foreach inst $remaining {
-    set d [distance $point [location_um $inst]]
-    if {$d < $nearest_distance} { set nearest $inst; set nearest_distance $d }
+
+# The flops on ungated leaves come first and those behind the clock gate
+# last, each group ordered from the nearest, so that one link only runs from
+# an early clock into the gated counters, which are clocked about 90 ps
+# later (run 10a: hold at SS -26.9 and -12.5 ps on two such links, which the
+# estimates before routing did not show). That link gets three buffers of
+# delay, about 50 ps at SS, and the link out of the counters runs from the
+# late clock to an early one, which favours hold.
+proc nearest_order {point remaining} {
+  set order {}
+  while {[llength $remaining]} {
+    set nearest ""
+    set nearest_distance 1e9
+    foreach inst $remaining {
+      set d [distance $point [location_um $inst]]
+      if {$d < $nearest_distance} { set nearest $inst; set nearest_distance $d }
+    }
+    lappend order $nearest
+    set remaining [lsearch -all -inline -not -exact $remaining $nearest]
+    set point [location_um $nearest]
   }
-  lappend order $nearest
-  set remaining [lsearch -all -inline -not -exact $remaining $nearest]
-  set point [location_um $nearest]
+  return $order
 }
+set early_flops {}
+set gated_flops {}
+foreach inst $new_flops {
+  if {[ungated [[$inst findITerm CLK] getNet]]} {
+    lappend early_flops $inst
+  } else {
+    lappend gated_flops $inst
+  }
+}
+set order [nearest_order [location_um $link_source] $early_flops]
+set point [location_um [expr {[llength $order] ? [lindex $order end] : $link_source}]]
+set order [concat $order [nearest_order $point $gated_flops]]
 set target_si [$link_target findITerm SI]
 set link_net [$target_si getNet]
 [[lindex $order 0] findITerm SI] connect $link_net
@@ -550,6 +564,28 @@ for {set index 1} {$index < [llength $order]} {incr index} {
 }
 $target_si disconnect
 $target_si connect [output_net [lindex $order end]]
+if {[llength $gated_flops]} {
+  set first_gated [lindex $gated_flops 0]
+  foreach inst $order {
+    if {[lsearch -exact $gated_flops $inst] >= 0} { set first_gated $inst; break }
+  }
+  set si [$first_gated findITerm SI]
+  set net [$si getNet]
+  $si disconnect
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  lassign [$first_gated getLocation] fx fy
+  for {set index 0} {$index < 3} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master "${prefix}scan_delay_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${prefix}scan_delay_net_$index"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+  }
+  $si connect $net
+  utl::info FLW 860 "events: [llength $early_flops] flops on early leaves first, [llength $gated_flops] gated flops last, three delay buffers into [$first_gated getName] SI"
+}
 set chain [dict get $chain_of [$link_target getName]]
 utl::info FLW 876 "events: [llength $order] scan flops between [$link_source getName] and [$link_target getName] in chain $chain, now [expr {[dict get $lengths $chain] + [llength $order]}] flops long"
 foreach chain [lsort -integer [dict keys $lengths]] {
@@ -781,36 +817,13 @@ proc extracted_figures {label} {
   report_figures $label $figures
   return $figures
 }
-proc misses {figures} {
-  dict with figures {
-    return [expr {$setup < 0 || $hold < 0 || $hold_slow < 0 || $slew_pins || $cap_pins || $clock_slew > 60.0}]
-  }
-}
-
 set violations [route_round 1 $pins_before [new_cells]]
 set routed_figures [extracted_figures "routed, extracted"]
 
-# Repair on extracted parasitics: the hold of a new chain link and the slews
-# of new clock nets are only known once routed (run 09: hold at SS -25.6 ps
-# into a counter's scan input, which the estimates had at +14.4 ps).
-for {set round 2} {$round <= 3 && !$violations && [misses $routed_figures]} {incr round} {
-  write_db $::env(RESULTS_DIR)/6_0_routed_[expr {$round - 1}].odb
-  set pins_round [net_pins]
-  set cells_round [new_cells]
-  global_route -start_incremental
-  repair [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
-  legalize
-  check_placement -verbose
-  set placed {}
-  foreach inst [new_cells] {
-    if {[lsearch -exact $cells_round $inst] < 0} {
-      lappend placed $inst
-    }
-  }
-  utl::info FLW 861 "events: round $round places [llength $placed] repair cells"
-  set violations [route_round $round $pins_round $placed]
-  set routed_figures [extracted_figures "round $round, extracted"]
-}
+# No repair follows on the extracted parasitics: a second round in this
+# session (repair, then an incremental global route of the detailed-routed
+# block) stopped with signal 11 (run 10a). The figures above are reported,
+# and sign-off judges the result.
 set changed [lsort -unique $changed_all]
 set crossing [lsort -unique $crossing_all]
 set after $routed_figures
