@@ -41,7 +41,7 @@ signoff-base: eco
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -3 build/signoff.log
 
-signoff-events: events-eco
+signoff-events: events-round
 	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) $(EVENTS_SIGNOFF_ARGS) > build/signoff_events.log 2>&1; echo $$? > build/signoff_events.status
 	tail -3 build/signoff_events.log
 
@@ -128,7 +128,7 @@ own-routed: reset-xsim scan-shift check-routed clock-insertion-routed check-own-
 # the same scripts on release 1.1's database
 EVENTS_ROUTED := build/flow/results/asap7/painter_psa/events
 .PHONY: own-routed-events events-diff-bad handoff-events
-own-routed-events: events-eco
+own-routed-events: events-round
 	$(MAKE) scan-shift check-routed clock-insertion-routed check-own-routed RESULTS=$(EVENTS_ROUTED) \
 	  SCAN_NETLIST=$(EVENTS_ROUTED)/6_final.odb SCAN_OUT=build/scan_events \
 	  CLOCK_LIST='*u_regs.u_events.*' CLOCK_LOG=build/flow/clock_insertion_events PORT_SKEW_LOG=build/flow/port_skew_events
@@ -140,7 +140,7 @@ events-diff-bad: events-synth
 	  --expect tests/cases/eco/expected_without_flags.json --work build/events/diff_bad > build/events/diff_bad.log; test $$? -eq 1
 	grep -q '^FAIL added u_regs.u_events.delayed_q\[0\]' build/events/diff_bad.log
 
-handoff-events: events-eco
+handoff-events: events-round
 	$(MAKE) handoff-views handoff-check HANDOFF=build/handoff_events HANDOFF_ODB=$(EVENTS_ROUTED)/6_final.odb \
 	  HANDOFF_GDS=$(EVENTS_ROUTED)/6_final.gds
 
@@ -166,7 +166,7 @@ HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_handoff.py --hand
 # Release 1.0's views go to build/handoff and release 1.1's to build/handoff_events,
 # each read back by the hand-off check.
 .PHONY: handoff handoff-views handoff-check handoff-bad
-handoff: eco events-eco
+handoff: eco events-round
 	$(MAKE) handoff-views handoff-check
 	$(MAKE) handoff-events
 

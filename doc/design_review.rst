@@ -387,8 +387,11 @@ covered by the stage's next run and the sign-off of its database.
        from a flop on an early leaf into a counter's scan input misses hold at
        SS by 25.6 ps. The estimates before routing had it at +14.4 ps.
      - high
-     - After the route the block is extracted, and hold, setup and slew are
-       repaired on the extracted parasitics and the changes routed again.
+     - The three flag flops come first in the chain segment and the gated
+       counters last, so that one link only runs from an early clock into the
+       counters, and it has three buffers of delay. A repair round on the
+       extracted parasitics inside the stage's session stopped with signal 11
+       (run 10a).
      - sign-off slack (hold at SS, TT and FF) of the ECO database
    * - E12
      - The branch buffer on the registered reset stood among its new loads,
@@ -396,6 +399,8 @@ covered by the stage's next run and the sign-off of its database.
        missed setup at SS by 3.3 ps.
      - medium
      - Branch buffers stand a fifth of the way from the driver to the new
-       loads; setup repair after the route holds every start cell at its
-       size.
+       loads. Run 10a showed the larger cause: the clock gate hung on the
+       net that feeds 21 leaf buffers, among them the reset's, and slowed
+       that branch (setup at SS +0.8 ps once routed). The gate now hangs on
+       a leaf.
      - sign-off slack (setup at SS) of the ECO database

@@ -72,7 +72,7 @@ FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/painter_psa/eco
 flow_run_eco = rm -rf $(FLOW_ECO_RESULTS) && \
   $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
   cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc && \
-  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksum, and the next stage counts that stamp among its inputs.

@@ -42,15 +42,31 @@ events_run_patch = python3 $(FLOW_PROJECT)/scripts/eco_diff.py $(FLOW_RESULTS)/1
   --rule $(EVENTS_DIR)/read_rule.v --map $(EVENTS_DIR)/read_rule.json --work $(EVENTS_BUILD)/patch \
   --json $(EVENTS_BUILD)/patch.json | tee $(EVENTS_BUILD)/patch.log
 
-# the ECO on the released database, then its report and GDS
+# the ECO on the released database; its routed and filled result is kept in
+# build/events/round1 for the hold round
 EVENTS_ROUTE_THREADS = 8
-events_run_eco = rm -rf $(EVENTS_RESULTS) && \
+EVENTS_ROUND1 = $(EVENTS_BUILD)/round1
+events_run_eco = rm -rf $(EVENTS_RESULTS) $(EVENTS_ROUND1) && \
   PSA_START_ODB=$(RELEASED)/6_final.odb PSA_START_SPEF=$(RELEASED)/6_final.spef PSA_PATCH=$(EVENTS_BUILD)/patch.json \
   PSA_ROUTE_THREADS=$(EVENTS_ROUTE_THREADS) \
   $(ORFS) FLOW_VARIANT=events RUN_SCRIPT=$(EVENTS_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_events run && \
-  test -f $(EVENTS_RESULTS)/6_1_fill.odb && \
+  mkdir -p $(EVENTS_ROUND1) && cp $(EVENTS_RESULTS)/6_1_fill.odb $(EVENTS_RESULTS)/6_1_fill.sdc $(EVENTS_ROUND1)/
+
+# The hold round on extracted parasitics (it changes nothing where hold is
+# met), then the report and the GDS, each in a make of its own, since under a
+# parallel make the GDS step started before the report had written its DEF.
+EVENTS_HOLD_MARGIN = 5
+events_inputs_round = $(FLOW_STAMPS)/events_eco $(EVENTS_DIR)/eco_round.tcl $(FLOW_PROJECT)/flow/scan_common.tcl \
+  $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/flow/final_rc.tcl
+events_config_round = { cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS) $(EVENTS_ROUTE_THREADS) $(EVENTS_HOLD_MARGIN)'; }
+events_run_round = test -f $(EVENTS_ROUND1)/6_1_fill.odb && \
+  cp $(EVENTS_ROUND1)/6_1_fill.odb $(EVENTS_ROUND1)/6_1_fill.sdc $(EVENTS_RESULTS)/ && \
+  rm -f $(EVENTS_RESULTS)/6_final.* $(EVENTS_RESULTS)/6_1_merged.gds && \
+  PSA_ROUND_ODB=$(EVENTS_ROUND1)/6_1_fill.odb PSA_HOLD_MARGIN=$(EVENTS_HOLD_MARGIN) PSA_ROUTE_THREADS=$(EVENTS_ROUTE_THREADS) \
+  $(ORFS) FLOW_VARIANT=events RUN_SCRIPT=$(EVENTS_DIR)/eco_round.tcl RUN_LOG_NAME_STEM=6_0_round run && \
   cp $(EVENTS_RESULTS)/6_1_fill.sdc $(EVENTS_RESULTS)/6_final.sdc && \
-  $(ORFS) FLOW_VARIANT=events do-6_report do-gds
+  $(ORFS) FLOW_VARIANT=events do-6_report && \
+  $(ORFS) FLOW_VARIANT=events do-gds
 
 define events_stage
 .PHONY: events-$(1)
@@ -70,3 +86,4 @@ $(eval $(call events_stage,copy,))
 $(eval $(call events_stage,synth,events_copy))
 $(eval $(call events_stage,patch,events_synth synth))
 $(eval $(call events_stage,eco,events_patch eco))
+$(eval $(call events_stage,round,events_eco))
