@@ -20,14 +20,15 @@ except = ["FILLER*"]
 reason = "a post-route functional ECO of release 1.0: new cells are placed in free sites, start cells stay where they are"
 
 # The change's own targets. The patch is 251 cells (36 registers and their
-# cones); branch, clock and repair buffers come on top. No start cell moves.
-# Routed again are the nets whose pins change (about 350) and the untouched
-# nets whose M1 or M2 wires cross a site that a new cell takes (about 1,250
-# in run 09, where leaving those wires made thousands of shorts): at most
-# 2,000 of the block's 40,000 nets, one in twenty.
+# cones); branch, clock, scan-delay and repair buffers come on top, most of
+# them hold buffers for the counters, whose gated clock runs late. No start
+# cell moves. Routed again are the nets whose pins change (about 350) and the
+# untouched nets whose M1 or M2 wires cross a site that a new cell takes
+# (about 1,350 in run 10b, where leaving those wires had made thousands of
+# shorts): at most 2,500 of the block's 40,000 nets.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 500
 
 [[goal]]
 figure = "cells_moved"
@@ -35,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 2500
 
 [[mode]]
 name = "func"

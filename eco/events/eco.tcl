@@ -675,7 +675,22 @@ proc repair {hold_margin} {
     unset_dont_touch $::start_cells
   }
 }
+# The gated counters' clock runs about 160 ps behind the other registers once
+# routed (leaf, gate and cluster buffer), and the estimates before routing
+# see too little of it: run 10b missed hold by up to 13.5 ps at SS and 11.5 ps
+# at FF on counter inputs that the repair here had at +10 ps. So hold is
+# repaired against 40 ps more uncertainty at the counters' clock pins (48 ps
+# in all), which is taken off again before the constraints are written.
+set gated_clock_pins {}
+foreach inst $new_flops {
+  if {![ungated [[$inst findITerm CLK] getNet]]} {
+    lappend gated_clock_pins [sta::find_pin "[$inst getName]/CLK"]
+  }
+}
+set_clock_uncertainty -hold 48 $gated_clock_pins
+report_figures "with the counters' hold uncertainty" [timing_figures]
 repair $::env(HOLD_SLACK_MARGIN)
+unset_clock_uncertainty -hold $gated_clock_pins
 legalize
 check_placement -verbose
 report_figures repaired [timing_figures]

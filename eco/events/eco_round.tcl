@@ -197,6 +197,12 @@ if {!$need} {
 set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
+# The resizer needs its own estimates under the extracted parasitics, or it
+# stops on their state (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $round_spef
+}
 repair_timing -hold -hold_margin $::env(PSA_HOLD_MARGIN)
 legalize
 check_placement -verbose
