@@ -193,6 +193,16 @@ if {!$need} {
   utl::info FLW 850 "events round 2: hold met at every corner, nothing to repair"
   exit 0
 }
+# The repair below routed its buffers in run 10b's database and the detailed
+# router then found 5,095 nets broken and stopped with signal 11. It runs only
+# when PSA_HOLD_REPAIR is 1; otherwise the misses are reported and the
+# database is left as the ECO stage wrote it, for sign-off to judge.
+report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
+if {![info exists ::env(PSA_HOLD_REPAIR)] || $::env(PSA_HOLD_REPAIR) ne "1"} {
+  utl::warn FLW 857 "events round 2: hold misses on extracted parasitics, left for sign-off (no repair: PSA_HOLD_REPAIR is not 1)"
+  exit 0
+}
 
 set pins_before [net_pins]
 remove_fillers

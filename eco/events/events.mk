@@ -52,17 +52,19 @@ events_run_eco = rm -rf $(EVENTS_RESULTS) $(EVENTS_ROUND1) && \
   $(ORFS) FLOW_VARIANT=events RUN_SCRIPT=$(EVENTS_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_events run && \
   mkdir -p $(EVENTS_ROUND1) && cp $(EVENTS_RESULTS)/6_1_fill.odb $(EVENTS_RESULTS)/6_1_fill.sdc $(EVENTS_ROUND1)/
 
-# The hold round on extracted parasitics (it changes nothing where hold is
-# met), then the report and the GDS, each in a make of its own, since under a
+# The hold round on extracted parasitics: it changes nothing where hold is
+# met, and repairs only with EVENTS_HOLD_REPAIR = 1, since its route stopped
+# with signal 11 on run 10b's database. Then the report and the GDS, each in a make of its own, since under a
 # parallel make the GDS step started before the report had written its DEF.
 EVENTS_HOLD_MARGIN = 5
+EVENTS_HOLD_REPAIR = 0
 events_inputs_round = $(FLOW_STAMPS)/events_eco $(EVENTS_DIR)/eco_round.tcl $(FLOW_PROJECT)/flow/scan_common.tcl \
   $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/flow/final_rc.tcl
-events_config_round = { cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS) $(EVENTS_ROUTE_THREADS) $(EVENTS_HOLD_MARGIN)'; }
+events_config_round = { cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS) $(EVENTS_ROUTE_THREADS) $(EVENTS_HOLD_MARGIN) $(EVENTS_HOLD_REPAIR)'; }
 events_run_round = test -f $(EVENTS_ROUND1)/6_1_fill.odb && \
   cp $(EVENTS_ROUND1)/6_1_fill.odb $(EVENTS_ROUND1)/6_1_fill.sdc $(EVENTS_RESULTS)/ && \
   rm -f $(EVENTS_RESULTS)/6_final.* $(EVENTS_RESULTS)/6_1_merged.gds && \
-  PSA_ROUND_ODB=$(EVENTS_ROUND1)/6_1_fill.odb PSA_HOLD_MARGIN=$(EVENTS_HOLD_MARGIN) PSA_ROUTE_THREADS=$(EVENTS_ROUTE_THREADS) \
+  PSA_ROUND_ODB=$(EVENTS_ROUND1)/6_1_fill.odb PSA_HOLD_MARGIN=$(EVENTS_HOLD_MARGIN) PSA_HOLD_REPAIR=$(EVENTS_HOLD_REPAIR) PSA_ROUTE_THREADS=$(EVENTS_ROUTE_THREADS) \
   $(ORFS) FLOW_VARIANT=events RUN_SCRIPT=$(EVENTS_DIR)/eco_round.tcl RUN_LOG_NAME_STEM=6_0_round run && \
   cp $(EVENTS_RESULTS)/6_1_fill.sdc $(EVENTS_RESULTS)/6_final.sdc && \
   $(ORFS) FLOW_VARIANT=events do-6_report && \
