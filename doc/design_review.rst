@@ -389,9 +389,11 @@ covered by the stage's next run and the sign-off of its database.
      - high
      - The three flag flops come first in the chain segment and the gated
        counters last, so that one link only runs from an early clock into the
-       counters, and it has three buffers of delay. A repair round on the
-       extracted parasitics inside the stage's session stopped with signal 11
-       (run 10a).
+       counters, and it has three buffers of delay. That left hold misses of
+       up to 13.5 ps at SS on counter inputs (run 10b), so hold is repaired
+       against 40 ps more uncertainty at the counters' clock pins. Repair
+       rounds on extracted parasitics stopped with signal 11, inside the
+       stage's session (run 10a) and in a session of their own (run 10b).
      - sign-off slack (hold at SS, TT and FF) of the ECO database
    * - E12
      - The branch buffer on the registered reset stood among its new loads,

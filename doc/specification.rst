@@ -635,10 +635,17 @@ The ECO is made in these steps, each a stage of make:
    counters, which are clocked about 90 ps later; that link has three
    buffers of delay.
 6. Slew, capacitance and hold are repaired on estimates; setup repair, where
-   needed, runs with every start cell held at its size. The changed nets,
+   needed, runs with every start cell held at its size. The gated counters'
+   clock runs about 160 ps behind the other registers once routed, and the
+   estimates see too little of it, so their hold is repaired against 40 ps
+   more clock uncertainty at their clock pins (48 ps in all), which is taken
+   off again before the constraints are written. The changed nets,
    and the untouched nets whose M1 or M2 route guides cross a new cell, are
    routed again from an incremental global route. A pin that loses its access
    point (DRT-1231) has its net's wires destroyed and the route repeated, at
    most three times.
 7. The routed block is extracted by OpenRCX and its timing reported, then
-   filled, and its report and GDS are written.
+   filled. A hold round in a session of its own extracts the filled block
+   again and reports any hold miss; its repair (buffers, then a route of
+   their nets) is off, since its route stopped with signal 11. The report
+   and the GDS are then written.
