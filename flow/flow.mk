@@ -16,7 +16,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # FILL_CELLS, and their M1 shapes short the routed M1 wires (run 05).
 FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's goals run one after another (-j1): inside `make signoff`, which runs
+# two sign-offs side by side, a parallel sub-make started do-1_synth before
+# do-yosys had written the netlist, from an empty build folder.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) \

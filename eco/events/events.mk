@@ -31,7 +31,7 @@ events_run_copy = rm -rf $(EVENTS_COPY) && mkdir -p $(EVENTS_COPY)/tests && \
   python3 $(EVENTS_DIR)/design_json.py $(EVENTS_COPY)/design.json build/events/project > $(EVENTS_BUILD)/design.json
 
 # synthesis of the copy with the released configuration
-events_run_synth = rm -rf $(EVENTS_BUILD)/flow && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+events_run_synth = rm -rf $(EVENTS_BUILD)/flow && $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(EVENTS_COPY)/flow/config.mk WORK_HOME=$(EVENTS_BUILD)/flow NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
@@ -54,8 +54,9 @@ events_run_eco = rm -rf $(EVENTS_RESULTS) $(EVENTS_ROUND1) && \
 
 # The hold round on extracted parasitics: it changes nothing where hold is
 # met, and repairs only with EVENTS_HOLD_REPAIR = 1, since its route stopped
-# with signal 11 on run 10b's database. Then the report and the GDS, each in a make of its own, since under a
-# parallel make the GDS step started before the report had written its DEF.
+# with signal 11 on run 10b's database. Then the report and the GDS, each in a
+# make of its own, since under a parallel make the GDS step started before the
+# report had written its DEF.
 EVENTS_HOLD_MARGIN = 5
 EVENTS_HOLD_REPAIR = 0
 events_inputs_round = $(FLOW_STAMPS)/events_eco $(EVENTS_DIR)/eco_round.tcl $(FLOW_PROJECT)/flow/scan_common.tcl \
