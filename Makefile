@@ -78,16 +78,18 @@ check-own: place
 	! PSA_ODB=$(PLACED) PSA_PERTURB=slvt openroad -no_init -no_splash -exit scripts/check_placed.tcl > build/flow/perturb_slvt.log
 	! python3 scripts/check_slice_sites.py $(PLACED) --sites build/flow/floorplan/slice_sites.tsv --move 60 > build/flow/perturb_slices.log
 
-# scan shift through every chain of the routed design, or of SCAN_NETLIST
+# scan shift through every chain of the routed design, or of SCAN_NETLIST;
+# it waits for the ECO stage (from an empty build folder it had run first
+# and found no netlist)
 SCAN_NETLIST ?= build/flow/results/asap7/painter_psa/eco/6_final.odb
 SCAN_OUT ?= build/scan
 
 .PHONY: scan-shift scan-shift-bad
-scan-shift:
+scan-shift: eco
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_OUT)
 
 # The broken copy must fail on its chains (status 1), not on a setup error (status 2).
-scan-shift-bad:
+scan-shift-bad: eco
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_OUT) --break-link; test $$? -eq 1
 
 ci: model-test mutants events-mutants coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
@@ -123,7 +125,7 @@ check-own-routed: eco
 	grep -q '^FAIL register spread' build/flow/perturb_clock_insertion.log
 	$(MAKE) scan-shift-bad reset-xsim-bad
 
-own-routed: reset-xsim scan-shift check-routed clock-insertion-routed check-own-routed
+own-routed: eco reset-xsim scan-shift check-routed clock-insertion-routed check-own-routed
 
 # the same scripts on release 1.1's database
 EVENTS_ROUTED := build/flow/results/asap7/painter_psa/events
