@@ -12,11 +12,12 @@ gds = "build/flow/results/asap7/painter_psa/events/6_final.gds"
 
 # Ports, pins, their order, the outline and every start cell's place are
 # kept. The netlist, logic and clock tree change by the register and its
-# flops, and fillers give up the sites that the new cells take.
+# flops. Fillers give up the sites that the new cells take; the frozen check
+# does not count fillers as changes (run 10e: an except list naming them
+# matched no change), so none are listed.
 [frozen]
 start = "build/flow/results/asap7/painter_psa/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
 reason = "a post-route functional ECO of release 1.0: new cells are placed in free sites, start cells stay where they are"
 
 # The change's own targets. The patch is 251 cells (36 registers and their
