@@ -833,15 +833,14 @@ proc extracted_figures {label} {
   return $figures
 }
 set violations [route_round 1 $pins_before [new_cells]]
-set routed_figures [extracted_figures "routed, extracted"]
 
 # No repair follows on the extracted parasitics: a second round in this
 # session (repair, then an incremental global route of the detailed-routed
-# block) stopped with signal 11 (run 10a). The figures above are reported,
-# and sign-off judges the result.
+# block) stopped with signal 11 (run 10a), on wires that the extraction before
+# it had rewritten. The figures after fill are reported, and sign-off judges
+# the result.
 set changed [lsort -unique $changed_all]
 set crossing [lsort -unique $crossing_all]
-set after $routed_figures
 
 # fill
 # The routed database is kept first, since fill is the last step that can
@@ -865,6 +864,13 @@ utl::info FLW 867 "events: $restored fillers as before, [llength $displaced] not
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Extracted timing comes only after the database is written: extract_parasitics
+# rewrites every wire that it reads and drops the router's patch shapes, and
+# run 10e, which extracted before writing, left 24,022 router markers and
+# 29,103 rewritten nets in its database (the base flow's ECO stage had met
+# the same trap and extracts after writing as well).
+set after [extracted_figures "routed, filled, extracted"]
 
 # summary
 set added {}

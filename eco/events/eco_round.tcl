@@ -194,9 +194,12 @@ if {!$need} {
   exit 0
 }
 # The repair below routed its buffers in run 10b's database and the detailed
-# router then found 5,095 nets broken and stopped with signal 11. It runs only
-# when PSA_HOLD_REPAIR is 1; otherwise the misses are reported and the
-# database is left as the ECO stage wrote it, for sign-off to judge.
+# router then found 5,095 nets broken and stopped with signal 11: the
+# extraction above had rewritten every wire of this session's block (run 10e
+# showed that extract_parasitics does so). It runs only when PSA_HOLD_REPAIR
+# is 1, and would first need a session whose wires were never extracted;
+# otherwise the misses are reported and the database is left as the ECO stage
+# wrote it, for sign-off to judge.
 report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
 if {![info exists ::env(PSA_HOLD_REPAIR)] || $::env(PSA_HOLD_REPAIR) ne "1"} {

@@ -44,7 +44,9 @@ events_run_patch = python3 $(FLOW_PROJECT)/scripts/eco_diff.py $(FLOW_RESULTS)/1
 
 # the ECO on the released database; its routed and filled result is kept in
 # build/events/round1 for the hold round
-EVENTS_ROUTE_THREADS = 8
+# 14 threads, as the closure ECO stage routes; a route repeats exactly only at
+# a fixed thread count
+EVENTS_ROUTE_THREADS = 14
 EVENTS_ROUND1 = $(EVENTS_BUILD)/round1
 events_run_eco = rm -rf $(EVENTS_RESULTS) $(EVENTS_ROUND1) && \
   PSA_START_ODB=$(RELEASED)/6_final.odb PSA_START_SPEF=$(RELEASED)/6_final.spef PSA_PATCH=$(EVENTS_BUILD)/patch.json \
