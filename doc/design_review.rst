@@ -354,9 +354,11 @@ patched copy and the runs of the ECO stage.
 Findings of the ECO runs
 ------------------------
 
-These came from signing off the database of the ECO stage's sixth attempt by
-hand (runs/r09_events_eco.rst). Each fix is in the ECO stage, and each is
-covered by the stage's next run and the sign-off of its database.
+E9 to E12 came from signing off the database of the ECO stage's sixth
+attempt by hand (runs/r09_events_eco.rst), E13 and E14 from run 10
+(runs/r10_events_hold.rst). Each fix is in the ECO stage or the makefiles,
+and each is covered by the stage's next run and the sign-off of its
+database.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +408,27 @@ covered by the stage's next run and the sign-off of its database.
        that branch (setup at SS +0.8 ps once routed). The gate now hangs on
        a leaf.
      - sign-off slack (setup at SS) of the ECO database
+   * - E13
+     - The ECO stage extracted the routed block with OpenRCX before writing
+       it. extract_parasitics rewrites every wire that it reads and drops the
+       router's patch shapes, so the written database held 24,022 router
+       markers and 12,411 deck markers round the new cells, 10 shapes missing
+       from its GDS, and 29,103 nets whose wires differ from release 1.0's,
+       while the router had ended with none (run 10e). The same extraction
+       turned 12 markers into 25,757 in one box of release 1.0's database.
+       The earlier route failures of repair rounds after an extraction (runs
+       10a and 10c) fit the same cause.
+     - high
+     - The routed block is written and filled first, and extracted only for
+       the figures that the stage reports; the hold round's repair stays off.
+     - sign-off routing, drc, lvs and goals (nets_rerouted) of the ECO
+       database (run 10f)
+   * - E14
+     - From an empty build folder, ``make signoff`` ran both synthesis steps
+       with goals of ORFS in parallel (do-1_synth before do-yosys had written
+       the netlist), and the scan shift before the flow had built its
+       netlist (run 10e's first start).
+     - medium
+     - ORFS is called with -j1; scan-shift and own-routed depend on the ECO
+       stage.
+     - ``make signoff`` from an empty build folder

@@ -644,8 +644,11 @@ The ECO is made in these steps, each a stage of make:
    routed again from an incremental global route. A pin that loses its access
    point (DRT-1231) has its net's wires destroyed and the route repeated, at
    most three times.
-7. The routed block is extracted by OpenRCX and its timing reported, then
-   filled. A hold round in a session of its own extracts the filled block
+7. The routed block is filled and written, and only then extracted by
+   OpenRCX for the stage's timing report, since extraction rewrites every
+   wire that it reads and drops the router's patch shapes (review case E13).
+   A hold round in a session of its own extracts the filled block
    again and reports any hold miss; its repair (buffers, then a route of
-   their nets) is off, since its route stopped with signal 11. The report
+   their nets) is off, since its route stopped with signal 11 on wires that
+   the extraction had rewritten. The report
    and the GDS are then written.
