@@ -14,7 +14,7 @@ with OpenROAD-flow-scripts as one level, `painter_psa`, with five SRAMs.
 score memory (black), the slice registers of the IN, ROT and OUT rows and of
 the candidates (highlighted) and the routed clock wires on M2 to M7.*
 
-**Status: signed off.** Run 08, built from a clean checkout placed beside
+**Status: release 1.0 signed off and released; release 1.1 open.** Run 08, built from a clean checkout placed beside
 the locked limits, gives **SIGNOFF PASS** (28 checks passed, the lock
 compared; frozen, antenna, rebuilt, levels and faults not applicable, and
 record not applicable in that run because it wrote runs/signoff.csv), and
@@ -30,14 +30,24 @@ signoff/painter_psa.toml --release` at b67bab5 printed `SIGNOFF PASS
 painter_psa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, with the record check comparing runs/signoff.csv (17 of 17 items).
 The commits from de0e6bd to b67bab5 change only the integration notes and
-runs/signoff.csv.
+runs/signoff.csv. Run 10e rebuilt release 1.0 from an empty build folder
+on a new machine (commit 24b5005): SIGNOFF PASS, 29 passed, with the record
+check comparing runs/signoff.csv (17 of 17 items).
 
 **Release 1.1 (EVENTS register): open.** The change is made as a functional
-ECO of the release 1.0 database (eco/events/, `make events-eco`). Its patched
-RTL passes the bench, coverage and mutants, and the register comparison finds
-exactly the expected difference, but the one routed ECO database fails
-sign-off (17 checks passed, misses listed below), so release 1.1 is not
-signed off and has no target table yet (runs/r09_events_eco.rst). The table below is release 1.0's.
+ECO of the release 1.0 database (eco/events/, `make events-round`). Its
+patched RTL passes the bench, coverage and mutants, and the register
+comparison finds exactly the expected difference. The last ECO database
+with a sign-off verdict, run 10e (commit 24b5005, from an empty build
+folder), meets timing, clocks, equivalence and the frozen items, but gives
+SIGNOFF FAIL on routing, drc, lvs and the nets_rerouted goal: the stage
+extracted the routed block before writing it, and extraction rewrites the
+wires (runs/r10_events_hold.rst, review case E13). Those items are listed in
+signoff/pending. The stage now writes before it extracts (run 10f). Release
+1.1 is not signed off and has no release commit. Its table follows release
+1.0's.
+
+The table below is release 1.0's (run 08, release commit b67bab5).
 
 | Target (specification) | Required | Measured, run 08 | Source |
 |---|---|---|---|
@@ -63,6 +73,23 @@ signed off and has no target table yet (runs/r09_events_eco.rst). The table belo
 The size target is missed on purpose: eight candidates are what the upright
 64-bit score memory holds, and no logic is added to reach a size (review case
 S10).
+
+Release 1.1, run 10e (commit 24b5005), `signoff run
+signoff/painter_psa_events.toml`: SIGNOFF FAIL, 24 checks passed.
+
+| Target (specification or the change's goals) | Required | Measured, run 10e | Source |
+|---|---|---|---|
+| core_clk setup at SS | >= 0 at 889 ps | +4.8 ps (func), +87.7 ps (shift) | sign-off slack |
+| Hold, SS and FF | >= 0 | +16.9 ps at SS, +6.3 ps at FF | sign-off slack |
+| Clock slew at TT | <= 60 ps | 42.3 ps | sign-off clocks |
+| Equivalence with the patched RTL | proven | proven (scan_en = 0) | sign-off equiv |
+| Bench on the patched RTL | all runs | 16 of 16 | sign-off bench |
+| Ports, pins, pin order, outline, placement kept | 0 changes | 0 changes | sign-off frozen (after the configuration fix) |
+| cells_added | <= 500 | 362 | sign-off goals |
+| cells_moved | 0 | 0 | sign-off goals |
+| nets_rerouted | <= 2,500 | **29,103 (miss)** | sign-off goals |
+| Router and deck markers | 0 | **24,022 and 12,411 (miss)** | sign-off routing, drc |
+| GDS against the database | no shape missing | **10 missing (miss)** | sign-off lvs |
 
 ## What is closed and what is open
 
@@ -90,16 +117,15 @@ Closed:
   edited (`make handoff-bad`); both passed on run 08.
 
 Open and known weaknesses:
-- Release 1.1: the ECO stage of the EVENTS register routed clean (0
-  violations, about an hour at 7 threads) and its database was signed off
-  by hand once: SIGNOFF FAIL, 17 checks passed (bench, coverage, mutants,
-  routing, drc, lvs, placement and more). The misses: cell and net names
-  that collide (now fixed in the stage, not yet run), the clock slew of the
-  32 counters (70.4 ps against 60), hold on the new chain link at SS (-25.6
-  ps) and setup on one reset path (-3.3 ps) (runs/r09_events_eco.rst). Its
-  own scripts, hand-off views, clean-checkout `make signoff` and release have
-  not run. The route reroutes 1,239 untouched nets whose guides cross a new
-  cell, since leaving their wires gave thousands of shorts.
+- Release 1.1: not signed off. Run 10e closed the timing misses of run 09
+  (names, counter clock slew, hold on the counters, setup on the reset
+  path), but its database fails sign-off routing, drc, lvs and the
+  nets_rerouted goal, because the stage extracted the block before writing
+  it (review case E13); signoff/pending lists these four items with run
+  10e's figures. Its own scripts, hand-off views and release have not run
+  on a passing database. The stage routes again the 432 changed nets and
+  the 1,495 untouched nets whose M1 or M2 guides cross a new cell, since
+  leaving their wires gave thousands of shorts (run 09).
 - Size: 39,725 placed cells against about 50,000. Eight candidates are what
   the upright 64-bit score memory holds (review case S10).
 - The routed insertion spread of core_clk is 56.8 ps at SS, larger than the
@@ -146,21 +172,27 @@ both modes, and the project's own checks of the placed design
 (`scripts/check_placed.tcl`, `scripts/check_floorplan.py`,
 `scripts/check_slice_sites.py`). Each own check is also run on a broken input
 and must fail there. `.ci/run` needs `FLOW_HOME` to name the flow folder of
-OpenROAD-flow-scripts. A fresh clone at commit ba54f3e passed it with an
-empty HOME in about 12 minutes.
+OpenROAD-flow-scripts. A fresh clone at commit 24b5005 passed it with an
+empty HOME in 14.6 minutes (with SIGNOFF_CORES=6, beside a route at 8
+threads). It also runs the patched copy's bench and mutants
+(`make events-mutants`).
 
 Other targets: `make cases` regenerates tests/cases from the model;
 `make -f flow/flow.mk synth|floorplan|place|cts|route|eco` runs the flow up
 to a stage (a stage runs again only when the content of its inputs changes);
-`make signoff` builds every stage through the ECO stage, runs the whole
-sign-off and then `make own-routed`; `make handoff`, `make handoff-check` and
-`make handoff-bad` write the hand-off views into build/handoff and read them
-back; `make triage` groups the failing and near-failing endpoints of the last
+`make signoff` builds every stage of both releases (release 1.0's flow and
+ECO stage, release 1.1's patched copy, its synthesis, comparison, patch and
+ECO stage), runs both sign-off configurations side by side, then the own
+scripts on both databases (`make own-routed`, `make own-routed-events`) and
+the comparison's broken input (`make events-diff-bad`), and fails unless
+both sign-offs pass; `make handoff`, `make handoff-check` and `make
+handoff-bad` write the hand-off views of both releases into build/handoff
+and build/handoff_events and read them back; `make triage` groups the failing and near-failing endpoints of the last
 sign-off and flow run; `make clock-insertion` and `make
 clock-insertion-routed` report core_clk's insertion delay. From an empty
-build folder `make signoff` takes about two and a half hours on this machine, most
-of it in the two detailed routes (the route stage at 8 threads and the ECO
-stage at 14).
+build folder release 1.0's stages took 1 h 40 min in run 10e, most of it in
+the two detailed routes (the route stage at 8 threads and the ECO stage at
+14); release 1.1's ECO stage adds about an hour and a quarter at 8 threads.
 
 Required tools: `signoff`, the machine's sign-off command, which is the
 project's sign-off (only SIGNOFF PASS is signed off); OpenROAD-flow-scripts
