@@ -18,12 +18,18 @@ Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   O
 06    clean checkout           70eb9d4   sign-off   +15.4    0       -4.2 FF   0     0          5,623 um2
 07    tree balance, trial F    44b5bf4   grt        met      0       met       0     n/a        5,510 um2
 08    ECO stage, release       de0e6bd   sign-off   +9.8     0       +6.9 FF   0     0          5,526 um2
+09    EVENTS ECO, by hand      7782a1e   sign-off   -3.3     n/a     -25.6 SS  n/a   0          n/a
+10b   EVENTS ECO in make       01f3f99   extracted  +8.7     0       -11.5 FF  n/a   not run    n/a
+10e   EVENTS ECO, clean        24b5005   sign-off   +4.8     0       +6.3 FF   n/a   12411 (2)  5,570 um2
 ====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
 that the fill step added after routing; the router itself ended with none.
 Shift-mode setup was -47.1 ps at SS on scan_en, fixed in the constraints
 after this run.
+(2) Release 1.1's ECO database: the stage extracted the block before
+writing it, and extraction rewrote the wires (r10_events_hold.rst). Run 09's
+and 10b's figures are of the same change, before its timing was closed.
 
 Records: r01_first_synthesis.rst (the candidate count), r02_placement.rst
 (placed timing and the supply connection), r03_clock_tree.rst (the stock
@@ -34,7 +40,10 @@ r06_clean_signoff.rst (the build from a clean checkout and its sign-off run,
 with the worst paths and the congestion report), r07_clock_balance.rst (the
 clock tree balance, the chains stitched by leaf and the planned scan_en tree,
 judged at the clock tree and global routing), r08_release_signoff.rst (the
-release build, its ECO stage and SIGNOFF PASS). placed.png is the placed
+release build, its ECO stage and SIGNOFF PASS), r09_events_eco.rst (release
+1.1's ECO, its first attempts and hand sign-off), r10_events_hold.rst (the
+ECO stage in make: counter clock, hold, the extraction that rewrote the
+wires). placed.png is the placed
 layout of run 02, routed.png the routed layout of run 08 (macros, slice
 registers and clock wires). signoff.csv holds the main figures of run 08,
 written by the sign-off command with --record.
