@@ -5,26 +5,26 @@ Each row is one run of the flow that decided something. Figures at SS with the
 func SDC; before the clock tree they use ideal clocks and placement
 parasitics, and all rest on typical-only memory views, so they are estimates.
 
-====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
-Run   RTL and settings         Commit    Stage      WNS ps   TNS ps  Hold ps   Ovfl  DRC        Cell area
-====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
-01    16 candidates            29f1998   synthesis  n/a      n/a     n/a       n/a   n/a        7,769 um2
-01    10 candidates            a47e48e   synthesis  n/a      n/a     n/a       n/a   n/a        5,730 um2
-02    10 candidates            a47e48e   placement  +95.4    0       not run   n/a   not run    55.2% util
-03    stock clock tree         a47e48e   cts        -13.5    -21     -27.0 FF  n/a   not run    not read
-04    first global route       a47e48e   grt        stopped  n/a     n/a       n/a   n/a        DRT-0073
-05    8 candidates, upright    2fddd04   grt        n/a      n/a     n/a       6     n/a        n/a
-05    reserve 0.15 on M2/M4/M6 5270026   sign-off   +8.0     0       +2.5 FF   0     2,373 (1)  5,715 um2
-06    clean checkout           70eb9d4   sign-off   +15.4    0       -4.2 FF   0     0          5,623 um2
-07    tree balance, trial F    44b5bf4   grt        met      0       met       0     n/a        5,510 um2
-08    ECO stage, release       de0e6bd   sign-off   +9.8     0       +6.9 FF   0     0          5,526 um2
-09    EVENTS ECO, by hand      7782a1e   sign-off   -3.3     n/a     -25.6 SS  n/a   0          n/a
-10b   EVENTS ECO in make       01f3f99   extracted  +8.7     0       -11.5 FF  n/a   not run    n/a
-10e   EVENTS ECO, clean        24b5005   sign-off   +4.8     0       +6.3 FF   n/a   12411 (2)  5,570 um2
-====  =======================  ========  =========  =======  ======  ========  ====  =========  ==========
+====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
+Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   Ovfl  DRC        Cell area
+====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
+01    16 candidates             29f1998   synthesis  n/a      n/a     n/a       n/a   n/a        7,769 um2
+01    10 candidates             a47e48e   synthesis  n/a      n/a     n/a       n/a   n/a        5,730 um2
+02    10 candidates             a47e48e   placement  +95.4    0       not run   n/a   not run    55.2% util
+03    stock clock tree          a47e48e   cts        -13.5    -21     -27.0 FF  n/a   not run    not read
+04    first global route        a47e48e   grt        stopped  n/a     n/a       n/a   n/a        DRT-0073
+05    8 candidates, upright     2fddd04   grt        n/a      n/a     n/a       6     n/a        n/a
+05    reserve 0.15 on M2/M4/M6  5270026   sign-off   +8.0     0       +2.5 FF   0     2,373 (1)  5,715 um2
+06    clean checkout            70eb9d4   sign-off   +15.4    0       -4.2 FF   0     0          5,623 um2
+07    tree balance, trial F     44b5bf4   grt        met      0       met       0     n/a        5,510 um2
+08    ECO stage, release        de0e6bd   sign-off   +9.8     0       +6.9 FF   0     0          5,526 um2
+09    EVENTS ECO, by hand       7782a1e   sign-off   -3.3     n/a     -25.6 SS  n/a   0          n/a
+10b   EVENTS ECO in make        01f3f99   extracted  +8.7     0       -11.5 FF  n/a   not run    n/a
+10e   EVENTS ECO, clean         24b5005   sign-off   +4.8     0       +6.3 FF   n/a   12411 (2)  5,570 um2
+====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
-that the fill step added after routing; the router itself ended with none.
+that the fill step added after  routing; the router itself ended with none.
 Shift-mode setup was -47.1 ps at SS on scan_en, fixed in the constraints
 after this run.
 (2) Release 1.1's ECO database: the stage extracted the block before

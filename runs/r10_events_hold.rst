@@ -1,5 +1,5 @@
 Run 10: the EVENTS ECO stage in make: clock, hold and wires
-==========================================================
+===========================================================
 
 Run 09 left three kinds of miss on the ECO database: colliding names, the
 clock slew of the 32 counters and timing at the new chain link. Run 10 is
