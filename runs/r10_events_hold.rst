@@ -17,33 +17,33 @@ Attempts
 #     Commit    Change                                          Result
 ====  ========  ==============================================  =========================================
 10a   ec40b48   counter clock split by place into clusters of   routed clean in 2,984 s; extracted: setup
-              at most 12 on a BUFx4 each; start-net branch    SS +0.8 ps, hold SS -26.9 ps and FF -14.7
-              buffers placed a fifth of the way from the      ps (minimum_q[2] to events_word[9] SI,
-              driver; names of cells and nets kept apart      delayed_q[1] to events_word[27] SI); an
-                                                              in-session repair round (330 endpoints
-                                                              within 15 ps, 56 hold buffers) then
-                                                              stopped with signal 11 in incremental
-                                                              global routing
+                at most 12 on a BUFx4 each; start-net branch    SS +0.8 ps, hold SS -26.9 ps and FF -14.7
+                buffers placed a fifth of the way from the      ps (minimum_q[2] to events_word[9] SI,
+                driver; names of cells and nets kept apart      delayed_q[1] to events_word[27] SI); an
+                                                                in-session repair round (330 endpoints
+                                                                within 15 ps, 56 hold buffers) then
+                                                                stopped with signal 11 in incremental
+                                                                global routing
 10b   01f3f99   clock gate on the nearest ungated leaf, not     1,695 nets routed again (346 changed,
-              one level up; gated counters last in the chain  1,349 crossed by a new cell) in 3,864 s;
-              segment, three delay buffers on the one early-  1,768 fillers displaced; extracted: setup
-              to-gated link; no second route round            SS +8.7 ps, hold SS -8.0 ps and FF -11.5
-                                                              ps on 7 endpoints (counters' SE from
-                                                              scan_en and D from the flag flops, and the
-                                                              chain link into events_word[28]); scan
-                                                              shift 8 of 8 chains (chain 2 of 704)
+                one level up; gated counters last in the chain  1,349 crossed by a new cell) in 3,864 s;
+                segment, three delay buffers on the one early-  1,768 fillers displaced; extracted: setup
+                to-gated link; no second route round            SS +8.7 ps, hold SS -8.0 ps and FF -11.5
+                                                                ps on 7 endpoints (counters' SE from
+                                                                scan_en and D from the flag flops, and the
+                                                                chain link into events_word[28]); scan
+                                                                shift 8 of 8 chains (chain 2 of 704)
 10c   01f3f99   hold round in a session of its own on 10b's     7 hold buffers, their 147 nets destroyed;
-              database (outside make)                         the detailed router then reported broken
-                                                              connectivity on 5,095 nets and stopped
-                                                              with signal 11; the round now only reports
+                database (outside make)                         the detailed router then reported broken
+                                                                connectivity on 5,095 nets and stopped
+                                                                with signal 11; the round now only reports
 10d   51ecc6c   hold repaired before routing against 40 ps      54 endpoints, 35 hold buffers; 432 changed
-              more uncertainty at the gated counters' clock   and 1,495 crossed nets routed again; ended
-              pins                                            by a machine restart in the sixth detailed
-                                                              route iteration (25 violations), no result
+                more uncertainty at the gated counters' clock   and 1,495 crossed nets routed again; ended
+                pins                                            by a machine restart in the sixth detailed
+                                                                route iteration (25 violations), no result
 10e   24b5005   as 10d, from an empty build folder inside       timing met; sign-off FAIL on routing,
-              ``make signoff``                                drc, lvs, goals and frozen: see below
+                ``make signoff``                                drc, lvs, goals and frozen: see below
 10f   5103cb3   the routed block written and filled before it   see below
-              is extracted; route at 14 threads
+                is extracted; route at 14 threads
 ====  ========  ==============================================  =========================================
 
 Why the counters' hold needed more than the estimates
