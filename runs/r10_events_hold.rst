@@ -147,4 +147,77 @@ round's session) had also extracted before routing (review case E13).
 Run 10f
 -------
 
+Run 10f was the ECO stage alone at 5103cb3, in the clean clone of run 10e
+(every earlier stage read as unchanged), then ``make signoff-events
+own-routed-events events-diff-bad`` (``SIGNOFF_CORES=14
+EVENTS_SIGNOFF_ARGS=--record``). The stage now fills and writes the routed
+block before it extracts it, and routes at 14 threads. Its placement,
+clock, chain and repair steps printed what 10e printed (251 patch cells,
+35 hold buffers, 432 changed and 1,495 crossed nets); the detailed route
+took 3,077 s at 14 threads, against 3,850 s at 8 in 10e and 31 minutes at
+14 threads for the closure ECO stage's route of the whole block (run 08).
+Extracted after the write: setup SS +4.8 ps, hold FF +6.3 ps, hold SS
++15.9 ps, clock pin slew 42.3 ps at TT; the hold round found hold met at
+every corner and changed nothing.
+
+Sign-off of run 10f:
+
+.. code-block:: text
+
+   SIGNOFF PASS painter_psa-events: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   (record: 15 figures were written to runs/signoff.csv, not compared)
+
+===========================================  =====================  =========================
+Figure                                       Release 1.0 (run 08)   Release 1.1 (run 10f)
+===========================================  =====================  =========================
+setup slack at SS, func / shift              +9.8 / +87.3 ps        +4.8 / +87.7 ps
+hold slack at SS / FF                        +14.3 / +6.9 ps        +16.9 / +6.3 ps
+clock slew at TT                             42.0 ps                42.3 ps
+router and deck markers                      0 / 0                  0 / 0
+placed cells                                 39,725                 40,087
+cells added / moved / removed / resized      n/a                    362 / 0 / 0 / 0
+nets rerouted (sign-off's count)             n/a                    2,263 (goal: at most 2,500)
+power (workload at TT) / macros              43.3 / 28.1 mW         43.3 / 28.1 mW
+static IR drop                               1.66%                  1.66%
+===========================================  =====================  =========================
+
+The 362 added cells are the 251 patch cells (35 scan flops, the clock
+gate and 215 gates of the counters and the read rule), 3 cluster clock
+buffers, 3 chain delay buffers, 7 branch buffers on start nets and the
+hold and slew repair buffers; most stand in a patch of about 25 x 15 um
+at the south edge, under and beside the second ring memory (x about 50 to
+76 um; routed_events.png, new cells highlighted). The stage counted 1,927 nets
+whose wires it destroyed; sign-off counts 2,263, the difference being the
+new cells' own nets.
+
+Own scripts on the release 1.1 database (``make own-routed-events``):
+
+- scan shift (scripts/scan_shift.py): PASS, 8 of 8 chains, chain 2 now 704
+  flops; the broken copy (two links swapped) was still simulating when this
+  record was committed.
+- port skew: PASS, worst 15.3 ps from the mean at SS and 10.7 ps at FF
+  (limit 44.4 ps).
+- clock insertion: PASS; mean 309.6 ps at SS over 4,718 registers. The
+  three flag flops sit 5 to 12 ps early; the 32 gated counters 96.5 to
+  103.2 ps late, behind the clock gate and their cluster buffer, which the
+  hold repair against 40 ps of extra uncertainty allows for.
+- check_placed (legal placement, supplies, SLVT 8.2% of 40,087 cells),
+  check_floorplan (outline, memories, pins, layers, chains) and slice sites
+  (1,664 of 1,664 within 1 um): PASS; the broken inputs of port skew, slice
+  sites, SLVT share and clock insertion failed as they must.
+- events-diff-bad (the register comparison on an expectation without the
+  flag flops, which must fail) had not yet run when this record was
+  committed.
+
+Release 1.1
+-----------
+
+At commit 7c187af, which adds run 10f's figures to runs/signoff.csv and
+empties signoff/pending, ``signoff run signoff/painter_psa.toml --release``
+printed ``SIGNOFF PASS painter_psa: 29 passed`` (record 17 of 17 items) and
+``signoff run signoff/painter_psa_events.toml --release`` printed ``SIGNOFF
+PASS painter_psa-events: 30 passed`` (frozen 5 of 5, goals 9 of 9, record
+17 of 17 items), in the same clean clone. Release 1.0's hand-off views (build/handoff) were
+written and read back by the hand-off check (PASS); release 1.1's
+(build/handoff_events) were being written when this record was committed.
 

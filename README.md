@@ -8,20 +8,37 @@ among eight candidates by windowed histogram scores, and releases the symbols
 131 cycles later with per-lane block-start flags. It is hardened flat on ASAP7
 with OpenROAD-flow-scripts as one level, `painter_psa`, with five SRAMs.
 
-![Routed layout, run 08](runs/routed.png)
+![Routed layout of release 1.1, run 10f](runs/routed_events.png)
 
-*Routed layout of run 08 (229.5 x 57.24 um): the four ring memories and the
-score memory (black), the slice registers of the IN, ROT and OUT rows and of
-the candidates (highlighted) and the routed clock wires on M2 to M7.*
+*Routed layout of release 1.1, run 10f (229.5 x 57.24 um): the five memories
+(black) and the cells that the EVENTS ECO added to release 1.0's database
+(highlighted), near the south edge under the second ring memory. Release
+1.0's picture is runs/routed.png.*
 
-**Status: release 1.0 signed off and released; release 1.1 open.** Run 08, built from a clean checkout placed beside
-the locked limits, gives **SIGNOFF PASS** (28 checks passed, the lock
+**Status: release 1.1 (commit 7c187af) and release 1.0 (commit b67bab5) are
+both signed off and released.**
+
+**Release 1.1: commit 7c187af.** Release 1.1 adds the EVENTS register as a
+post-route functional ECO of the release 1.0 database (eco/events/, `make
+events-round`): 362 cells added, no start cell moved, resized or removed,
+2,263 nets routed again and the rest keeping their release 1.0 wires. In a
+clean clone with an empty build folder (runs 10e and 10f,
+runs/r10_events_hold.rst), `signoff run signoff/painter_psa_events.toml`
+gave SIGNOFF PASS (29 passed) on run 10f's database at commit 5103cb3, the
+own scripts passed on it, and at commit 7c187af `signoff run ... --release`
+printed `SIGNOFF PASS painter_psa: 29 passed` and `SIGNOFF PASS
+painter_psa-events: 30 passed` (frozen, goals and record each passed). The
+commits from 5103cb3 to 7c187af change only documents, runs/signoff.csv and
+signoff/pending. The release 1.1 figures below come from run 10f.
+
+Release 1.0, run 08: built from a clean checkout placed beside
+the locked limits, it gives **SIGNOFF PASS** (28 checks passed, the lock
 compared; frozen, antenna, rebuilt, levels and faults not applicable, and
 record not applicable in that run because it wrote runs/signoff.csv), and
 every own script passes on it while every broken input fails
 (runs/r08_release_signoff.rst). The flow of run 08 is at commit 363d029 up
-to routing and de0e6bd for the ECO stage and sign-off; the figures below
-come from that run. The RTL is frozen at commit c3181f3.
+to routing and de0e6bd for the ECO stage and sign-off; the release 1.0
+figures below come from that run. The RTL is frozen at commit c3181f3.
 
 **Release 1.0: commit b67bab5.** In the same clean checkout, after `make
 signoff` (at de0e6bd) and `make handoff` with `make handoff-check` and
@@ -34,20 +51,8 @@ runs/signoff.csv. Run 10e rebuilt release 1.0 from an empty build folder
 on a new machine (commit 24b5005): SIGNOFF PASS, 29 passed, with the record
 check comparing runs/signoff.csv (17 of 17 items).
 
-**Release 1.1 (EVENTS register): open.** The change is made as a functional
-ECO of the release 1.0 database (eco/events/, `make events-round`). Its
-patched RTL passes the bench, coverage and mutants, and the register
-comparison finds exactly the expected difference. The last ECO database
-with a sign-off verdict, run 10e (commit 24b5005, from an empty build
-folder), meets timing, clocks, equivalence and the frozen items, but gives
-SIGNOFF FAIL on routing, drc, lvs and the nets_rerouted goal: the stage
-extracted the routed block before writing it, and extraction rewrites the
-wires (runs/r10_events_hold.rst, review case E13). Those items are listed in
-signoff/pending. The stage now writes before it extracts (run 10f). Release
-1.1 is not signed off and has no release commit. Its table follows release
-1.0's.
-
-The table below is release 1.0's (run 08, release commit b67bab5).
+The table below is release 1.0's (run 08, release commit b67bab5); release
+1.1's follows it.
 
 | Target (specification) | Required | Measured, run 08 | Source |
 |---|---|---|---|
@@ -74,22 +79,32 @@ The size target is missed on purpose: eight candidates are what the upright
 64-bit score memory holds, and no logic is added to reach a size (review case
 S10).
 
-Release 1.1, run 10e (commit 24b5005), `signoff run
-signoff/painter_psa_events.toml`: SIGNOFF FAIL, 24 checks passed.
+Release 1.1, run 10f (ECO stage at commit 5103cb3, release commit 7c187af),
+`signoff run signoff/painter_psa_events.toml`: SIGNOFF PASS, 29 passed.
+The targets of release 1.0's table that the table leaves out are unchanged
+within 0.1 (power 43.3 mW, macros 28.1 mW, IR drop 1.66%, coverage 100%).
 
-| Target (specification or the change's goals) | Required | Measured, run 10e | Source |
+| Target (specification or the change's goals) | Required | Measured, run 10f | Source |
 |---|---|---|---|
 | core_clk setup at SS | >= 0 at 889 ps | +4.8 ps (func), +87.7 ps (shift) | sign-off slack |
 | Hold, SS and FF | >= 0 | +16.9 ps at SS, +6.3 ps at FF | sign-off slack |
 | Clock slew at TT | <= 60 ps | 42.3 ps | sign-off clocks |
+| Port skew at the IN and OUT rows | within 44.45 ps of the mean | 15.3 ps at SS, 10.7 ps at FF | scripts/port_skew.tcl |
 | Equivalence with the patched RTL | proven | proven (scan_en = 0) | sign-off equiv |
 | Bench on the patched RTL | all runs | 16 of 16 | sign-off bench |
-| Ports, pins, pin order, outline, placement kept | 0 changes | 0 changes | sign-off frozen (after the configuration fix) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Ports, pins, pin order, outline, placement kept | 0 changes | 0 changes | sign-off frozen |
 | cells_added | <= 500 | 362 | sign-off goals |
-| cells_moved | 0 | 0 | sign-off goals |
-| nets_rerouted | <= 2,500 | **29,103 (miss)** | sign-off goals |
-| Router and deck markers | 0 | **24,022 and 12,411 (miss)** | sign-off routing, drc |
-| GDS against the database | no shape missing | **10 missing (miss)** | sign-off lvs |
+| cells_moved | 0 | 0 (none resized or removed) | sign-off goals |
+| nets_rerouted | <= 2,500 | 2,263 | sign-off goals |
+| Router and deck markers | 0 | 0 and 0 | sign-off routing, drc |
+| Scan chains | all shift | 8 of 8 (chain 2 of 704 flops) | scripts/scan_shift.py |
+| Slice registers within 1 um | >= 98% | 1,664 of 1,664 | scripts/check_slice_sites.py |
+| SLVT share | <= 28% of cells | 8.2% of 40,087 cells | scripts/check_placed.tcl |
+
+Run 10e, the same stage before the fix of review case E13, met timing but
+failed routing, drc, lvs and nets_rerouted (29,103), since it extracted the
+block before writing it (runs/r10_events_hold.rst).
 
 ## What is closed and what is open
 
@@ -109,23 +124,27 @@ Closed:
   routed database repairs against extracted parasitics and routes again.
 - The shift mode's exceptions are no wider than their reasons: 2,258
   excepted endpoints instead of 6,972.
-- Sign-off: SIGNOFF PASS on run 08 with the lock compared; its figures are
-  in runs/signoff.csv. The three misses of run 06 are mended, and
+- Sign-off: SIGNOFF PASS on run 08 with the lock compared, and again on
+  run 10e's rebuild; its figures are in runs/signoff.csv beside release
+  1.1's. The three misses of run 06 are mended.
+- Release 1.1: the EVENTS register as a post-route functional ECO, SIGNOFF
+  PASS on run 10f with the frozen items and the change's goals, own scripts
+  passing on its database, released at 7c187af (runs/r10_events_hold.rst);
   signoff/pending is empty.
 - Hand-off views (`make handoff`), each read back by `make handoff-check`,
   which fails on a LEF with two pins swapped and on a Liberty with one arc
   edited (`make handoff-bad`); both passed on run 08.
 
 Open and known weaknesses:
-- Release 1.1: not signed off. Run 10e closed the timing misses of run 09
-  (names, counter clock slew, hold on the counters, setup on the reset
-  path), but its database fails sign-off routing, drc, lvs and the
-  nets_rerouted goal, because the stage extracted the block before writing
-  it (review case E13); signoff/pending lists these four items with run
-  10e's figures. Its own scripts, hand-off views and release have not run
-  on a passing database. The stage routes again the 432 changed nets and
-  the 1,495 untouched nets whose M1 or M2 guides cross a new cell, since
-  leaving their wires gave thousands of shorts (run 09).
+- Release 1.1's ECO stage routes again the 432 changed nets and the 1,495
+  untouched nets whose M1 or M2 guides cross a new cell (leaving their wires
+  gave thousands of shorts in run 09), so 2,263 nets get new wires against a
+  goal of 2,500. Its hold round on extracted parasitics only reports: its
+  repair would route in a session whose wires the extraction has rewritten
+  (review case E13), and it has not been run since that cause was found.
+- The gated EVENTS counters are clocked about 100 ps after the block's mean
+  (clock gate and cluster buffer behind a leaf); hold holds because the
+  stage repairs against 40 ps of extra uncertainty at their clock pins.
 - Size: 39,725 placed cells against about 50,000. Eight candidates are what
   the upright 64-bit score memory holds (review case S10).
 - The routed insertion spread of core_clk is 56.8 ps at SS, larger than the
