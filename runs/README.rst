@@ -21,6 +21,7 @@ Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   
 09    EVENTS ECO, by hand       7782a1e   sign-off   -3.3     n/a     -25.6 SS  n/a   0          n/a
 10b   EVENTS ECO in make        01f3f99   extracted  +8.7     0       -11.5 FF  n/a   not run    n/a
 10e   EVENTS ECO, clean         24b5005   sign-off   +4.8     0       +6.3 FF   n/a   12411 (2)  5,570 um2
+10f   EVENTS ECO, release 1.1   5103cb3   sign-off   +4.8     0       +6.3 FF   n/a   0          5,570 um2
 ====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -43,7 +44,8 @@ judged at the clock tree and global routing), r08_release_signoff.rst (the
 release build, its ECO stage and SIGNOFF PASS), r09_events_eco.rst (release
 1.1's ECO, its first attempts and hand sign-off), r10_events_hold.rst (the
 ECO stage in make: counter clock, hold, the extraction that rewrote the
-wires). placed.png is the placed
+wires, and release 1.1). routed_events.png is release 1.1's routed layout
+with the ECO's cells highlighted (run 10f, made by ``make events-picture``). placed.png is the placed
 layout of run 02, routed.png the routed layout of run 08 (macros, slice
 registers and clock wires). signoff.csv holds the main figures of run 08,
 written by the sign-off command with --record.
