@@ -156,9 +156,20 @@ Release 1.1 differs from release 1.0 only by the EVENTS register at 0x13
 (Painter-PSA interface, Event counters). Ports, pins, outline and the places
 of all release 1.0 cells are the same, and ID reads the same value, so
 software tells the releases apart only from the part's documentation. Its
-views are written by ``make handoff-events`` into build/handoff_events, in
-the same set as release 1.0's. They are not yet written, because the release
-1.1 ECO has not finished (see the README).
+views are written by ``make handoff-events`` (and by ``make handoff``,
+with release 1.0's) into build/handoff_events, in the same set as release
+1.0's: GDS, LEF, Liberty at SS and FF (each with its _min view of early delays),
+netlist and physical netlist, SPEF at SS and FF, and the func and shift
+SDC. The LEF is release 1.0's outline and pins. In run 10f the hand-off
+check read them back and passed; release 1.1's worst setup at SS is 4.8 ps
+inside the block, against 9.8 ps for release 1.0, and its hold at FF 6.3 ps
+(runs/r10_events_hold.rst).
+
+Release 1.1 register map: release 1.0's map with EVENTS added at word
+address 0x13 (read; a write of any data clears it): bits 7:0 count
+falls of frame_lock, 15:8 of block_lock, 23:16 of resolved_x and 31:24 of
+resolved_y, each saturating at 255 and cleared by the core reset
+(Painter-PSA interface, Event counters).
 
 Known limits
 ------------

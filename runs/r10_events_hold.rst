@@ -193,8 +193,8 @@ new cells' own nets.
 Own scripts on the release 1.1 database (``make own-routed-events``):
 
 - scan shift (scripts/scan_shift.py): PASS, 8 of 8 chains, chain 2 now 704
-  flops; the broken copy (two links swapped) was still simulating when this
-  record was committed.
+  flops; the broken copy (two links swapped) failed, 6 of 8 chains, as it
+  must.
 - port skew: PASS, worst 15.3 ps from the mean at SS and 10.7 ps at FF
   (limit 44.4 ps).
 - clock insertion: PASS; mean 309.6 ps at SS over 4,718 registers. The
@@ -217,7 +217,10 @@ empties signoff/pending, ``signoff run signoff/painter_psa.toml --release``
 printed ``SIGNOFF PASS painter_psa: 29 passed`` (record 17 of 17 items) and
 ``signoff run signoff/painter_psa_events.toml --release`` printed ``SIGNOFF
 PASS painter_psa-events: 30 passed`` (frozen 5 of 5, goals 9 of 9, record
-17 of 17 items), in the same clean clone. Release 1.0's hand-off views (build/handoff) were
-written and read back by the hand-off check (PASS); release 1.1's
-(build/handoff_events) were being written when this record was committed.
+17 of 17 items), in the same clean clone. Release 1.0's hand-off views (build/handoff) and
+release 1.1's (``make handoff-events``, build/handoff_events: GDS, LEF,
+Liberty at SS and FF, netlist, physical netlist, SPEF at SS and FF, func and
+shift SDC) were written and read back by the hand-off check: PASS for both.
+For release 1.1 the views give worst setup at SS of 4.77 ps as the block
+does, and the Liberty differs from the routed block by at most 0.001 ps.
 
