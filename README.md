@@ -177,6 +177,14 @@ every own check passed and every broken input failed.
 | scripts/timing_triage.py (sign-off and flow reports) | run 08: no failing endpoint; worst setup 9.8 ps, hold 6.9 ps | a cut hold report stops it (in `make ci`) |
 | scripts/check_handoff.py (every hand-off view read back) | PASS | two LEF pins swapped and a Liberty arc edited fail |
 
+On release 1.1's database (run 10f, `make own-routed-events`): scan shift 8
+of 8 chains (chain 2 of 704 flops; the broken copy failed 6 of 8), port skew
+15.3 ps at SS and 10.7 ps at FF, clock insertion PASS (the 32 gated counters
+96.5 to 103.2 ps after the mean of 309.6 ps at SS, the three flag flops 5 to
+12 ps before it), check_placed (SLVT 8.2% of 40,087 cells), check_floorplan
+and slice sites (1,664 of 1,664) PASS, each broken input failing; the
+hand-off check of release 1.1's views PASS.
+
 ## Building and testing
 
 The test command, which `.ci/run` calls, is
