@@ -199,9 +199,8 @@ both modes, and the project's own checks of the placed design
 (`scripts/check_placed.tcl`, `scripts/check_floorplan.py`,
 `scripts/check_slice_sites.py`). Each own check is also run on a broken input
 and must fail there. `.ci/run` needs `FLOW_HOME` to name the flow folder of
-OpenROAD-flow-scripts. A fresh clone at commit 24b5005 passed it with an
-empty HOME in 14.6 minutes (with SIGNOFF_CORES=6, beside a route at 8
-threads). It also runs the patched copy's bench and mutants
+OpenROAD-flow-scripts. A fresh clone at commit aece0b2 passed it with an
+empty HOME in 13.9 minutes (beside two sign-off runs). It also runs the patched copy's bench and mutants
 (`make events-mutants`).
 
 Other targets: `make cases` regenerates tests/cases from the model;
