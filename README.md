@@ -142,6 +142,14 @@ Open and known weaknesses:
   goal of 2,500. Its hold round on extracted parasitics only reports: its
   repair would route in a session whose wires the extraction has rewritten
   (review case E13), and it has not been run since that cause was found.
+- No single `make signoff` has run from an empty build folder at the final
+  commit. Run 10e built both releases from an empty folder in a clean clone
+  (at 2f4d57e, then 24b5005 after the two makefile fixes of review case
+  E14), run 10f the new ECO stage at 5103cb3, and a last `make signoff` at
+  9e6c2ee ran both sign-offs and the own scripts on that build with every
+  stage unchanged. Inside `make signoff` the ECO stage's route (14 threads)
+  runs beside release 1.0's sign-off and oversubscribes the 15 cores for a
+  while.
 - The gated EVENTS counters are clocked about 100 ps after the block's mean
   (clock gate and cluster buffer behind a leaf); hold holds because the
   stage repairs against 40 ps of extra uncertainty at their clock pins.
