@@ -224,3 +224,10 @@ shift SDC) were written and read back by the hand-off check: PASS for both.
 For release 1.1 the views give worst setup at SS of 4.77 ps as the block
 does, and the Liberty differs from the routed block by at most 0.001 ps.
 
+Last, ``make signoff SIGNOFF_CORES=6`` ran in the same clean clone at
+9e6c2ee, with every stage of both releases read as unchanged: SIGNOFF PASS
+painter_psa (29 passed) and SIGNOFF PASS painter_psa-events (30 passed,
+record 17 of 17 items), then the own scripts on both databases and
+events-diff-bad, each broken input failing; exit status 0 after 80
+minutes, most of it in the scan-shift simulations, beside a CI run.
+

@@ -29,7 +29,9 @@ own scripts passed on it, and at commit 7c187af `signoff run ... --release`
 printed `SIGNOFF PASS painter_psa: 29 passed` and `SIGNOFF PASS
 painter_psa-events: 30 passed` (frozen, goals and record each passed). The
 commits from 5103cb3 to 7c187af change only documents, runs/signoff.csv and
-signoff/pending. The release 1.1 figures below come from run 10f.
+signoff/pending. A last `make signoff` in that clone at 9e6c2ee, with every
+stage unchanged, passed as a whole: both configurations SIGNOFF PASS and
+every own script on both databases. The release 1.1 figures below come from run 10f.
 
 Release 1.0, run 08: built from a clean checkout placed beside
 the locked limits, it gives **SIGNOFF PASS** (28 checks passed, the lock
