@@ -3,10 +3,8 @@ SHELL := /bin/bash
 CONFIG := signoff/painter_psa.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-EVENTS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 -include flow/flow.mk
-include eco/events/events.mk
 
 .PHONY: ci model-test cases bench mutants coverage early check-placed check-own signoff reset-xsim reset-xsim-bad
 
@@ -25,30 +23,17 @@ mutants:
 coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
-# every stage from a clean checkout to both releases' GDS, then sign-off and the own scripts on both
-EVENTS_CONFIG := signoff/painter_psa_events.toml
-# Release 1.0's sign-off runs beside release 1.1's ECO stage.
-.PHONY: signoff signoff-base signoff-events
+# every stage from a clean checkout to GDS, then sign-off and the own scripts
+.PHONY: signoff signoff-run
 signoff:
-	rm -f build/signoff.status build/signoff_events.status
-	-$(MAKE) -j2 signoff-base signoff-events
+	rm -f build/signoff.status
+	-$(MAKE) signoff-run
 	$(MAKE) -k own-routed
-	$(MAKE) -k own-routed-events events-diff-bad
 	test "$$(cat build/signoff.status)" = 0
-	test "$$(cat build/signoff_events.status)" = 0
 
-signoff-base: eco
+signoff-run: eco
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -3 build/signoff.log
-
-signoff-events: events-round
-	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) $(EVENTS_SIGNOFF_ARGS) > build/signoff_events.log 2>&1; echo $$? > build/signoff_events.status
-	tail -3 build/signoff_events.log
-
-# the patched copy's bench and mutants, for CI
-.PHONY: events-mutants
-events-mutants: events-copy
-	signoff run $(EVENTS_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/events_mutants
 
 # four-state reset simulation in Icarus
 reset-xsim:
@@ -92,7 +77,7 @@ scan-shift: eco
 scan-shift-bad: eco
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_OUT) --break-link; test $$? -eq 1
 
-ci: model-test mutants events-mutants coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
+ci: model-test mutants coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
 
 # own scripts on the routed design
 BASE_RESULTS := build/flow/results/asap7/painter_psa/base
@@ -127,25 +112,6 @@ check-own-routed: eco
 
 own-routed: eco reset-xsim scan-shift check-routed clock-insertion-routed check-own-routed
 
-# the same scripts on release 1.1's database
-EVENTS_ROUTED := build/flow/results/asap7/painter_psa/events
-.PHONY: own-routed-events events-diff-bad handoff-events
-own-routed-events: events-round
-	$(MAKE) scan-shift check-routed clock-insertion-routed check-own-routed RESULTS=$(EVENTS_ROUTED) \
-	  SCAN_NETLIST=$(EVENTS_ROUTED)/6_final.odb SCAN_OUT=build/scan_events \
-	  CLOCK_LIST='*u_regs.u_events.*' CLOCK_LOG=build/flow/clock_insertion_events PORT_SKEW_LOG=build/flow/port_skew_events
-
-# The comparison must fail, with status 1, on an expectation that leaves out
-# the flag registers.
-events-diff-bad: events-synth
-	$(PYTHON) scripts/eco_diff.py $(BASE_RESULTS)/1_2_yosys.v $(EVENTS_SYNTH) --json build/events/diff_bad.json \
-	  --expect tests/cases/eco/expected_without_flags.json --work build/events/diff_bad > build/events/diff_bad.log; test $$? -eq 1
-	grep -q '^FAIL added u_regs.u_events.delayed_q\[0\]' build/events/diff_bad.log
-
-handoff-events: events-round
-	$(MAKE) handoff-views handoff-check HANDOFF=build/handoff_events HANDOFF_ODB=$(EVENTS_ROUTED)/6_final.odb \
-	  HANDOFF_GDS=$(EVENTS_ROUTED)/6_final.gds
-
 # core_clk insertion delay at every register and memory, one corner a session
 CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit -threads 2 scripts/clock_insertion.tcl
 
@@ -153,24 +119,22 @@ CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exi
 clock-insertion: cts
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(BASE_RESULTS)/4_cts.odb $(CLOCK_INSERTION) > build/flow/clock_insertion_cts_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^clock insertion/p' build/flow/clock_insertion_cts_$$corner.log; done
 
-# CLOCK_LIST names sinks to list one by one, such as an ECO's new flops.
-CLOCK_LIST ?=
+# CLOCK_LIST names sinks to list one by one, such as the gated EVENTS counters.
+CLOCK_LIST ?= *u_regs.u_events.*
 CLOCK_LOG ?= build/flow/clock_insertion_routed
 clock-insertion-routed: eco
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_LIST='$(CLOCK_LIST)' $(CLOCK_INSERTION) > $(CLOCK_LOG)_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^sinks matching/,/^listed/p;/^clock insertion/p' $(CLOCK_LOG)_$$corner.log; done
 
-# hand-off views of the routed block; an ECO variant passes its own HANDOFF_ODB and HANDOFF_GDS
+# hand-off views of the routed block
 HANDOFF := build/handoff
 HANDOFF_ODB ?= $(ROUTED)
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --odb $(HANDOFF_ODB)
 
-# Release 1.0's views go to build/handoff and release 1.1's to build/handoff_events,
-# each read back by the hand-off check.
+# The views go to build/handoff and are read back by the hand-off check.
 .PHONY: handoff handoff-views handoff-check handoff-bad
-handoff: eco events-round
+handoff: eco
 	$(MAKE) handoff-views handoff-check
-	$(MAKE) handoff-events
 
 handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work

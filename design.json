@@ -6,6 +6,7 @@
     "rtl/psa_sram_score.sv",
     "rtl/psa_sram_ring.sv",
     "rtl/psa_reg_if.sv",
+    "rtl/psa_events.sv",
     "rtl/psa_regs.sv",
     "rtl/psa_ingress.sv",
     "rtl/psa_frame_sync.sv",
@@ -31,19 +32,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {"CASE_DIR": "\"tests/cases\""},
     "plusargs": [
       "+test=acquire",
       "+test=noise",
       "+test=relock",
-      "+test=tie7",
-      "+test=tie63",
       "+test=neg128",
-      "+test=slip",
       "+test=rotswitch",
       "+test=regs",
-      "+test=gaps",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=evflags",
+      "+test=evclear",
+      "+test=evsaturate",
+      "+test=evresets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,7 +108,7 @@ $(eval $(call flow_stage,gds,final))
 $(eval $(call flow_stage,eco,route))
 
 # placed design checks and picture
-.PHONY: check-floorplan check-slices picture routed-picture events-picture
+.PHONY: check-floorplan check-slices picture routed-picture
 check-floorplan: $(FLOW_STAMPS)/place
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --build $(FLOW_BUILD)
 
@@ -126,10 +126,3 @@ routed-picture: $(FLOW_STAMPS)/eco
 	  PSA_LAYERS="M2 M3 M4 M5 M6 M7" PSA_CLOCK=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
 	convert $(FLOW_BUILD)/routed.png -filter Box -resize 1000x -colors 64 -strip $(FLOW_BUILD)/routed.png
-
-# release 1.1's routed layout with the ECO's cells highlighted
-events-picture: $(FLOW_STAMPS)/events_round
-	PSA_ODB=$(FLOW_BUILD)/results/asap7/painter_psa/events/6_final.odb PSA_PICTURE=$(FLOW_BUILD)/routed_events.png \
-	  PSA_HIGHLIGHT="u_regs.u_events.* events_*" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
-	convert $(FLOW_BUILD)/routed_events.png -filter Box -resize 1000x -colors 64 -strip $(FLOW_BUILD)/routed_events.png

@@ -1,3 +1,4 @@
+import argparse
 import copy
 import sys
 import time
@@ -16,6 +17,7 @@ OP_SPACING = 60
 QUIET_BEFORE = 140
 QUIET_AFTER = 60
 APPLY_DELAY = 30
+PLACE_LEAD = 80
 MINOR_COUNT = 17
 
 ZERO_BEAT = np.zeros(m.LANES, dtype=np.int16)
@@ -347,6 +349,14 @@ class Bench:
             self.idle(OP_SPACING)
         self.idle(QUIET_AFTER - OP_SPACING + 1)
 
+    def place_write(self, serve, address, data):
+        # served exactly at edge serve, in traffic
+        last = max((e for e, *_ in self.ops), default=-PLACE_LEAD)
+        self.check(serve - self.edge >= 20 and serve - last >= PLACE_LEAD,
+                   f"write at {serve} placed too close to edge {self.edge} or the op at {last}")
+        self.ops.append((serve, "P", address, data))
+        self.pending[serve] = ("W", address, data)
+
     def traffic(self, channel, stop, limit, gaps=None):
         for _ in range(limit + 1):
             if stop(self):
@@ -380,15 +390,19 @@ class Bench:
         self.check(all(line[0] in "01" for line in self.stim[:16]), "reset at the start")
         edges = [e for e, *_ in self.ops]
         self.check(all(b - a >= OP_SPACING for a, b in zip(edges, edges[1:])), "op spacing")
-        for e in edges:
+        self.check(all(b - a >= PLACE_LEAD for (a, *_), (b, kind, *_) in zip(self.ops, self.ops[1:])
+                       if kind == "P"), "placed write too close to the op before it")
+        for e, kind, *_ in self.ops:
+            if kind == "P":
+                continue
             window = self.stim[e - QUIET_BEFORE:e + QUIET_AFTER + 1]
             self.check(e >= QUIET_BEFORE and len(window) == QUIET_BEFORE + QUIET_AFTER + 1,
                        f"op at {e} outside the case")
             self.check(all(line[0] == "2" for line in window), f"op at {e} not quiet")
 
-    def write(self, extra=()):
+    def write(self, extra=(), root=None):
         self.validate()
-        folder = CASES_DIR / self.name
+        folder = (root or CASES_DIR) / self.name
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "stim.hex").write_text("\n".join(self.stim) + "\n")
         (folder / "expect.hex").write_text("\n".join(self.expect) + "\n")
@@ -840,6 +854,184 @@ def case_workload(name, seed):
     return bench, config, [("figure_window", first, last), ("latency_check", 1)]
 
 
+# event counters
+
+def events(bench):
+    return bench.core.read(m.ADDR_EVENTS)
+
+
+def forecast(bench, channel, stop, limit):
+    # edge at which stop first holds, from a copy of the bench and channel
+    trial, trial_channel = copy.deepcopy((bench, channel))
+    trial.traffic(trial_channel, stop, limit)
+    return trial.edge - 1
+
+
+def corrupt_pilots(channel, periods_ahead=1):
+    # X of each pilot turns one quarter further than the one before, so the
+    # differential misses four periods running and the fifth pilot matches again
+    tx = channel.tx
+    position = tx.config.position
+    first = channel.cursor + (position - channel.cursor) % 64 + 64 * periods_ahead
+    for j in range(m.LOSS_MISSES):
+        symbol = first + 64 * j
+        xi, xq = m.rotate(tx.data[symbol, 0], tx.data[symbol, 1], j + 1)
+        tx.data[symbol, :2] = (xi, xq)
+    return first
+
+
+def frame_loss(bench, channel, relock=True):
+    corrupt_pilots(channel)
+    bench.traffic(channel, lambda b: not frame_locked(b), 1000)
+    loss = bench.edge - 1
+    bench.check(loss in bench.event_edges("frame loss"), "corrupted pilots did not drop frame lock")
+    if relock:
+        bench.traffic(channel, frame_locked, 400)
+    return loss
+
+
+def placed_restart(bench, channel, address, value, lead=200):
+    # a restart write in traffic, then block lock again
+    before = events(bench)
+    serve = bench.edge + lead
+    bench.place_write(serve, address, value)
+    bench.traffic(channel, lambda b: not b.core.window.lock, lead + 20)
+    fall = bench.edge - 1
+    bench.check(fall == serve + 5, f"block lock fell at {fall} after the write at {serve}")
+    bench.traffic(channel, lock_after(serve), 6000)
+    bench.traffic(channel, released_for(200), 4000)
+    bench.check(events(bench) == before + 0x100, f"restart at {serve} gave events {events(bench):08x}")
+    return serve
+
+
+def events_reads():
+    return [("R", m.ADDR_EVENTS), ("R", m.ADDR_STATUS), ("R", m.ADDR_EVENTS)]
+
+
+def case_evflags(name, seed):
+    bench, config, channel = new_bench(name, seed, 60000, rho=(1, 3))
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    bench.check(events(bench) == 0, "events counted during acquisition")
+    bench.quiet_ops(events_reads())
+
+    # block lock lost to restarts by SLICER, WEIGHT and TARGET
+    writes = [(m.ADDR_SLICER, config.slicer_word()), (m.ADDR_WEIGHT, config.weight_word()),
+              (m.ADDR_TARGET, config.target_word())]
+    served = [placed_restart(bench, channel, address, value) for address, value in writes]
+    bench.quiet_ops(events_reads())
+
+    # resolved_x, then resolved_y, lost to rotation misses
+    steps = []
+    for axis in ("x", "y"):
+        if axis == "x":
+            channel.rho_x = (channel.rho_x + 1) % 4
+        else:
+            channel.rho_y = (channel.rho_y + 1) % 4
+        steps.append(bench.edge)
+        bench.traffic(channel, lock_after(steps[-1]), 20000)
+        bench.traffic(channel, released_for(200), 4000)
+        bench.quiet_ops(events_reads())
+    bench.check(not bench.event_edges("frame loss"), "frame lock dropped at a rotation step")
+    bench.check(events(bench) == 0x01010500, f"after the rotation steps {events(bench):08x}")
+
+    # frame loss by corrupted pilots, counted in all four fields
+    loss = frame_loss(bench, channel)
+    bench.run_edges(channel, 200)
+    bench.check(events(bench) == 0x02020601, f"after the frame loss {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+    return bench, config, [("restarts", *served), ("steps", *steps), ("loss", loss)]
+
+
+def case_evclear(name, seed):
+    bench, config, channel = new_bench(name, seed, 30000, rho=(2, 1))
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    serve = placed_restart(bench, channel, m.ADDR_TARGET, config.target_word())
+
+    # clear served on the edge that sees resolved_x fall, one edge after
+    # frame lock fell, so frame_lock reads 0 and the others 1
+    before = events(bench)
+    corrupt_pilots(channel)
+    fall = forecast(bench, channel, lambda b: events(b) & 0x00FF0000 != before & 0x00FF0000, 1000)
+    bench.place_write(fall, m.ADDR_EVENTS, 0xFFFFFFFF)
+    bench.traffic(channel, lambda b: b.edge > fall + 8, 1000)
+    bench.check(events(bench) == 0x01010100, f"clear meeting the fall gave {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # a clear by write, whatever its data
+    bench.quiet_ops([("W", m.ADDR_EVENTS, 0x00000000), ("R", m.ADDR_EVENTS),
+                     ("W", m.ADDR_EVENTS, 0xA5C3_0F96), ("R", m.ADDR_EVENTS)])
+
+    # frame lock alone, clear served on its fall
+    bench.traffic(channel, frame_locked, 1000)
+    bench.run_edges(channel, 64)
+    corrupt_pilots(channel)
+    frame_fall = forecast(bench, channel, lambda b: events(b) & 0xFF, 1000)
+    bench.place_write(frame_fall, m.ADDR_EVENTS, 0x1)
+    bench.traffic(channel, lambda b: b.edge > frame_fall + 8, 1000)
+    bench.check(events(bench) == 0x00000001, f"clear meeting the frame fall gave {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # a clear one edge after the fall
+    bench.traffic(channel, frame_locked, 1000)
+    bench.run_edges(channel, 64)
+    corrupt_pilots(channel)
+    late = forecast(bench, channel, lambda b: events(b) & 0xFF == 2, 1000) + 1
+    bench.place_write(late, m.ADDR_EVENTS, 0xFFFFFFFF)
+    bench.traffic(channel, lambda b: b.edge > late + 8, 1000)
+    bench.check(events(bench) == 0, f"clear after the frame fall gave {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+    return bench, config, [("restart", serve), ("clear_on_resolved_fall", fall),
+                           ("clear_on_frame_fall", frame_fall), ("clear_after_frame_fall", late)]
+
+
+def case_evsaturate(name, seed, losses=258):
+    bench, config, channel = new_bench(name, seed, 48000, rho=(0, 0))
+    start(bench, config)
+    bench.traffic(channel, frame_locked, 6000)
+    for loss in range(1, losses + 1):
+        frame_loss(bench, channel)
+        bench.check(events(bench) == min(loss, m.EVENT_LIMIT), f"loss {loss} reads {events(bench):08x}")
+        if loss in (1, 254, 255, losses):
+            bench.quiet_ops([("R", m.ADDR_EVENTS)])
+            bench.traffic(channel, frame_locked, 100)
+
+    # clear from saturation, then count again
+    bench.quiet_ops([("W", m.ADDR_EVENTS, 0xFFFFFFFF), ("R", m.ADDR_EVENTS)])
+    frame_loss(bench, channel)
+    bench.quiet_ops([("R", m.ADDR_EVENTS), ("R", m.ADDR_STATUS)])
+    bench.check(events(bench) == 1, "no count after the clear")
+    return bench, config, [("losses", losses)]
+
+
+def case_evresets(name, seed):
+    bench, config, channel = new_bench(name, seed, 50000, rho=(3, 2))
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    placed_restart(bench, channel, m.ADDR_WEIGHT, config.weight_word())
+    bench.quiet_ops(events_reads())
+
+    # core reset alone with every flag high and the beats still coming
+    bench.run_edges(channel, 300)
+    bench.check(bench.core.read(m.ADDR_STATUS) & 0x300007 == 0x300007, "flags not all high")
+    fall = bench.edge
+    bench.offer(channel, 10, rst_n=0)
+    rise = bench.edge
+    bench.run_edges(channel, 600)
+    bench.check(events(bench) == 0, f"core reset left events {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # reacquisition, and a restart so that the counts after the vectors are not 0
+    bench.quiet_ops(config.writes())
+    acquire(bench, config, channel, release=200)
+    placed_restart(bench, channel, m.ADDR_SLICER, config.slicer_word())
+    bench.quiet_ops(events_reads())
+    final = events(bench)
+    bench.check(final == 0x100 and bench.core.window.lock, "state at the end of the vectors")
+    return bench, config, [("reset", fall, rise), ("events_suite", final)]
+
+
 CASES = {
     "acquire": (case_acquire, 101),
     "noise": (case_noise, 202),
@@ -853,15 +1045,19 @@ CASES = {
     "gaps": (case_gaps, 1010),
     "resets": (case_resets, 1111),
     "workload": (case_workload, 1212),
+    "evflags": (case_evflags, 1313),
+    "evclear": (case_evclear, 1414),
+    "evsaturate": (case_evsaturate, 1515),
+    "evresets": (case_evresets, 1616),
 }
 
-CASE_FILE_KEYS = ("figure_window", "latency_check")
+CASE_FILE_KEYS = ("figure_window", "latency_check", "events_suite")
 
 
-def generate(name):
+def generate(name, root=None):
     function, seed = CASES[name]
     bench, config, notes = function(name, seed)
-    bench.write([item for item in notes if item[0] in CASE_FILE_KEYS])
+    bench.write([item for item in notes if item[0] in CASE_FILE_KEYS], root)
     return bench, config, notes
 
 
@@ -881,10 +1077,14 @@ def summary(name, bench, config, notes):
     return "\n".join(lines)
 
 
-def main(names):
-    for name in names or list(CASES):
+def main(arguments):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="case folder")
+    parser.add_argument("names", nargs="*", help="cases, default all")
+    options = parser.parse_args(arguments)
+    for name in options.names or list(CASES):
         begin = time.time()
-        bench, config, notes = generate(name)
+        bench, config, notes = generate(name, options.out)
         print(summary(name, bench, config, notes), flush=True)
         print(f"  generated in {time.time() - begin:.1f} s", flush=True)
 

@@ -37,6 +37,7 @@ ADDR_PILOT = 0x08
 ADDR_STATUS = 0x10
 ADDR_WINDOW = 0x11
 ADDR_MARGIN = 0x12
+ADDR_EVENTS = 0x13
 ADDR_SUM = 0x20
 ADDR_SCORE = 0x40
 ADDR_BINS = 0x60
@@ -60,6 +61,8 @@ RW_MASK = {
 }
 
 RESTART_ADDRESSES = (ADDR_SLICER, ADDR_WEIGHT, ADDR_TARGET)
+
+EVENT_LIMIT = 255
 
 QUADRANT_BY_SIGNS = np.array([0, 1, 3, 2])
 
@@ -644,6 +647,35 @@ class Formatter(Unit):
         return new
 
 
+class Events(Unit):
+    def __init__(self):
+        self.commit(self.reset_state(None))
+
+    def reset_state(self, core):
+        return {"seen": (False,) * 4, "counts": (0,) * 4}
+
+    # field order of EVENTS
+    @staticmethod
+    def flags(core):
+        resolver = core.resolver
+        return (core.frame_sync.state == LOCK, core.window.lock,
+                resolver.resolved_x, resolver.resolved_y)
+
+    def next_state(self, core, n):
+        # A fall is seen at the edge that first samples the flag low, and a
+        # clear at that same edge keeps it.
+        flags = self.flags(core)
+        counts = self.counts
+        if core.regs.write is not None and core.regs.write[0] == ADDR_EVENTS:
+            counts = (0,) * 4
+        counts = tuple(min(EVENT_LIMIT, c + int(before and not now))
+                       for c, before, now in zip(counts, self.seen, flags))
+        return {"seen": flags, "counts": counts}
+
+    def word(self):
+        return sum(c << (8 * j) for j, c in enumerate(self.counts))
+
+
 class Core:
     def __init__(self, memory_seed=0):
         self.sync = ResetSync()
@@ -655,8 +687,9 @@ class Core:
         self.window = ScoreWindow(np.random.default_rng(memory_seed))
         self.ring = Ring()
         self.formatter = Formatter()
+        self.events = Events()
         self.units = [self.regs, self.ingress, self.frame_sync, self.resolver,
-                      self.candidates, self.window, self.ring, self.formatter]
+                      self.candidates, self.window, self.ring, self.formatter, self.events]
         self.known = False
         self.edge = -1
         self.pin_valid = False
@@ -724,6 +757,8 @@ class Core:
             return w.fill | (w.best_sum << 16)
         if address == ADDR_MARGIN:
             return (w.margin & 0xFFFF) | (self.frame_sync.seq << 16)
+        if address == ADDR_EVENTS:
+            return self.events.word()
         if ADDR_SUM <= address < ADDR_SUM + 32:
             k = address - ADDR_SUM
             return int(w.sums[k]) if k < CANDIDATES else 0

@@ -636,3 +636,145 @@ def test_boundary_outside_capture_range_locks_one_amplitude_off(position, offset
     pilot = {(4 * position + i) % 256 for i in range(4)}
     between = {(early + i) % 256 for i in range((late - early) % 256)}
     assert len(between - pilot) == 1
+
+
+# event counters
+
+FIELDS = ("frame", "block", "resolved_x", "resolved_y")
+
+
+def set_flags(core, frame=True, block=True, resolved_x=True, resolved_y=True):
+    core.frame_sync.state = m.LOCK if frame else m.HUNT
+    core.window.lock = block
+    core.resolver.resolved_x = resolved_x
+    core.resolver.resolved_y = resolved_y
+
+
+def flagged_core():
+    core = locked_core()
+    set_flags(core)
+    core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 0
+    return core
+
+
+@pytest.mark.parametrize("field", range(4))
+def test_each_flag_fall_counts_in_its_own_field(field):
+    core = flagged_core()
+    flags = dict(zip(FIELDS, [True] * 4))
+    flags[FIELDS[field]] = False
+    set_flags(core, *flags.values())
+    core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 1 << (8 * field)
+
+
+def test_rise_counts_nothing():
+    core = locked_core()
+    set_flags(core, False, False, False, False)
+    core.step(0, 1)
+    set_flags(core)
+    for _ in range(3):
+        core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 0
+
+
+def test_frame_loss_counts_in_every_field():
+    # the resolver clears one edge after frame lock falls, and the loss
+    # restarts the window five edges after it
+    core = flagged_core()
+    core.frame_sync.state = m.HUNT
+    core.frame_sync.loss = True
+    words = []
+    for _ in range(8):
+        core.step(0, 1)
+        words.append(core.read(m.ADDR_EVENTS))
+    assert words == [0x01] + [0x01010001] * 4 + [0x01010101] * 3
+
+
+def test_write_restart_counts_block_lock_six_edges_later():
+    core = flagged_core()
+    core.step(0, 1, write=(m.ADDR_TARGET, 0x10101010))
+    c = core.edge
+    while core.read(m.ADDR_EVENTS) == 0:
+        core.step(0, 1)
+    assert core.edge == c + 6 and core.read(m.ADDR_EVENTS) == 0x100
+
+
+@pytest.mark.parametrize("write_after, expected", [(-1, 1), (0, 1), (1, 0)])
+def test_clear_meeting_a_fall_keeps_it(write_after, expected):
+    core = flagged_core()
+    steps = {}
+    set_flags(core, block=False)
+    steps[write_after] = (m.ADDR_EVENTS, 0xFFFFFFFF)
+    if -1 in steps:
+        # the write one edge before the fall sample
+        set_flags(core)
+        core.step(0, 1, write=steps[-1])
+        set_flags(core, block=False)
+    core.step(0, 1, write=steps.get(0))
+    core.step(0, 1, write=steps.get(1))
+    assert core.read(m.ADDR_EVENTS) == expected << 8
+
+
+def test_write_clears_whatever_its_data_and_is_not_stored():
+    core = flagged_core()
+    set_flags(core, False, False, False, False)
+    core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 0x01010101
+    assert core.read(m.ADDR_EVENTS) == 0x01010101
+    core.step(0, 1, write=(m.ADDR_EVENTS, 0))
+    assert core.read(m.ADDR_EVENTS) == 0
+    set_flags(core, block=False)
+    core.step(0, 1)
+    set_flags(core, False, False, False, False)
+    core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 0x01010001
+    core.step(0, 1, write=(m.ADDR_EVENTS, 0x12345678))
+    assert core.read(m.ADDR_EVENTS) == 0
+
+
+def test_counters_saturate_at_255():
+    core = flagged_core()
+    for fall in range(300):
+        set_flags(core, resolved_y=False)
+        core.step(0, 1)
+        expected = min(fall + 1, 255)
+        assert core.read(m.ADDR_EVENTS) == expected << 24
+        set_flags(core)
+        core.step(0, 1)
+    core.events.counts = (254, 0, 0, 255)
+    set_flags(core, frame=False)
+    core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 0xFF0000FF
+    set_flags(core)
+    core.step(0, 1, write=(m.ADDR_EVENTS, 0))
+    assert core.read(m.ADDR_EVENTS) == 0
+
+
+def test_core_reset_clears_counts_and_counts_nothing():
+    core = flagged_core()
+    set_flags(core, frame=False)
+    core.step(0, 1)
+    set_flags(core)
+    core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 0x01
+
+    # edges 1 to 3 after the pin falls still count
+    core.step(0, 0)
+    set_flags(core, block=False)
+    core.step(0, 0)
+    core.step(0, 0)
+    assert core.read(m.ADDR_EVENTS) == 0x0101
+    core.step(0, 0)
+    assert core.read(m.ADDR_EVENTS) == 0
+    for _ in range(6):
+        core.step(0, 0)
+    for _ in range(8):
+        core.step(0, 1)
+        assert core.read(m.ADDR_EVENTS) == 0
+    assert core.read(m.ADDR_STATUS) == 0
+
+
+def test_events_word_resets_to_zero_at_power_up():
+    core = powered_core()
+    assert core.read(m.ADDR_EVENTS) == 0

@@ -84,6 +84,7 @@ module painter_psa #(
   logic                            resolved_x;
   logic                            resolved_y;
   logic                            block_lock;
+  logic                            block_lock_q;
   logic                            releasing;
   logic [4:0]                      best_candidate;
   logic [8:0]                      fill_count;
@@ -124,6 +125,7 @@ module painter_psa #(
     .resolved_x(resolved_x),
     .resolved_y(resolved_y),
     .block_lock(block_lock),
+    .block_lock_q(block_lock_q),
     .releasing(releasing),
     .best_candidate(best_candidate),
     .fill_count(fill_count),
@@ -291,7 +293,8 @@ module painter_psa #(
     .sym_out_valid(sym_out_valid),
     .sym_out_start(sym_out_start),
     .sym_out_data(sym_out_data),
-    .releasing(releasing)
+    .releasing(releasing),
+    .lock_q(block_lock_q)
   );
 
   // scan_in is wired to the chains at scan insertion

@@ -12,7 +12,8 @@ module psa_formatter #(
   output logic         sym_out_valid,
   output logic [31:0]  sym_out_start,
   output logic [255:0] sym_out_data,
-  output logic         releasing
+  output logic         releasing,
+  output logic         lock_q
 );
 
   // b* = 4 (p + 1) + k* - CANDIDATES / 2, modulo 256
@@ -25,7 +26,6 @@ module psa_formatter #(
   end
 
   // lock and block start near the south row
-  logic       lock_q;
   logic [7:0] start_point_q;
 
   always_ff @(posedge clk) begin

@@ -29,6 +29,7 @@ module psa_regs #(
   input  logic                            resolved_x,
   input  logic                            resolved_y,
   input  logic                            block_lock,
+  input  logic                            block_lock_q,
   input  logic                            releasing,
   input  logic [4:0]                      best_candidate,
   input  logic [8:0]                      fill_count,
@@ -49,6 +50,7 @@ module psa_regs #(
   localparam logic [7:0] ADDRESS_STATUS = 8'h10;
   localparam logic [7:0] ADDRESS_WINDOW = 8'h11;
   localparam logic [7:0] ADDRESS_MARGIN = 8'h12;
+  localparam logic [7:0] ADDRESS_EVENTS = 8'h13;
 
   logic rst;
 
@@ -89,12 +91,14 @@ module psa_regs #(
   logic write_target;
   logic write_lock_limit;
   logic write_pilot;
+  logic write_events;
 
   assign write_slicer = serve && hold_write && (hold_address == ADDRESS_SLICER);
   assign write_weight = serve && hold_write && (hold_address == ADDRESS_WEIGHT);
   assign write_target = serve && hold_write && (hold_address == ADDRESS_TARGET);
   assign write_lock_limit = serve && hold_write && (hold_address == ADDRESS_LOCK_LIMIT);
   assign write_pilot = serve && hold_write && (hold_address[7:3] == 5'b00001);
+  assign write_events = serve && hold_write && (hold_address == ADDRESS_EVENTS);
 
   logic write_restart_q;
 
@@ -216,6 +220,19 @@ module psa_regs #(
     end
   endgenerate
 
+  // EVENTS
+  logic [31:0] events_word;
+
+  psa_events u_events (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .clear(write_events),
+    .flags({resolved_y, resolved_x, block_lock, frame_lock}),
+    .block_lock_q(block_lock_q),
+    .events_word(events_word)
+  );
+
   // register words
   logic [31:0]       status_word;
   logic [31:0][31:0] control_words;
@@ -239,6 +256,7 @@ module psa_regs #(
     control_words[ADDRESS_STATUS[4:0]] = status_word;
     control_words[ADDRESS_WINDOW[4:0]] = {best_sum, 7'd0, fill_count};
     control_words[ADDRESS_MARGIN[4:0]] = {10'd0, sequence_index, margin};
+    control_words[ADDRESS_EVENTS[4:0]] = events_word;
   end
 
   generate

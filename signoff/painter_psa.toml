@@ -27,6 +27,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
 
+# The bench holds twelve runs, so the four that the events runs displaced run
+# here, on the same bench and cases.
+[[extra_bench]]
+top = "painter_psa_tb"
+files = ["tb/painter_psa_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tie7", "+test=tie63", "+test=slip", "+test=gaps"]
+
 # Port budgets that the specification leaves to the implementation: the scan
 # ports in func mode, and every port in shift mode, where the SDC keeps the
 # functional budgets on the 10 ns clocks. scan_in[0] and scan_out[0] serve

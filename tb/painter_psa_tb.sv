@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases"
+`endif
+
 module painter_psa_tb;
 
   localparam longint CfgPeriodPs    = 4000;
@@ -60,10 +64,14 @@ module painter_psa_tb;
   int     window_last    = -1;
   bit     latency_check  = 1'b0;
   int     fail_count     = 0;
+  string  case_dir       = `CASE_DIR;
+  bit     events_suite   = 1'b0;
+  logic [31:0] events_final = '0;
 
   typedef struct {
     longint      edge_index;
     bit          write;
+    bit          placed;
     logic [7:0]  address;
     logic [31:0] data;
   } operation_t;
@@ -88,9 +96,13 @@ module painter_psa_tb;
     return (t - CoreStartPs) / core_period_ps;
   endfunction
 
+  // a cfg_clk rising edge, with every later one a whole period after it
+  longint cfg_origin_ps  = CfgOffsetPs;
+  longint cfg_stretch_ps = -1;
+
   function automatic longint cfg_edge_after(longint t);
-    if (t < CfgOffsetPs) return CfgOffsetPs;
-    return CfgOffsetPs + ((t - CfgOffsetPs) / CfgPeriodPs + 1) * CfgPeriodPs;
+    if (t < cfg_origin_ps) return cfg_origin_ps;
+    return cfg_origin_ps + ((t - cfg_origin_ps) / CfgPeriodPs + 1) * CfgPeriodPs;
   endfunction
 
   task automatic wait_ps(longint delay);
@@ -149,9 +161,9 @@ module painter_psa_tb;
     int    second;
     int    count;
 
-    file = $fopen({"tests/cases/", test_name, "/case.txt"}, "r");
+    file = $fopen({case_dir, "/", test_name, "/case.txt"}, "r");
     if (file == 0) begin
-      fail({"cannot open tests/cases/", test_name, "/case.txt"});
+      fail({"cannot open ", case_dir, "/", test_name, "/case.txt"});
       return;
     end
     void'($fgets(line, file));
@@ -167,13 +179,17 @@ module painter_psa_tb;
         window_last  = second;
       end
       else if (key == "latency_check") latency_check = (first > 0);
+      else if (key == "events_suite") begin
+        events_suite = 1'b1;
+        events_final = first;
+      end
     end
     $fclose(file);
     if (cycles <= 0) fail("case.txt gives no cycle count");
 
-    file = $fopen({"tests/cases/", test_name, "/ops.txt"}, "r");
+    file = $fopen({case_dir, "/", test_name, "/ops.txt"}, "r");
     if (file == 0) begin
-      fail({"cannot open tests/cases/", test_name, "/ops.txt"});
+      fail({"cannot open ", case_dir, "/", test_name, "/ops.txt"});
       return;
     end
     while ($fgets(line, file) > 0) begin
@@ -184,14 +200,15 @@ module painter_psa_tb;
       logic [31:0] data;
       if (line.len() < 2) continue;
       count = $sscanf(line, "%d %c %h %h", edge_index, kind, address, data);
-      if (count != 4 || !(kind inside {"R", "W"})) begin
+      if (count != 4 || !(kind inside {"R", "W", "P"})) begin
         fail({"bad line in ops.txt: ", line});
         continue;
       end
       if (operations.size() > 0 && edge_index < operations[$].edge_index + 60)
         fail($sformatf("ops.txt edge %0d is less than 60 edges after the previous one", edge_index));
       operation.edge_index = edge_index;
-      operation.write      = (kind == "W");
+      operation.write      = (kind != "R");
+      operation.placed     = (kind == "P");
       operation.address    = address;
       operation.data       = data;
       operations.push_back(operation);
@@ -219,6 +236,11 @@ module painter_psa_tb;
           wait_ps(CfgPeriodPs / 2);
           cfg_clk = 1'b0;
           wait_ps(CfgPeriodPs / 2);
+          // a placed write moves the next rising edge later
+          if (cfg_stretch_ps > now_ps()) begin
+            wait_until(cfg_stretch_ps);
+            cfg_origin_ps = cfg_stretch_ps;
+          end
         end
       end
       begin
@@ -458,6 +480,29 @@ module painter_psa_tb;
     end
   endtask
 
+  // The core serves at the third core_clk edge after the front end raises its
+  // request level, two for the synchronizer and one to see it high. The next
+  // cfg_clk rising edge is moved to the middle of the cycle before edge
+  // serve - 2, so that the write is served at exactly that edge.
+  task automatic placed_write(input longint serve, input logic [7:0] address, input logic [31:0] data,
+                              output longint ack_time, input string what);
+    longint rise;
+    int     outcome;
+    logic [31:0] unused;
+    rise = core_edge_time(serve - 3) + core_period_ps / 2;
+    @(negedge cfg_clk);
+    if (rise - now_ps() < CfgPeriodPs / 2) begin
+      fail({what, ": too late to place the write"});
+      ack_time = -1;
+      return;
+    end
+    while (rise - now_ps() >= CfgPeriodPs + CfgPeriodPs / 2) @(negedge cfg_clk);
+    cfg_stretch_ps = rise;
+    host_raise(1'b1, address, data);
+    host_wait(now_ps() + 60 * CfgPeriodPs, outcome, unused, ack_time);
+    if (outcome != 1) fail({what, ": no reg_ack"});
+  endtask
+
   task automatic run_operations();
     foreach (operations[i]) begin
       operation_t  operation;
@@ -465,11 +510,17 @@ module painter_psa_tb;
       longint      ack_time;
       string       what;
       operation = operations[i];
-      what = $sformatf("op at edge %0d (%s 0x%02h)", operation.edge_index, operation.write ? "W" : "R",
-                       operation.address);
-      wait_until(core_edge_time(operation.edge_index) + 1);
-      host_access(operation.write, operation.address, operation.write ? operation.data : $urandom, data, ack_time,
-                  what);
+      what = $sformatf("op at edge %0d (%s 0x%02h)", operation.edge_index,
+                       operation.placed ? "P" : operation.write ? "W" : "R", operation.address);
+      if (operation.placed) begin
+        wait_until(core_edge_time(operation.edge_index - 20) + 1);
+        placed_write(operation.edge_index, operation.address, operation.data, ack_time, what);
+      end
+      else begin
+        wait_until(core_edge_time(operation.edge_index) + 1);
+        host_access(operation.write, operation.address, operation.write ? operation.data : $urandom, data,
+                    ack_time, what);
+      end
       if (ack_time < 0) continue;
       if (ack_time >= core_edge_time(operation.edge_index + 60))
         fail($sformatf("%s: reg_ack at edge %0d, later than edge %0d", what, core_edge_at(ack_time),
@@ -774,6 +825,194 @@ module painter_psa_tb;
     end
   endtask
 
+  // EVENTS as the first access after a reset, with the request pending when the reset ends
+  task automatic events_after_cfg_reset(bit write, logic [31:0] expected, string what);
+    logic [31:0] data;
+    longint      ack_time;
+    int          outcome;
+    @(negedge core_clk);
+    pulse_cfg_reset();
+    wait_until(cfg_request_time(now_ps()));
+    host_raise(write, 8'h13, $urandom);
+    host_wait(now_ps() + 60 * CfgPeriodPs, outcome, data, ack_time);
+    if (outcome != 1) fail({what, ": no reg_ack"});
+    else if (ack_time > cfg_rise_time + 12 * CfgPeriodPs)
+      fail($sformatf("%s: reg_ack %0d cfg_clk cycles after the reset ends", what,
+                     (ack_time - cfg_rise_time) / CfgPeriodPs));
+    else if (!write && data !== expected)
+      fail($sformatf("%s: read %08h, expected %08h", what, data, expected));
+  endtask
+
+  task automatic events_after_core_reset(bit write, string what);
+    logic [31:0] data;
+    longint      ack_time;
+    longint      raise_time;
+    int          length;
+    int          outcome;
+    length = 8 + $urandom_range(0, 4);
+    repeat ($urandom_range(4, 12)) @(negedge core_clk);
+    raise_time = cfg_edge_after(now_ps() + length * core_period_ps) - CfgPeriodPs / 2;
+    fork
+      pulse_core_reset(length);
+      begin
+        wait_until(raise_time);
+        host_raise(write, 8'h13, $urandom);
+        host_wait(now_ps() + 60 * CfgPeriodPs, outcome, data, ack_time);
+      end
+    join
+    if (outcome != 1) fail({what, ": no reg_ack"});
+    else if (!write && data !== 32'h0)
+      fail($sformatf("%s: read %08h, expected 0", what, data));
+  endtask
+
+  // an EVENTS write that a reset meets; kind 0 core reset, 1 cfg reset, 2 both
+  int events_trials  = 0;
+  int events_cleared = 0;
+  int events_kept    = 0;
+  int events_lost    = 0;
+
+  task automatic events_reset_trial(int kind, int offset, inout logic [31:0] counts);
+    string       what;
+    logic [31:0] data;
+    logic [31:0] read_value;
+    longint      ack_time;
+    longint      request_time;
+    longint      seen_start;
+    longint      seen_end;
+    int          outcome;
+    bit          ok;
+
+    what = $sformatf("EVENTS write under %s at offset %0d",
+                     kind == 0 ? "core reset" : kind == 1 ? "cfg reset" : "cfg and core reset", offset);
+    repeat (6) @(negedge cfg_clk);
+    repeat ($urandom_range(0, 3)) @(negedge core_clk);
+    @(negedge cfg_clk);
+    ack_log.delete();
+
+    // a negative offset drops the cfg reset pin that many cfg_clk cycles before the request
+    if (offset < 0) begin
+      fork
+        pulse_cfg_reset();
+      join_none
+      repeat (-offset) @(negedge cfg_clk);
+    end
+    host_raise(1'b1, 8'h13, $urandom);
+    request_time = now_ps();
+
+    fork
+      begin
+        if (kind == 1) begin
+          if (offset >= 0) begin
+            repeat (offset) @(negedge cfg_clk);
+            pulse_cfg_reset();
+          end
+        end
+        else begin
+          repeat (offset + 1) @(negedge core_clk);
+          if (kind == 0) pulse_core_reset(8);
+          else fork
+            pulse_core_reset(8);
+            pulse_cfg_reset();
+          join
+        end
+      end
+      begin
+        host_wait(request_time + 100 * CfgPeriodPs, outcome, data, ack_time);
+        if (outcome == 2) begin
+          // the dead request is held past the reset and then dropped, with no second write
+          wait (cfg_rst_n === 1'b1);
+          repeat ($urandom_range(0, 10)) @(negedge cfg_clk);
+          host_drop();
+          wait_until(cfg_request_time(now_ps()));
+        end
+        else if (outcome == 0) fail({what, ": write never acknowledged"});
+      end
+    join
+    wait (cfg_rst_n === 1'b1);
+    repeat (12) @(negedge cfg_clk);
+
+    if (ack_log.size() > 1)
+      fail($sformatf("%s: %0d acknowledges for one transfer", what, ack_log.size()));
+    if (outcome == 1 && ack_log.size() == 0) fail({what, ": acknowledge not seen by the port checker"});
+
+    if (kind != 1) begin
+      seen_start = cfg_edge_after(core_edge_time(core_edge_at(core_fall_time) + 4)) + 2 * CfgPeriodPs;
+      seen_end   = cfg_edge_after(core_edge_time(core_edge_at(core_rise_time) + 1)) + CfgPeriodPs;
+      foreach (ack_log[i])
+        if (ack_log[i] >= seen_start && ack_log[i] <= seen_end)
+          fail($sformatf("%s: reg_ack at edge %0d while the core was in reset", what, core_edge_at(ack_log[i])));
+    end
+    ack_log.delete();
+
+    // the core reset clears the counts, and so does a write that was served; a write lost to
+    // the cfg reset may have been served or not
+    check_read_value(8'h13, what, read_value);
+    if (kind != 1 || outcome == 1) ok = (read_value === 32'h0);
+    else ok = (read_value === 32'h0 || read_value === counts);
+    if (!ok)
+      fail($sformatf("%s: EVENTS reads %08h, expected 0%s", what, read_value,
+                     (kind == 1 && outcome != 1) ? $sformatf(" or %08h", counts) : ""));
+
+    events_trials++;
+    if (outcome == 2) events_lost++;
+    if (counts != 0 && read_value === counts) events_kept++;
+    else if (counts != 0 && read_value === 32'h0) events_cleared++;
+    counts = read_value;
+
+    // a stale repeat of the lost write would clear the counts later
+    repeat ($urandom_range(0, 8)) @(negedge cfg_clk);
+    check_read(8'h13, counts, {what, ": second read"});
+  endtask
+
+  task automatic events_reset_suite();
+    logic [31:0] status;
+    logic [31:0] counts;
+    logic [31:0] unused;
+    longint      ack_time;
+    longint      request_time;
+    int          core_cycles;
+    int          cfg_cycles;
+
+    sym_in_valid = 1'b0;
+    repeat (150) @(negedge core_clk);
+    traffic_off = 1'b1;
+
+    // the cfg reset leaves the counts alone
+    events_after_cfg_reset(1'b0, events_final, "EVENTS read after cfg reset");
+    check_read(8'h13, events_final, "second EVENTS read after cfg reset");
+    events_after_cfg_reset(1'b1, 32'h0, "EVENTS write after cfg reset");
+    check_read(8'h13, 32'h0, "EVENTS after its write following a cfg reset");
+
+    // transfer time of an undisturbed EVENTS write
+    repeat (6) @(negedge cfg_clk);
+    request_time = now_ps() + CfgPeriodPs;
+    host_access(1'b1, 8'h13, $urandom, unused, ack_time, "undisturbed EVENTS write");
+    core_cycles = int'((ack_time - request_time + core_period_ps - 1) / core_period_ps);
+    cfg_cycles  = int'((ack_time - request_time) / CfgPeriodPs);
+
+    // block lock falls to a restart without traffic
+    host_access(1'b0, 8'h10, $urandom, status, ack_time, "STATUS before the restart");
+    if ((status & 32'h0030_0007) != 32'h0030_0007)
+      fail($sformatf("STATUS %08h before the restart, expected every lock flag high", status));
+    write_register(8'h02, $urandom, "WEIGHT write with block lock high");
+    check_read(8'h13, 32'h0000_0100, "EVENTS after the restart");
+
+    // EVENTS writes met by each reset kind, the cfg reset first while the counts are not 0
+    counts = 32'h0000_0100;
+    for (int offset = -3; offset <= cfg_cycles + 2; offset++) events_reset_trial(1, offset, counts);
+    for (int offset = 0; offset <= core_cycles + 4; offset++) events_reset_trial(0, offset, counts);
+    for (int offset = 0; offset <= core_cycles + 4; offset++) events_reset_trial(2, offset, counts);
+    $display("EVENTS reset trials: %0d, write lost to the cfg reset in %0d, counts cleared in %0d and kept in %0d of those that began above 0",
+             events_trials, events_lost, events_cleared, events_kept);
+
+    // the core reset clears the counts and counts none of its own falls
+    events_after_core_reset(1'b0, "EVENTS read after core reset");
+    check_read(8'h10, 32'h0, "STATUS after core reset");
+    events_after_core_reset(1'b1, "EVENTS write after core reset");
+    check_read(8'h13, 32'h0, "EVENTS after its write following a core reset");
+    repeat (20) @(negedge core_clk);
+  endtask
+
   task automatic reset_suite();
     int core_cycles;
     int cfg_cycles;
@@ -824,15 +1063,16 @@ module painter_psa_tb;
     end
 
     load_case();
-    stim_file   = $fopen({"tests/cases/", test_name, "/stim.hex"}, "r");
-    expect_file = $fopen({"tests/cases/", test_name, "/expect.hex"}, "r");
+    stim_file   = $fopen({case_dir, "/", test_name, "/stim.hex"}, "r");
+    expect_file = $fopen({case_dir, "/", test_name, "/expect.hex"}, "r");
     if (stim_file == 0 || expect_file == 0) fail({"cannot open the vectors of ", test_name});
     if (fail_count > 0) begin
       $display("BENCH FAIL case %s not readable", test_name);
       $finish;
     end
 
-    limit_ns = real'(cycles + 2000) * period_ns + (test_name == "resets" ? 200000.0 : 0.0);
+    limit_ns = real'(cycles + 2000) * period_ns + (test_name == "resets" ? 200000.0 : 0.0) +
+               (events_suite ? 60000.0 : 0.0);
     fork
       begin
         #(limit_ns);
@@ -850,6 +1090,7 @@ module painter_psa_tb;
     run_operations();
     wait (vectors_done);
     if (test_name == "resets") reset_suite();
+    if (events_suite) events_reset_suite();
     repeat (2) @(negedge core_clk);
 
     if (window_first >= 0)

@@ -1,0 +1,56 @@
+module psa_events (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        clear,
+  input  logic [3:0]  flags,
+  input  logic        block_lock_q,
+  output logic [31:0] events_word
+);
+
+  // falling edges
+  // block_lock is delayed by the formatter's own lock register, which a copy
+  // here would duplicate.
+  logic [3:0] flags_q;
+  logic [2:0] delayed_q;
+  logic [3:0] fall;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delayed_q <= '0;
+    end else begin
+      delayed_q <= {flags[3:2], flags[0]};
+    end
+  end
+
+  assign flags_q = {delayed_q[2:1], block_lock_q, delayed_q[0]};
+  assign fall = flags_q & ~flags;
+
+  // counters
+  // A clear and a fall in the same cycle leave a count of 1, so that no fall
+  // is lost to a clear.
+  logic            count_clk;
+  logic [3:0][7:0] count_q;
+
+  psa_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(rst | clear | (|fall)),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    for (int flag = 0; flag < 4; flag++) begin
+      if (rst) begin
+        count_q[flag] <= 8'd0;
+      end else if (clear) begin
+        count_q[flag] <= {7'd0, fall[flag]};
+      end else if (fall[flag] && count_q[flag] != 8'hff) begin
+        count_q[flag] <= count_q[flag] + 8'd1;
+      end
+    end
+  end
+
+  assign events_word = count_q;
+
+endmodule
