@@ -6,6 +6,23 @@ synth = "build/flow/results/asap7/painter_psa/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/painter_psa/eco/6_final.odb"
 gds = "build/flow/results/asap7/painter_psa/eco/6_final.gds"
 
+# Release 1.2 recovers power and area on release 1.1's function. Its
+# targets are measured against release 1.1 (run 10f): setup is kept at
+# release 1.0's +9.8 ps, power at 42.0 mW against 43.31 mW (28.1 mW of it
+# in the memories, so about 8% of the rest), and cell area at 5,400 um2
+# against 5,569.6 um2.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0098
+
+[[goal]]
+figure = "power_mw"
+max = 42.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5400.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
