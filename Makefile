@@ -60,6 +60,8 @@ check-placed: place
 check-own: place
 	! python3 scripts/check_floorplan.py $(PLACED) --perturb rotate-score > build/flow/perturb_rotate.log
 	! python3 scripts/check_floorplan.py $(PLACED) --perturb move-pin > build/flow/perturb_pin.log
+	! python3 scripts/check_floorplan.py $(PLACED) --perturb bare-scan-in > build/flow/perturb_scan_in.log
+	grep -q '^FAIL chain 3: scan_in\[3\] reaches its first flop through a buffer' build/flow/perturb_scan_in.log
 	! PSA_ODB=$(PLACED) PSA_PERTURB=slvt openroad -no_init -no_splash -exit scripts/check_placed.tcl > build/flow/perturb_slvt.log
 	! python3 scripts/check_slice_sites.py $(PLACED) --sites build/flow/floorplan/slice_sites.tsv --move 60 > build/flow/perturb_slices.log
 

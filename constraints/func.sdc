@@ -19,6 +19,9 @@ if {!$scan_free} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# fanout
+set_max_fanout 32 [current_design]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -432,3 +432,76 @@ database.
      - ORFS is called with -j1; scan-shift and own-routed depend on the ECO
        stage.
      - ``make signoff`` from an empty build folder
+
+Review of the release 1.2 recovery plan
+---------------------------------------
+
+The recovery plan (specification, Release 1.2 recovery) was reviewed by
+reading only, before the first recovery run, against the specification and
+the targets of release 1.2. Delays were recomputed from the ASAP7 LVT tables
+at SS and FF. The fixes below are in the specification and the flow. The
+trials at the clock tree stage are in runs/r12_recovery_trials.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One size step barely moves a gate at these loads: ICGx4 to ICGx5 at
+       11.6 fF changes 41.1 ps to 41.0 ps at SS, while a step down adds up
+       to 6 ps. Groups of 16 on an ICGx4 arrive 12.6 ps after groups of 4 on
+       an ICGx2, so sizing by step alone leaves at least 41.5 ps of spread
+       on estimates.
+     - high
+     - Gates are split into groups of nearly equal count, and the drive
+       follows the count (ICGx1 up to 5 registers, ICGx2 up to 10, ICGx4
+       above), so that every gate takes about the same delay. The balance
+       step only sizes early branches down, at most twice.
+     - trials 12c to 12f at the clock tree stage (spread and gated against
+       ungated means); own script clock_insertion.tcl on the routed block
+   * - P2
+     - The balance estimate keeps clock wires on M5, and run 08's routed
+       spread (56.8 ps) came out 19.8 ps over its estimate (37.0 ps), most
+       of it on lower-metal leaf wires.
+     - high
+     - The gates now drive their registers directly within 40 um, so the
+       lower-metal share of each arrival is one leaf net. The routed spread
+       is compared with the estimate on every run and the difference is
+       recorded.
+     - own script clock_insertion.tcl on the placed and routed block of
+       run 13
+   * - P3
+     - About 1,370 of release 1.1's hold buffers sit on sym_in (no minimum
+       input delay) and about 300 at the memories, which the chain order
+       does not reach, so at about two buffers a miss the count stays
+       near 1,550. HB1xp67 gives no more delay than a BUFx2.
+     - high
+     - Hold repair takes the HB delay cells. The resizer chose HB4xp67 for
+       every miss in the trials (one cell a miss, 28 to 40 ps at FF), which
+       brought the clock tree stage from 2,097 buffers to 698 or fewer
+       without moving the IN row off the mean.
+     - own script hold_causes.tcl on the clock tree stage and on the final
+       netlist
+   * - P4
+     - A link inside a 6 ps band has about -2.5 ps of hold slack at FF after
+       the flow's 10 ps margin and 8 ps of uncertainty, so such links still
+       take a buffer.
+     - medium
+     - Accepted: such a link takes one HB4xp67. The count of scan-link hold
+       cells is reported by hold_causes.tcl.
+     - own script hold_causes.tcl
+   * - P5
+     - Run 08's incremental routes stopped on DRT-1231 at a pin far from any
+       new cell, and run 10f's route of 1,927 nets took 3,077 s at 14
+       threads against 1,860 s for the full route, since each pass sweeps the
+       whole die.
+     - high
+     - The closure stage names the nets of a DRT-1231 stop from the router's
+       messages, destroys their wires and routes once more, and reports its
+       changed and crossing nets and its route time.
+     - closure stage of run 13

@@ -584,71 +584,81 @@ cfg_clk pins.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit c3181f3, the last commit that changes rtl/.
-CANDIDATES is 8. Synthesis gives 35,907 cells (4,766 flops, 118 clock gates
-and 5 memories), with 4,685.7 um2 of cells and 1,825.8 um2 of memories, which
-fill 52% of the frozen core of 227.34 x 55.08 um (die 229.5 x 57.24 um,
-4.01:1). A later change of the RTL needs a reason from a report, a review or
-a failing test, given in its commit.
+The RTL is frozen at commit 36ef7d8, which carries release 1.1's signed-off
+change, the EVENTS register, into the source. It was first frozen at c3181f3
+(release 1.0), and release 1.1 added EVENTS as a post-route functional ECO of
+release 1.0's database (commit 7c187af). CANDIDATES is 8. Synthesis gives
+36,114 cells (4,801 flops, 119 clock gates and 5 memories), with 4,724.8 um2
+of cells and 1,788.0 um2 of memories, in the frozen core of 227.34 x 55.08 um
+(die 229.5 x 57.24 um, 4.01:1), whose 52% starting utilization was set at
+the first freeze. A later change of the RTL needs a reason from a report, a
+review or a failing test, given in its commit.
 
-Release 1.1 ECO
-~~~~~~~~~~~~~~~
+Release 1.2 recovery
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds the EVENTS register (Painter-PSA interface, Event counters)
-to the release 1.0 database by a functional ECO, so that the block keeps its
-pins, outline and cell places. The frozen RTL, scripts and database stay as
-they are, and the change is a patch in eco/events/ that is applied to a copy
-of the project.
+Release 1.2 has release 1.1's function, ports, pins and outline, with the
+EVENTS register in the RTL (RTL freeze below). It recovers power and area
+that the clock tree, hold repair and the closure stage of releases 1.0 and
+1.1 left behind, each at its cause. Its targets are goals of the sign-off
+configuration: setup slack of at least 9.8 ps at SS (release 1.0's), power
+of at most 42.0 mW on the workload (release 1.1: 43.31 mW, of which 28.1 mW
+is in the memories) and cell area of at most 5,400 um2 (release 1.1:
+5,569.6 um2). The project's own scripts hold the final netlist to at most
+1,150 hold buffers and the routed core_clk insertion spread at SS to at most
+40 ps, within 10 ps of the balance estimate.
 
-The counters live in psa_events inside psa_regs. Three flag registers delay
-frame_lock, resolved_x and resolved_y by one edge, and the formatter's own
-lock register serves as the delayed block_lock, which flat synthesis would
-otherwise merge with a copy. The 32 counter flops sit behind one clock gate
-that opens on a reset, a clear or any fall. The read path is changed at the D
-pins of the 32 first-stage registers of word 0, which read 0 at address 0x13
-in release 1.0, so each takes D = D(1.0) | (address = 0x13 and count bit).
+Clock structure. In release 1.0 each of the 118 clock gates (ICGx1) fed a
+subtree of its own, with two to four buffer levels below the gate, and the
+tree builder put 1,104 buffers into core_clk. The gated registers arrived
+later than the ungated ones, and the balance step delayed the early branches
+with BUFx4 cells up to the 90th percentile. In release 1.2 the clock gates
+are the leaves. After global placement the registers of each gate are split
+by place into the fewest groups of nearly equal count that hold at most 16
+registers, the size of a register leaf cluster, and span at most 40 um
+(width and height added). A group keeps three registers or more unless it
+would span more than 80 um. Each group gets a copy of the gate (same clock,
+enable and test enable) at its centre, whose drive follows its load at
+0.7 fF a register and 0.18 fF a micron of span: an ICGx1 up to 4 fF, an
+ICGx2 up to 8 fF, an ICGx3 up to 12 fF and an ICGx4 above, so that every
+gate takes about 35 to 40 ps at SS. The tree is built from the clock ports
+only, so no buffer goes below a gate, and the gates are clustered eight to
+a buffer within 20 um. A gated register and an ungated one then both sit
+one cell below the tree's last level. The balance step sizes a gate or a
+leaf buffer one step down where its registers arrive more than 4 ps before
+the mean, at most twice, and adds no delay buffer, since one step up gains
+less than 1 ps at these loads. The memories keep their own leaves.
 
-The ECO is made in these steps, each a stage of make:
+Hold. A scan link that is launched by a later leaf and captured by an
+earlier one needs no hold buffer. Once the tree is built, each chain keeps
+its flops and is stitched again leaf by leaf, the leaves in falling order
+of mean arrival, in bands of 6 ps taken nearest first. Only a link inside a
+band can be captured later than it is launched, by at most 6 ps, which a
+flop's clock-to-output covers. The remaining misses are repaired with the
+HB delay cells free (one HB1xp67 adds about 10 ps at FF, two or three
+buffers' worth).
 
-1. The patched copy is synthesized with the released configuration.
-2. Every register of the two netlists is cut, and each D input is proved
-   equal or not by Yosys. The stage fails unless exactly the 35 flops and the
-   clock gate of the counters are added, the 32 read registers changed and
-   none removed.
-3. The added registers' fan-in is copied from the patched netlist up to
-   registers that release 1.0 has, and the read rule is synthesized with the
-   same cells, which gives 251 cells.
-4. On the released database the fillers are removed, the new flops are built
-   as scan flops, and every cell is placed at the mean place of the cells it
-   connects to and legalized with all start cells locked. Each start net with
-   new loads reaches them through one buffer, placed a fifth of the way from
-   the net's driver towards those loads, so that the start net gains little
-   wire. The three flag flops and the clock gate hang on the nearest
-   ungated core_clk leaf; a gate one level up slowed the branch that
-   launches the block's worst setup path. Behind the gate the 32 counters are
-   split by place into clusters of at most 12, each on a BUFx4 of its own, as
-   the tree builder's leaves are.
-5. The 35 scan flops form one segment in the core_clk chain link nearest to
-   them, never after a synchronizer's first stage, and take SE from the
-   nearest scan_en leaf. The three flag flops come first and the 32 gated
-   counters last, so that only one link runs from an early clock into the
-   counters, which are clocked about 90 ps later; that link has three
-   buffers of delay.
-6. Slew, capacitance and hold are repaired on estimates; setup repair, where
-   needed, runs with every start cell held at its size. The gated counters'
-   clock runs about 160 ps behind the other registers once routed, and the
-   estimates see too little of it, so their hold is repaired against 40 ps
-   more clock uncertainty at their clock pins (48 ps in all), which is taken
-   off again before the constraints are written. The changed nets,
-   and the untouched nets whose M1 or M2 route guides cross a new cell, are
-   routed again from an incremental global route. A pin that loses its access
-   point (DRT-1231) has its net's wires destroyed and the route repeated, at
-   most three times.
-7. The routed block is filled and written, and only then extracted by
-   OpenRCX for the stage's timing report, since extraction rewrites every
-   wire that it reads and drops the router's patch shapes (review case E13).
-   A hold round in a session of its own extracts the filled block
-   again and reports any hold miss; its repair (buffers, then a route of
-   their nets) is off, since its route stopped with signal 11 on wires that
-   the extraction had rewritten. The report
-   and the GDS are then written.
+Power recovery. After setup repair at the clock tree stage, paths with more
+than 40 ps of setup slack at SS are downsized and moved from SLVT to LVT.
+Release 1.0 lost about 25 ps of setup slack between the clock tree stage's
+estimate and sign-off, and the release keeps 9.8 ps, which sets the 40 ps.
+The SLVT share stays under its cap of 28%.
+
+Fanout. Both modes set a maximum fanout of 32, so that sign-off judges every
+net. It is twice a register leaf cluster and leaves 8 pins over a scan_en
+leaf (24 pins), the largest planned fanout. Nets above it are buffered by
+repair_design from placement on. In release 1.1 the largest nets were 84
+loads on placement repair buffers of the level bus.
+
+Scan inputs. The stitch places a BUFx2 beside each scan_in pin and starts the
+chain from it, so no flop hangs on a port.
+
+Closure stage. The stage extracts the routed block in a session of its own,
+repairs against those parasitics, legalizes only new and resized cells, and
+routes again only the nets whose pins changed and the untouched nets whose
+M1 or M2 guides cross a new or resized cell. It reports both counts and its
+route time, against release 1.0's full route of 31 minutes at 14 threads.
+The filled block is written first and extracted for the stage's report in
+a session of its own, since extraction rewrites the wires that it reads
+(review case E13).
+

@@ -1,15 +1,17 @@
 # gated and ungated branches of core_clk
 # Arrivals are in the SDC's unit, ps.
-# The tree builder balances the clock gates' subtrees against the ungated
-# leaves only coarsely. In run 06 the registers' arrivals spread over about
-# 80 ps, and nearly all of the flow's 4,500 hold buffers sat on scan links
-# between neighbouring flops of different branches. Each branch (a clock gate,
-# or a leaf buffer of the ungated tree or of a memory) whose sinks arrive early
-# gets delay buffers at its input, up to the arrival that most sinks have.
-# The memories are left early: their inputs need about 50 ps of hold.
+# The clock gates drive their registers directly (clock_gates.tcl), so a
+# gated register and an ungated one both sit one cell below the tree. What
+# is left between them is the leaf cell's own delay, which follows its load.
+# Each branch (a clock gate, or a leaf buffer of the ungated tree) whose
+# registers arrive more than 4 ps before the mean is sized one step down, up
+# at most twice, and no delay buffer is added. A late branch is left as it
+# is, since a larger gate or buffer at these loads gains less than 1 ps. The
+# memories keep their own leaves.
 set block [ord::get_db_block]
-set ::balance_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set ::balance_target_percentile 0.9
+set ::balance_tolerance 4.0
+set ::balance_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set ::balance_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
@@ -73,31 +75,9 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc delay_branch {branch_name count} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $branch_name]
-  set input [$inst findITerm [expr {[string match "ICG*" [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-  lassign [$inst getLocation] x y
-  for {set step 0} {$step < $count} {incr step} {
-    set feed [$input getNet]
-    set index [incr ::balance_buffer_count]
-    set net [odb::dbNet_create $block "clock_balance_$index"]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $::balance_delay_master "clock_balance_buffer_$index"]
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-}
-
 proc arrival_summary {arrivals} {
   set all [lsort -real [concat {*}[dict values $arrivals]]]
-  set count [llength $all]
-  set target [lindex $all [expr {int($::balance_target_percentile * ($count - 1))}]]
-  return [list $count [lindex $all 0] [mean $all] [lindex $all end] $target]
+  return [list [llength $all] [lindex $all 0] [mean $all] [lindex $all end]]
 }
 
 # leaf buffers among their sinks
@@ -143,40 +123,38 @@ foreach net [$block getNets] {
 utl::info FLW 963 "clock balance: $moved_leaves leaf buffers moved among their sinks"
 detailed_placement
 
-set ::balance_buffer_count 0
+# one size step down for each early branch
+proc resize_branch {branch_name step} {
+  set inst [[ord::get_db_block] findInst $branch_name]
+  set master [[$inst getMaster] getName]
+  foreach sizes [list $::balance_gate_sizes $::balance_buffer_sizes] {
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0} continue
+    set index [expr {$index + $step}]
+    if {$index < 0 || $index >= [llength $sizes]} {
+      return 0
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+    return 1
+  }
+  return 0
+}
+
 estimate_parasitics -placement
 set arrivals [branch_arrivals]
-lassign [arrival_summary $arrivals] count earliest average latest target
-utl::info FLW 960 "clock balance: [dict size $arrivals] branches, $count sinks, arrival [format {%.1f %.1f %.1f} $earliest $average $latest] ps, target [format %.1f $target] ps"
-
-# one delay buffer on an early branch gives the step that sizes the rest
-set unit 0.0
-dict for {branch values} $arrivals {
-  if {![string match "memory_clock_buffer_*" $branch] && $target - [mean $values] > 20.0} {
-    set before [mean $values]
-    delay_branch $branch 1
-    estimate_parasitics -placement
-    set arrivals [branch_arrivals]
-    set unit [expr {[mean [dict get $arrivals $branch]] - $before}]
-    break
+lassign [arrival_summary $arrivals] count earliest average latest
+utl::info FLW 960 "clock balance: [dict size $arrivals] branches, $count sinks, arrival [format {%.1f %.1f %.1f} $earliest $average $latest] ps"
+for {set round 0} {$round < 2} {incr round} {
+  set resized 0
+  dict for {branch values} $arrivals {
+    if {[string match "memory_clock_buffer_*" $branch]} continue
+    if {[mean $values] - $average >= -$::balance_tolerance} continue
+    incr resized [resize_branch $branch -1]
   }
-}
-if {$unit > 0.0} {
-  utl::info FLW 961 "clock balance: one [$::balance_delay_master getName] adds [format %.1f $unit] ps"
-  for {set round 0} {$round < 3} {incr round} {
-    set added 0
-    dict for {branch values} $arrivals {
-      if {[string match "memory_clock_buffer_*" $branch]} continue
-      set count [expr {int(floor(($target - [mean $values]) / $unit + 0.5))}]
-      if {$count <= 0} continue
-      delay_branch $branch $count
-      incr added $count
-    }
-    estimate_parasitics -placement
-    set arrivals [branch_arrivals]
-    lassign [arrival_summary $arrivals] count earliest average latest
-    utl::info FLW 962 "clock balance: round $round added $added buffers, arrival [format {%.1f %.1f %.1f} $earliest $average $latest] ps"
-    if {$added == 0} break
-  }
+  estimate_parasitics -placement
+  set arrivals [branch_arrivals]
+  lassign [arrival_summary $arrivals] count earliest average latest
+  utl::info FLW 962 "clock balance: round $round resized $resized branches, arrival [format {%.1f %.1f %.1f} $earliest $average $latest] ps"
+  if {$resized == 0} break
 }
 detailed_placement

@@ -45,7 +45,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
 export PLACE_DENSITY = 0.62
 # The improvement pass after legalization finds overlaps that the legalizer
@@ -61,10 +61,14 @@ export SETUP_SLACK_MARGIN = 0
 # clock tree
 # LVT buffers on an H-tree from the middle of the strip
 # Leaf clusters of at most 16 registers within 20 um keep the leaf wires alike,
-# which the port registers' skew limit needs.
+# which the port registers' skew limit needs. The clock gates are leaves of
+# their own (clock_gates.tcl), clustered 8 to a buffer within 20 um, and the
+# tree is built only from the clock ports, so no buffer goes below a gate.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
-  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -macro_clustering_size 8 -macro_clustering_max_diameter 20 \
+  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -clk_nets {core_clk cfg_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

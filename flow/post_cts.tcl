@@ -93,7 +93,16 @@ set ::clock_tree_built 1
 read_sdc $::env(PSA_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# setup, power recovery, then hold
+# Paths with more than 40 ps of setup slack at SS on placement estimates are
+# downsized and moved from SLVT to LVT, so that the 20 to 30 ps that global
+# routing and extraction take still leave the release margin of 9.8 ps.
+# Hold comes last, with the delay cells free, since one HB cell does what
+# two or three buffers did.
+repair_timing_helper -setup
+repair_timing -recover_power 100 -setup_margin 40 -verbose
+unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_L]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

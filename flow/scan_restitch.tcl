@@ -1,11 +1,46 @@
-# scan chains in clock leaf order
+# scan chains in clock leaf order, latest leaf first
 # The chains were stitched after global placement, before the tree existed,
 # so neighbouring flops often sat on different leaves and their links needed
 # hold buffers (about 4,500 in run 06). Each chain keeps its flops and its
 # ports, and is stitched again leaf by leaf: flops that share a leaf net follow
-# one another, so only the step from one leaf to the next sees skew.
+# one another. The leaves follow in falling order of clock arrival, in bands
+# of 6 ps taken nearest first, so a link from one leaf to the next is launched
+# by the later clock and captured by the earlier one, or by one at most a
+# band later, and needs no hold buffer.
 source $::env(FLOW_DIR)/scan_common.tcl
 set block [ord::get_db_block]
+set arrival_band 6.0
+estimate_parasitics -placement
+
+proc leaf_arrival {insts} {
+  set values {}
+  foreach inst $insts {
+    set arrival [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "NaN"} {
+      lappend values $arrival
+    }
+  }
+  if {![llength $values]} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc nearest {items here} {
+  set best 0
+  set best_distance 1e18
+  set index 0
+  foreach item $items {
+    lassign [lindex $item 0] x y
+    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
 
 proc is_scan_flop {inst} {
   return [string match "SDFH*" [[$inst getMaster] getName]]
@@ -75,8 +110,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach inst $members {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set band [ord::microns_to_dbu 11.0]
-  set keyed {}
+  set bands {}
   dict for {leaf insts} $groups {
     set x 0
     set y 0
@@ -85,31 +119,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr x $inst_x
       incr y $inst_y
     }
-    set x [expr {$x / [llength $insts]}]
-    set row [expr {$y / [llength $insts] / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
+    set location [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+    dict lappend bands [expr {int(floor([leaf_arrival $insts] / $arrival_band))}] [list $location $leaf]
   }
   set order {}
   set here [centre [lindex $members 0]]
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    set left [dict get $groups [lindex $entry 2]]
-    while {[llength $left]} {
-      set best 0
-      set best_distance 1e18
-      set index 0
-      foreach inst $left {
-        lassign [centre $inst] x y
-        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
+  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+    set leaves [dict get $bands $band]
+    while {[llength $leaves]} {
+      set pick [nearest $leaves $here]
+      set left [lmap inst [dict get $groups [lindex [lindex $leaves $pick] 1]] {list [centre $inst] $inst}]
+      set leaves [lreplace $leaves $pick $pick]
+      while {[llength $left]} {
+        set best [nearest $left $here]
+        set inst [lindex [lindex $left $best] 1]
+        lappend order $inst
+        set here [centre $inst]
+        set left [lreplace $left $best $best]
       }
-      set inst [lindex $left $best]
-      lappend order $inst
-      set here [centre $inst]
-      set left [lreplace $left $best $best]
     }
   }
   set order [keep_synchronizers $order]

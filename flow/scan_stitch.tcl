@@ -92,8 +92,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   while {[first_stage [lindex $order [incr last -1]]]} {}
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
+  # Each scan input gets a buffer of its own beside its pin, so that no flop
+  # hangs on the port, which ports buffered before the stitch would allow.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
+  set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm A] connect [$scan_in getNet]
+  [$in_buffer findITerm Y] connect $previous
+  set pin [$scan_in getBBox]
+  set core [$block getCoreArea]
+  $in_buffer setLocation [expr {[$core xMin] + [ord::microns_to_dbu 1.0]}] \
+    [expr {[$core yMin] + ([$pin yMin] - [$core yMin]) / [ord::microns_to_dbu 0.27] * [ord::microns_to_dbu 0.27]}]
+  $in_buffer setPlacementStatus PLACED
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]

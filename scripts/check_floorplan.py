@@ -147,6 +147,12 @@ def perturb(design, kind):
     elif kind == "move-pin":
         layer, x, y, supply = design.pins["sym_in_data[0]"]
         design.pins["sym_in_data[0]"] = (layer, x, design.die[1], supply)
+    elif kind == "bare-scan-in":
+        port = next(name for name, terms in design.nets.items() if ("PIN", "scan_in[3]") in terms)
+        buffered = next(design.nets[name] for name, terms in design.nets.items()
+                        if name != port and any(pin == "Y" and owner.startswith("scan_in_buffer") for owner, pin in terms)
+                        and any(pin == "SI" for owner, pin in terms))
+        design.nets[port].extend(term for term in buffered if term[1] == "SI")
 
 
 class Report:
@@ -171,7 +177,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="placed .def or .odb")
     parser.add_argument("--build", type=Path, default=PROJECT / "build" / "flow")
-    parser.add_argument("--perturb", choices=["rotate-score", "move-pin"],
+    parser.add_argument("--perturb", choices=["rotate-score", "move-pin", "bare-scan-in"],
                         help="break a copy of the design first, to see the check fail")
     args = parser.parse_args()
 
@@ -357,6 +363,8 @@ def main():
     chained = 0
     for chain in range(CHAINS):
         net = next((n for n, t in design.nets.items() if ("PIN", f"scan_in[{chain}]") in t), None)
+        bare = [owner for owner, pin in pins_of_net.get(net, []) if pin == "SI"]
+        report.check(net is not None and not bare, f"chain {chain}: scan_in[{chain}] reaches its first flop through a buffer")
         order = []
         ends = False
         while net is not None and len(order) <= len(flops):

@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/clock_gates.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -16,7 +16,19 @@ with OpenROAD-flow-scripts as one level, `painter_psa`, with five SRAMs.
 1.0's picture is runs/routed.png.*
 
 **Status: release 1.1 (commit 7c187af) and release 1.0 (commit b67bab5) are
-both signed off and released.**
+both signed off and released. Main carries release 1.1's EVENTS register in
+its RTL (frozen again at 36ef7d8) and works toward release 1.2, a power and
+area recovery on the same function, ports, pins and outline; release 1.2 is
+open and not signed off. The tables below are those of releases 1.0 and
+1.1.**
+
+Each earlier release is rebuilt at its own commit, from an empty build
+folder, with `FLOW_HOME` naming the flow folder:
+
+| Release | Commit | Build | Sign-off at the release bars |
+|---|---|---|---|
+| 1.0 | b67bab5 | `git checkout b67bab5 && make signoff` | `signoff run signoff/painter_psa.toml --release` |
+| 1.1 | 7c187af | `git checkout 7c187af && make signoff` (release 1.0's flow, then the ECO of eco/events on its database) | `signoff run signoff/painter_psa_events.toml --release` |
 
 **Release 1.1: commit 7c187af.** Release 1.1 adds the EVENTS register as a
 post-route functional ECO of the release 1.0 database (eco/events/, `make
