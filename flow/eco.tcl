@@ -2,18 +2,22 @@ source $::env(PLATFORM_TCL)
 
 set routed $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base/5_route.odb
 
+proc child_session {threads script} {
+  exec [info nameofexecutable] -no_init -no_splash -threads $threads << $script >@ stdout 2>@ stderr
+}
+
 # routed parasitics
 # extract_parasitics rewrites the wires it reads and drops the router's patch
-# shapes, so the routed database is extracted in a session of its own and this
-# one keeps its wires as routed.
+# shapes, so every extraction and the route run in sessions of their own, and
+# this one never holds the wires that it writes.
 set routed_spef $::env(OBJECTS_DIR)/5_route.spef
 file delete $routed_spef
-exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) << "
+child_session $::env(NUM_CORES) "
   read_db $routed
   define_process_corner -ext_model_index 0 routed
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $routed_spef
-" >@ stdout 2>@ stderr
+"
 if {![file exists $routed_spef]} {
   utl::error FLW 990 "eco: no parasitics extracted from $routed"
 }
@@ -117,12 +121,13 @@ set before [timing_figures]
 report_figures before $before
 set length_before [wire_length]
 set pins_before [net_pins]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
 
 remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 global_route -start_incremental
 
 # a buffer at every switching port
@@ -210,9 +215,9 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![dict exists $masters_before $name]} {
+  if {![dict exists $cells_before $name]} {
     dict incr added $master
-  } elseif {[dict get $masters_before $name] ne $master} {
+  } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -227,6 +232,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# new, moved and resized cells
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend placed $inst
+  }
+}
+
 # nets whose pins changed or moved
 set changed {}
 set pins_after [net_pins]
@@ -236,45 +251,184 @@ foreach net [signal_nets] {
     lappend changed $name
   }
 }
-utl::info FLW 994 "eco: [llength $changed] nets with changed pins"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# The router's incremental passes skip every routed net but still sweep the
-# whole die, each at the cost of a full pass, and in the third of them pins
-# lost their access points (DRT-1231), with 4 new cells as with 180. Every wire is therefore
-# destroyed, and the block is routed again from its guides: the changed nets'
-# from the incremental global route, the others' from the route stage.
-set rerouted 0
-foreach net [signal_nets] {
-  set wire [$net getWire]
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
+utl::info FLW 994 "eco: [llength $changed] changed nets, their wires destroyed"
 
-# The router's result depends on its thread count, which is therefore fixed.
-set_thread_count 14
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-set_thread_count $::env(NUM_CORES)
+# untouched nets over the placed cells
+# A placed cell takes sites that fillers held, under M1 and M2 wires of nets
+# that do not reach it. Those nets are found by their route guides and routed
+# again, because their old wires would short the cell's pins.
+set margin [ord::microns_to_dbu 0.1]
+set tile [ord::microns_to_dbu 2.0]
+set tiles {}
+foreach inst $placed {
+  set box [$inst getBBox]
+  set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $cell x0 y0 x1 y1
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend tiles $tx,$ty $cell
+    }
+  }
+}
+set changed_set {}
+foreach name $changed {
+  dict set changed_set $name 1
+}
+set crossing {}
+foreach net [signal_nets] {
+  if {[dict exists $changed_set [$net getName]] || [$net getWire] eq "NULL"} continue
+  set hit 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {M1 M2}} continue
+    set box [$guide getBox]
+    set gx0 [$box xMin]
+    set gy0 [$box yMin]
+    set gx1 [$box xMax]
+    set gy1 [$box yMax]
+    for {set tx [expr {$gx0 / $tile}]} {$tx <= $gx1 / $tile && !$hit} {incr tx} {
+      for {set ty [expr {$gy0 / $tile}]} {$ty <= $gy1 / $tile && !$hit} {incr ty} {
+        if {![dict exists $tiles $tx,$ty]} continue
+        foreach cell [dict get $tiles $tx,$ty] {
+          lassign $cell x0 y0 x1 y1
+          if {$gx0 < $x1 && $gx1 > $x0 && $gy0 < $y1 && $gy1 > $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} break
+  }
+  if {$hit} {
+    odb::dbWire_destroy [$net getWire]
+    lappend crossing [$net getName]
+  }
+}
+utl::info FLW 995 "eco: [llength $crossing] crossing nets, untouched but with M1 or M2 guides over [llength $placed] new, moved or resized cells, their wires destroyed"
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-set length_after [wire_length]
-set violations [drt::detailed_route_num_drvs]
+
+# detailed route and fill
+# The route runs in a session of its own on the database written here, so a
+# failed attempt leaves this session's wires as they were. A pin without an
+# access point (DRT-1231) stops the router; its net's wires are then destroyed
+# as well and the route is repeated once.
+if {[info exists ::env(PSA_ROUTE_THREADS)] && $::env(PSA_ROUTE_THREADS) ne ""} {
+  set route_threads $::env(PSA_ROUTE_THREADS)
+} else {
+  set route_threads $::env(NUM_CORES)
+}
+utl::info FLW 985 "eco: detailed route on $route_threads threads"
+set eco_odb $::env(OBJECTS_DIR)/6_0_eco.odb
+set route_log $::env(OBJECTS_DIR)/6_0_eco_route.log
+set route_result $::env(OBJECTS_DIR)/6_0_eco_route.txt
+set route_script [join [list \
+  [list set eco_odb $eco_odb] \
+  [list set route_log $route_log] \
+  [list set route_result $route_result] \
+  [list proc wire_length {} [info body wire_length]]] \n]
+append route_script {
+  read_db $eco_odb
+  set start [clock milliseconds]
+  set failed [catch {tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]}]
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  if {!$failed} {
+    set violations [drt::detailed_route_num_drvs]
+    set length [wire_length]
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  }
+  set result [open $route_result w]
+  puts $result "seconds $seconds"
+  puts $result "failed $failed"
+  if {!$failed} {
+    puts $result "violations $violations"
+    puts $result "length $length"
+  }
+  close $result
+}
+
+set access {}
+set full_route 0
+set route_seconds 0.0
+for {set attempt 1} {1} {incr attempt} {
+  write_db $eco_odb
+  file delete $route_result $route_log $::env(RESULTS_DIR)/6_1_fill.odb
+  catch {child_session $route_threads $route_script}
+  if {![file exists $route_result]} {
+    utl::error FLW 984 "eco: detailed route attempt $attempt ended without a result"
+  }
+  set channel [open $route_result]
+  set result [read $channel]
+  close $channel
+  set route_seconds [expr {$route_seconds + [dict get $result seconds]}]
+  utl::info FLW 987 [format "eco: detailed route attempt %d took %.0f s" $attempt [dict get $result seconds]]
+  if {![dict get $result failed]} break
+
+  set channel [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt == 1 && [llength $pins]} {
+    # every net of the instance whose pin lost its access is routed again
+    foreach {line inst_name term_name} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 984 "eco: detailed route attempt $attempt failed on $inst_name/$term_name, which names no cell"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend access [$net getName]
+      }
+      utl::warn FLW 986 "eco: $inst_name/$term_name has no access point (DRT-1231), the wires of its cell's nets are destroyed and the route repeated"
+    }
+  } elseif {$attempt <= 2} {
+    # A second stop, or one without a named pin, ends the incremental route:
+    # every wire is destroyed and the block is routed again from its guides,
+    # as release 1.0's stage did.
+    set access {}
+    foreach net [signal_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend access [$net getName]
+      }
+    }
+    set full_route 1
+    utl::warn FLW 986 "eco: detailed route attempt $attempt failed, every wire is destroyed and the block routed again"
+  } else {
+    utl::error FLW 984 "eco: detailed route attempt $attempt failed, see $route_log"
+  }
+}
+set violations [dict get $result violations]
+set length_after [dict get $result length]
+set rerouted [llength [lsort -unique [concat $changed $crossing $access]]]
 
 # timing on the routed result
-# The database is written first, since extraction drops the router's patches.
-define_process_corner -ext_model_index 0 eco
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set eco_spef $::env(OBJECTS_DIR)/6_1_fill.spef
-write_spef $eco_spef
+file delete $eco_spef
+child_session $::env(NUM_CORES) "
+  read_db $::env(RESULTS_DIR)/6_1_fill.odb
+  define_process_corner -ext_model_index 0 eco
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_spef
+"
+if {![file exists $eco_spef]} {
+  utl::error FLW 990 "eco: no parasitics extracted from 6_1_fill.odb"
+}
 foreach corner [dict keys $libraries] {
   read_spef -corner $corner $eco_spef
 }
@@ -285,10 +439,21 @@ utl::info FLW 996 "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, 
 dict for {master count} [lsort -stride 2 $added] {
   utl::info FLW 996 [format "eco:   %-24s %4d" $master $count]
 }
-utl::info FLW 997 "eco: $resized cells resized, [llength $changed] nets changed, $rerouted wires routed again"
+utl::info FLW 997 [format "eco: %d cells resized, %d changed nets, %d crossing nets, %d rerouted nets, full route %d, detailed route %.0f s on %d threads, %d violations" \
+  $resized [llength $changed] [llength $crossing] $rerouted $full_route $route_seconds $route_threads $violations]
 utl::info FLW 998 [format "eco: wire length %.0f um before, %.0f um after" $length_before $length_after]
 report_figures before $before
 report_figures after $after
+
+set report [open $::env(REPORTS_DIR)/eco_route.txt w]
+puts $report "changed_nets [llength $changed]"
+puts $report "crossing_nets [llength $crossing]"
+puts $report "rerouted_nets $rerouted"
+puts $report [format "route_seconds %.0f" $route_seconds]
+puts $report "route_threads $route_threads"
+puts $report "violations $violations"
+puts $report "full_route $full_route"
+close $report
 
 # The stage fails on routing violations. A timing miss is left to sign-off,
 # which judges it, and is only reported here.
