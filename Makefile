@@ -136,7 +136,7 @@ HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_handoff.py --hand
 # The views go to build/handoff and are read back by the hand-off check.
 .PHONY: handoff handoff-views handoff-check handoff-bad
 handoff: eco
-	$(MAKE) handoff-views handoff-check
+	$(MAKE) handoff-views handoff-check lef-compare
 
 handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
@@ -149,6 +149,14 @@ handoff-views:
 
 handoff-check:
 	$(HANDOFF_CHECK) | tee $(HANDOFF)/work/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# Release 1.2's pins, their order and the outline against release 1.1's
+# table (tests/cases/release11_pins.tsv, written by scripts/lef_pins.py from
+# release 1.1's LEF abstract); a copy with two pins swapped must fail.
+.PHONY: lef-compare
+lef-compare:
+	$(PYTHON) scripts/lef_pins.py $(HANDOFF)/painter_psa.lef --against tests/cases/release11_pins.tsv | tee $(HANDOFF)/work/lef_compare.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/lef_pins.py $(HANDOFF)/painter_psa.lef --against tests/cases/release11_pins.tsv --break-pins > $(HANDOFF)/work/lef_compare_bad.log; test $$? -eq 1
 
 # Each broken copy must fail on its view (status 1), not on a setup error (status 2).
 handoff-bad:

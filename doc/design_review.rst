@@ -462,7 +462,7 @@ trials at the clock tree stage are in runs/r12_recovery_trials.rst.
        follows the count (ICGx1 up to 5 registers, ICGx2 up to 10, ICGx4
        above), so that every gate takes about the same delay. The balance
        step only sizes early branches down, at most twice.
-     - trials 12c to 12f at the clock tree stage (spread and gated against
+     - trials 12a to 12g at the clock tree stage (spread and gated against
        ungated means); own script clock_insertion.tcl on the routed block
    * - P2
      - The balance estimate keeps clock wires on M5, and run 08's routed
