@@ -110,9 +110,13 @@ check-own-routed: eco
 	! PSA_ODB=$(ROUTED) PSA_PERTURB=slvt openroad -no_init -no_splash -exit scripts/check_placed.tcl > build/flow/perturb_slvt_routed.log
 	! PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_LIMIT_PS=1 $(CLOCK_INSERTION) > build/flow/perturb_clock_insertion.log
 	grep -q '^FAIL register spread' build/flow/perturb_clock_insertion.log
+	! PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_ESTIMATE_PS=0 $(CLOCK_INSERTION) > build/flow/perturb_clock_estimate.log
+	grep -q '^FAIL register spread .* from the estimate of 0 ps' build/flow/perturb_clock_estimate.log
+	! PSA_CORNER=fast PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_HOLD_LIMIT=1 $(HOLD_CAUSES) > build/flow/perturb_hold_limit.log
+	grep -q '^FAIL .* hold buffers, over the limit of 1' build/flow/perturb_hold_limit.log
 	$(MAKE) scan-shift-bad reset-xsim-bad
 
-own-routed: eco reset-xsim scan-shift check-routed clock-insertion-routed check-own-routed
+own-routed: eco reset-xsim scan-shift check-routed clock-insertion-routed check-own-routed recovery-targets
 
 # core_clk insertion delay at every register and memory, one corner a session
 CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit -threads 2 scripts/clock_insertion.tcl
@@ -126,6 +130,35 @@ CLOCK_LIST ?= *u_regs.u_events.*
 CLOCK_LOG ?= build/flow/clock_insertion_routed
 clock-insertion-routed: eco
 	for corner in slow fast; do PSA_CORNER=$$corner PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_LIST='$(CLOCK_LIST)' $(CLOCK_INSERTION) > $(CLOCK_LOG)_$$corner.log || exit 1; sed -n '/^corner /,/^all /p;/^sinks matching/,/^listed/p;/^clock insertion/p' $(CLOCK_LOG)_$$corner.log; done
+
+# Release 1.2's own targets on the routed block: hold buffers in the final
+# netlist, the routed spread of core_clk at SS against its limit and against
+# the balance estimate of the clock tree stage, and the closure stage's
+# route. A miss stands in signoff/pending under its key (hold_buffers,
+# clock_spread, closure_reroute).
+HOLD_LIMIT := 1150
+SPREAD_LIMIT_PS := 40
+ECO_REPORTS := build/flow/reports/asap7/painter_psa/eco
+HOLD_CAUSES = PSA_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 scripts/hold_causes.tcl
+
+.PHONY: recovery-targets hold-target spread-target closure-report
+recovery-targets:
+	$(MAKE) -k hold-target spread-target closure-report
+
+hold-target: eco
+	PSA_CORNER=fast PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_HOLD_LIMIT=$(HOLD_LIMIT) $(HOLD_CAUSES) \
+	  > build/flow/hold_causes_routed.log; status=$$?; \
+	  sed -n '/^hold buffers in/,/^all /p;/^ok /p;/^FAIL/p;/^hold causes:/p' build/flow/hold_causes_routed.log; exit $$status
+
+spread-target: eco
+	PSA_CORNER=slow PSA_ODB=$(BASE_RESULTS)/4_cts.odb $(CLOCK_INSERTION) > build/flow/clock_estimate_slow.log
+	estimate=$$(awk '$$1 == "registers" {print $$6}' build/flow/clock_estimate_slow.log); \
+	  PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_LIMIT_PS=$(SPREAD_LIMIT_PS) PSA_ESTIMATE_PS=$$estimate \
+	  $(CLOCK_INSERTION) > build/flow/clock_spread_routed.log; status=$$?; \
+	  sed -n '/^corner /,/^all /p;/^ok /p;/^FAIL/p;/^clock insertion:/p' build/flow/clock_spread_routed.log; exit $$status
+
+closure-report: eco
+	cat $(ECO_REPORTS)/eco_route.txt
 
 # hand-off views of the routed block
 HANDOFF := build/handoff

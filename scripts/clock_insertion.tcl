@@ -344,6 +344,15 @@ if {[llength $registers]} {
       puts [format "ok   register spread %.1f ps within the limit of %s ps" $spread $::env(PSA_LIMIT_PS)]
     }
   }
+  # PSA_ESTIMATE_PS is the spread that the balance estimate gave before routing
+  if {[info exists ::env(PSA_ESTIMATE_PS)] && $::env(PSA_ESTIMATE_PS) ne ""} {
+    set difference [expr {$spread - $::env(PSA_ESTIMATE_PS)}]
+    if {abs($difference) > 10.0} {
+      lappend failures [format "register spread %.1f ps is %+.1f ps from the estimate of %s ps, more than 10 ps" $spread $difference $::env(PSA_ESTIMATE_PS)]
+    } else {
+      puts [format "ok   register spread %.1f ps is %+.1f ps from the estimate of %s ps" $spread $difference $::env(PSA_ESTIMATE_PS)]
+    }
+  }
 }
 foreach failure $failures {
   puts "FAIL $failure"

@@ -486,6 +486,13 @@ if {$counted != $total} {
 foreach line $missing {
   lappend failures "no clock arrival for $line"
 }
+if {[info exists ::env(PSA_HOLD_LIMIT)] && $::env(PSA_HOLD_LIMIT) ne ""} {
+  if {$total > $::env(PSA_HOLD_LIMIT)} {
+    lappend failures "$total hold buffers, over the limit of $::env(PSA_HOLD_LIMIT)"
+  } else {
+    puts "ok   $total hold buffers within the limit of $::env(PSA_HOLD_LIMIT)"
+  }
+}
 foreach failure $failures {
   puts "FAIL $failure"
 }
