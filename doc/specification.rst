@@ -614,20 +614,23 @@ tree builder put 1,104 buffers into core_clk. The gated registers arrived
 later than the ungated ones, and the balance step delayed the early branches
 with BUFx4 cells up to the 90th percentile. In release 1.2 the clock gates
 are the leaves. After global placement the registers of each gate are split
-by place into the fewest groups of nearly equal count that hold at most 16
-registers, the size of a register leaf cluster, and span at most 40 um
-(width and height added). A group keeps three registers or more unless it
-would span more than 80 um. Each group gets a copy of the gate (same clock,
-enable and test enable) at its centre, whose drive follows its load at
-0.7 fF a register and 0.18 fF a micron of span: an ICGx1 up to 4 fF, an
-ICGx2 up to 8 fF, an ICGx3 up to 12 fF and an ICGx4 above, so that every
-gate takes about 35 to 40 ps at SS. The tree is built from the clock ports
-only, so no buffer goes below a gate, and the gates are clustered eight to
-a buffer within 20 um. A gated register and an ungated one then both sit
-one cell below the tree's last level. The balance step sizes a gate or a
-leaf buffer one step down where its registers arrive more than 4 ps before
-the mean, at most twice, and adds no delay buffer, since one step up gains
-less than 1 ps at these loads. The memories keep their own leaves.
+by place into the fewest groups of nearly equal count that hold at most 12
+registers and span at most 40 um (width and height added). A group keeps six
+registers or more unless it would span more than 80 um. Each group gets a
+copy of the gate (same clock, enable and test enable) at its centre, whose
+drive follows its load at 0.7 fF a register and 0.18 fF a micron of span:
+an ICGx1 up to 4 fF, an ICGx2 up to 8 fF, an ICGx3 up to 12 fF and an ICGx4
+above, so that every gate takes about 35 to 40 ps at SS. The tree is built
+from the clock ports only, so no buffer goes below a gate, and the gates are
+clustered eight to a buffer within 20 um. A gated register and an ungated
+one then both sit one cell below the tree's last level. The tree builder
+now and then leaves an ungated register on a trunk buffer or on a leaf of
+one to three registers, up to 60 ps early, and each such register joins the
+nearest leaf of four or more within 30 um. The balance step then sizes a
+gate or a leaf buffer one step down where its registers arrive more than
+4 ps before the mean, at most twice, and adds no delay buffer, since one
+step up gains less than 1 ps at these loads. The memories keep their own
+leaves.
 
 Hold. A scan link that is launched by a later leaf and captured by an
 earlier one needs no hold buffer. Once the tree is built, each chain keeps

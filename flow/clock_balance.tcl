@@ -4,8 +4,8 @@
 # gated register and an ungated one both sit one cell below the tree. What
 # is left between them is the leaf cell's own delay, which follows its load.
 # Each branch (a clock gate, or a leaf buffer of the ungated tree) whose
-# registers arrive more than 4 ps before the mean is sized one step down, up
-# at most twice, and no delay buffer is added. A late branch is left as it
+# registers arrive more than 4 ps before the mean is sized one step down, at
+# most twice, and no delay buffer is added. A late branch is left as it
 # is, since a larger gate or buffer at these loads gains less than 1 ps. The
 # memories keep their own leaves.
 set block [ord::get_db_block]
@@ -122,6 +122,75 @@ foreach net [$block getNets] {
 }
 utl::info FLW 963 "clock balance: $moved_leaves leaf buffers moved among their sinks"
 detailed_placement
+
+# stray ungated registers
+# The tree builder now and then leaves a register on a trunk buffer, or on a
+# leaf of one to three registers, 20 to 60 ps before the rest. Each such
+# register of core_clk joins the nearest leaf of four or more registers
+# within 30 um.
+set full_leaves {}
+set strays {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_inst $net]
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} continue
+  if {[string match "memory_clock_buffer_*" [$driver getName]]} continue
+  if {[lindex [branch_of $net] 1] ne "core_clk"} continue
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "*DFF*" $master] || [string match "SDF*" $master]} {
+      lappend registers $iterm
+    } elseif {![string match "clkload*" [$inst getName]]} {
+      incr others
+    }
+  }
+  if {![llength $registers]} continue
+  if {$others == 0 && [llength $registers] >= 4} {
+    lappend full_leaves [list $net {*}[centre $driver]]
+  } else {
+    lappend strays {*}$registers
+  }
+}
+set moved_strays 0
+foreach iterm $strays {
+  lassign [centre [$iterm getInst]] x y
+  set best ""
+  set best_distance [ord::microns_to_dbu 30.0]
+  foreach entry $full_leaves {
+    lassign $entry net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  $iterm disconnect
+  $iterm connect $best
+  incr moved_strays
+}
+
+# leaf buffers left driving only dummy loads
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_inst $net]
+  if {$driver eq "" || ![string match "clkbuf_*" [$driver getName]]} continue
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {![llength $loads] || [llength [lsearch -all -inline -not [lmap iterm $loads {[$iterm getInst] getName}] clkload*]]} continue
+  foreach iterm $loads {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+utl::info FLW 965 "clock balance: $moved_strays of [llength $strays] stray registers moved to a full leaf"
 
 # one size step down for each early branch
 proc resize_branch {branch_name step} {

@@ -6,7 +6,7 @@
 # the centre of its group. The clones share the gate's clock, enable and
 # test enable.
 set gate_block [ord::get_db_block]
-set gate_group_size 16
+set gate_group_size 12
 set gate_group_diameter [ord::microns_to_dbu 40.0]
 
 proc sink_location {iterm} {
@@ -44,7 +44,7 @@ proc group_count {entries size diameter} {
       set ys [lmap entry $group {lindex $entry 1}]
       set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
     }
-    if {$widest <= $diameter || ($widest <= 2 * $diameter && $count + 1 > [llength $entries] / 3)} break
+    if {$widest <= $diameter || ($widest <= 2 * $diameter && $count + 1 > [llength $entries] / 6)} break
     incr count
   }
   return $count
