@@ -40,6 +40,7 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_L]
 
 # Placement estimates come first, so that the resizer estimates the nets it
 # changes, and the extracted parasitics then replace them on every net. The
@@ -149,7 +150,7 @@ foreach bterm [$block getBTerms] {
   set x [ord::dbu_to_microns [expr {max([$box xMin], [[$block getCoreArea] xMin] + [ord::microns_to_dbu 1.0])}]]
   set y [ord::dbu_to_microns [$box yMin]]
   insert_buffer -net $port_net -load_pins $bare -buffer_cell BUFx2_ASAP7_75t_L \
-    -location [list $x $y] -buffer_name port_buffer_ -net_name port_buffer_
+    -location [list $x $y] -buffer_name port_buffer_ -net_name port_net_
   utl::info FLW 988 "eco: [$bterm getName] reached [llength $bare] pins without a buffer, one added"
 }
 
@@ -197,7 +198,7 @@ foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
     utl::warn FLW 993 "eco: [get_full_name $pin] misses the hold margin by [format %.1f [expr {$margin - [sta::time_sta_ui [$end slack]]}]] ps with [format %.1f $setup] ps of setup"
     continue
   }
-  insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_L -buffer_name hold_pin_ -net_name hold_pin_
+  insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_L -buffer_name hold_pin_ -net_name hold_pin_net_
 }
 
 set repaired [timing_figures]
