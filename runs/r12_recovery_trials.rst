@@ -37,27 +37,38 @@ Trial  Change                                          Result
                                                        80 um on an ICGx1 arrived 47 to 54 ps late
 12g    gate drive from the load, wire included         spread 40.5 ps (238.9 to 279.4), 822 hold
                                                        cells, 5,344.1 um2, SLVT 8.4%
+12h    12g with groups of at most 12, from run 13's    spread 40.8 ps against 43.3 ps in run 13's
+       floorplan                                       own clock tree stage
+12i    12h with groups of six or more unless wider     gated registers within 36.6 ps, but one
+       than 80 um                                      ungated register on a trunk buffer of the
+                                                       tree builder 63 ps early
+12j    12i with such stray registers moved to the      spread 36.6 ps (231.9 to 268.5), 821 hold
+       nearest leaf of four or more                    cells, 5,366.7 um2, SLVT 8.3%
 =====  ==============================================  ===========================================
 
-Trial 12g went into the flow (commit dec4d40).
+Trial 12g went into the flow for run 13 (commit dec4d40), trial 12j for
+run 14 (commit 0eeca48).
 
-=========================================  ==============  ==============
-Figure at the clock tree stage, SS         Run 11          Trial 12g
-=========================================  ==============  ==============
-Clock gates                                119             348
-Mean register insertion delay              328.1 ps        261.0 ps
-Register spread, min to max                36.3 ps         40.5 ps
-Register spread, 1st to 99th percentile    25.1 ps         34.2 ps
-Delay buffers added by the balance step    84              0
-Hold buffers (cells)                       2,097 BUFx2     822 HB4xp67
-Standard-cell area                         5,604.5 um2     5,344.1 um2
-SLVT share of cells                        12.2%           8.4%
-=========================================  ==============  ==============
+=========================================  ==============  ==============  ==============
+Figure at the clock tree stage, SS         Run 11          Trial 12g       Trial 12j
+=========================================  ==============  ==============  ==============
+Clock gates                                119             348             419
+Mean register insertion delay              328.1 ps        261.0 ps        252.6 ps
+Register spread, min to max                36.3 ps         40.5 ps         36.6 ps
+Register spread, 1st to 99th percentile    25.1 ps         34.2 ps         27.4 ps
+Delay buffers added by the balance step    84              0               0
+Hold buffers (cells)                       2,097 BUFx2     822 HB4xp67     821 HB4xp67
+Standard-cell area                         5,604.5 um2     5,344.1 um2     5,366.7 um2
+SLVT share of cells                        12.2%           8.4%            8.3%
+=========================================  ==============  ==============  ==============
 
-The remaining spread of trial 12g is at its two ends. The earliest registers
-are read_stage flops in groups of three on an ICGx1, which no smaller gate
-can slow (22 ps before the mean). The latest are two ungated leaves of the
-tree builder, 18 ps after it. Sizing a gate one step up gained less than
+The remaining spread of trial 12g was at its two ends. The earliest registers
+were read_stage flops in groups of three on an ICGx1, which no smaller gate
+can slow (22 ps before the mean), the latest two ungated leaves of the tree
+builder, 18 ps after it. Groups of six or more took the read_stage flops
+onto larger gates and longer wires near the mean (trial 12i). In trial 12j
+the earliest registers are two pilot flops on an ICGx1 (20.6 ps before the
+mean) and the latest groups of 11 or 12 on an ICGx4 (about 15 ps after it). Sizing a gate one step up gained less than
 1 ps at these loads, as review case P1 found, so the balance step only sizes
 early branches down.
 

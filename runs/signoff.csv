@@ -14,18 +14,3 @@ painter_psa,setup_slack_ns,0.009786
 painter_psa,synth_cells,35902
 painter_psa,timed_endpoints,25616
 painter_psa,wire_length_um,278631
-painter_psa-events,bench_latency_cycles,131
-painter_psa-events,bench_symbols_per_cycle,8
-painter_psa-events,cell_area_um2,5569.57
-painter_psa-events,core_area_um2,12521.9
-painter_psa-events,die_area_um2,13136.6
-painter_psa-events,excepted_endpoints,2390
-painter_psa-events,exceptions,15
-painter_psa-events,hold_slack_ns,0.006348
-painter_psa-events,max_delays_ns,0.889
-painter_psa-events,period_ns,0.889
-painter_psa-events,power_mw,43.3143
-painter_psa-events,setup_slack_ns,0.004772
-painter_psa-events,synth_cells,36109
-painter_psa-events,timed_endpoints,25794
-painter_psa-events,wire_length_um,283161
