@@ -254,7 +254,26 @@ resets      13,109  Release in progress, a core reset of 8 edges in continuous
                     follows with its own register port reset tests.
 workload    34,622  Rotation 0 in both polarizations, held for four vote
                     windows. figure_window 11295 to 34000, latency_check 1.
+evflags     46,275  EVENTS through every kind of fall: restarts by SLICER,
+                    WEIGHT and TARGET writes, resolved_x and then resolved_y
+                    lost to quarter turns, and a frame loss by corrupted
+                    pilots that counts in all four fields (0x02020601).
+evclear     15,773  Clears of EVENTS by writes of any data, one served on the
+                    edge that sees resolved_x fall, one on a frame lock fall
+                    and one an edge after it.
+evsaturate  41,595  258 frame losses, so the frame_lock field saturates at 255,
+                    then a clear and one more loss that counts from 0.
+evresets    32,715  A core reset alone with every flag high and beats still
+                    offered, which leaves EVENTS at 0, then reacquisition and
+                    one restart, with EVENTS writes among the testbench's
+                    reset trials.
 ==========  ======  ===========================================================
+
+The sign-off command runs at most twelve runs of one bench, so design.json
+holds acquire, noise, relock, neg128, rotswitch, regs, resets, workload and
+the four EVENTS runs, and the sign-off configuration runs tie7, tie63, slip
+and gaps as an extra bench of the same testbench and cases. Both count for
+coverage and mutants, and the extra bench is left out at a release.
 
 The edges at which the model reaches each step are listed below. Block lock is
 the E15 edge of the 256th counted entry, and release starts two edges later
@@ -396,9 +415,9 @@ whenever they are drawn.
   these are the rows of offsets -1 and -2 in group 0 and of offset -4 in
   group 1. The sums of the pilot class are always equal, so the row's strict
   comparison with a class member of lower rank is never true, and the win
-  flag of the row stays 0 whatever the stuck bit holds. Mutant 28 of the
-  current draw (beats[14] of group 0, offset -2 against offset +1) is of this
-  kind, and so is survivor 29 of the release 1.1 copy's draw, the same bit.
-  With that bit stuck at 1 by hand, all 16 runs of the release 1.1 copy pass,
-  and a monitor in a copy of the score window saw the pilot class sums differ
-  in no cycle of any run.
+  flag of the row stays 0 whatever the stuck bit holds. Survivor 29 of the
+  current draw (beats[14] of group 0, offset -2 against offset +1, stuck at
+  1) is of this kind; it was mutant 28 of release 1.0's draw. With that bit
+  stuck at 1 by hand, all 16 runs of release 1.1's patched copy passed, and a
+  monitor in a copy of the score window saw the pilot class sums differ in no
+  cycle of any run.
