@@ -56,7 +56,10 @@ export HOLD_SLACK_MARGIN = 10
 # global-route estimates left four pins over the slew limit once extracted (run 05).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired with 10 ps to spare from the clock tree on, so that power
+# recovery above 40 ps and the step to extracted parasitics keep the release
+# margin of 9.8 ps (run 13 read -23.8 ps at global route before repair).
+export SETUP_SLACK_MARGIN = 10
 
 # clock tree
 # LVT buffers on an H-tree from the middle of the strip

@@ -203,10 +203,10 @@ foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
 
 set repaired [timing_figures]
 report_figures repaired $repaired
-# Setup is repaired with 5 ps to spare, against the differences between this
-# extraction and sign-off's.
-if {[dict get $repaired setup] < 5.0} {
-  repair_timing -setup -setup_margin 5 -verbose
+# Setup is repaired to 15 ps, the release margin of 9.8 ps and some room for
+# the differences between this extraction and sign-off's.
+if {[dict get $repaired setup] < 15.0} {
+  repair_timing -setup -setup_margin 15 -verbose
 }
 
 # new and resized cells
