@@ -160,6 +160,12 @@ spread-target: eco
 closure-report: eco
 	cat $(ECO_REPORTS)/eco_route.txt
 
+# power of the last whole sign-off run by group of cells, for the run records
+.PHONY: power-groups
+power-groups:
+	$(PYTHON) scripts/power_groups.py build/signoff/painter_psa/power/instances.tsv --odb $(ROUTED) \
+	  --json build/flow/power_groups.json | tee build/flow/power_groups.log; test $${PIPESTATUS[0]} -eq 0
+
 # hand-off views of the routed block
 HANDOFF := build/handoff
 HANDOFF_ODB ?= $(ROUTED)
