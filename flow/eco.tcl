@@ -183,7 +183,16 @@ report_figures clock [timing_figures]
 
 # slew, capacitance and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    lappend port_nets [sta::find_net [$net getName]]
+  }
+}
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_dont_touch $port_nets
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell at
 # its own pin, named here since insert_buffer crashes without the names.

@@ -102,7 +102,20 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing -recover_power 100 -setup_margin 40 -verbose
 unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_L]
+
+# The input port nets are held through hold repair, so that a delay cell goes
+# behind the port's buffer and not in front of it (in run 13 about 300 ports
+# reached an HB4xp67 first, and the closure stage buffered each of them again).
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    lappend port_nets [sta::find_net [$net getName]]
+  }
+}
+set_dont_touch $port_nets
 repair_timing_helper -hold
+unset_dont_touch $port_nets
 detailed_placement
 check_placement -verbose
 
