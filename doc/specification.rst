@@ -465,6 +465,11 @@ max delay 889 ps from scan_en to cfg_clk                       85     scan_en se
 no hold from scan_en to cfg_clk                                85     as above
 ======================================================  =====  =====  ==========================================
 
+Both modes set a maximum fanout of 32 (Release 1.2 recovery), which every
+net of the block meets: the clock gates and leaf buffers drive at most 16
+registers, the scan_en leaves 24 pins, and repair_design buffers the reset,
+level bus and configuration nets to the limit from placement on.
+
 In func mode the crossing exceptions are written from clock to clock and in
 shift mode from the registers of each clock. The two cover the same
 endpoints in func mode, where scan_en is held at 0 by case analysis. In shift
@@ -573,9 +578,12 @@ Scan
 ~~~~
 
 Every flop is an SDFH, whose only output is QN, so every link inverts. The
-cfg_clk flops (83) form chain 0 and the core_clk flops seven chains of 669
+cfg_clk flops (83) form chain 0 and the core_clk flops seven chains of 674
 in columns west to east. A synchronizer's first stage is always followed by
-its own second stage and never ends a chain. Each scan port has a buffer.
+its own second stage and never ends a chain. The stitch places a BUFx2 beside
+each scan_in pin and starts its chain there, and each scan_out pin has a
+buffer of its own. Once the tree is built, each chain is stitched again leaf
+by leaf, in falling order of leaf arrival (Release 1.2 recovery).
 scan_en reaches 4,884 pins through a tree planned after global placement:
 256 BUFx6f leaves of at most 24 pins, 32 BUFx8 and 4 BUFx12f above them and
 a BUFx16f at the port, with four BUFx6f leaves of their own for the 85

@@ -1,0 +1,76 @@
+Run 11: baseline of the folded RTL with release 1.0's flow
+==========================================================
+
+Run 11 built the RTL frozen at 36ef7d8, release 1.1's function with the
+EVENTS register in the source, with release 1.0's flow settings unchanged:
+a clean checkout at that commit, an empty build folder and ``make signoff``
+(synthesis to the closure stage at 8 threads, the closure stage's full route
+at 14). It is the baseline that release 1.2's recovery is measured against,
+beside release 1.1's run 10f.
+
+Synthesis gave 36,114 cells (4,801 flops, 119 clock gates, 5 memories). The
+clock tree stage added 84 BUFx4 delay buffers on early branches and 2,097
+BUFx2 hold buffers (803 endpoints), global routing 162 endpoints more, and
+the closure stage 102 BUFx2 and two HB1xp67 pin delays, then destroyed every
+wire and routed the block again (40,014 nets, 35 minutes 28 seconds at 14
+threads beside two other runs).
+
+The first sign-off failed on a flaw that release 1.0's closure stage had
+carried unseen: it named an inserted pin delay and its net alike
+(hold_pin_6874), so the written netlist did not read back, and gatesim,
+equiv, rtl, structure, crossings, power, ir and parasitics failed::
+
+    ERROR gatesim  ... final.v:148732: ERROR: Cannot add cell `\hold_pin_6874'
+      because a signal with the same name was already created
+    SIGNOFF FAIL painter_psa (not signed off): 19 passed; failed: gatesim, equiv,
+      rtl, structure, crossings, power, ir, parasitics, goals, record
+
+The net was renamed (hold_pin_net_6874) in the routed database, which
+changes no shape, and the sign-off was run again for the figures below. The
+closure stage now names its nets apart from its cells (commit 3b5980f).
+
+Hold buffers by cause
+---------------------
+
+scripts/hold_causes.tcl on the final netlist at FF with the closure stage's
+extraction:
+
+======================  ======  =======
+Cause                   Chains  Buffers
+======================  ======  =======
+Scan links              290     417
+Functional short paths  81      115
+Port rows               603     1,424
+Memory inputs           321     403
+All                     1,295   2,359
+======================  ======  =======
+
+Of the port rows, 1,283 buffers sit on sym_in_data, whose minimum input delay
+is 0 at the mean clock arrival, and 122 on the register port. 185 of the 290
+scan links capture later than they launch, by up to 35 ps. All but two
+buffers are BUFx2, about 11 ps each at FF, so a miss took 1.8 buffers on
+average.
+
+Insertion delay by subtree
+--------------------------
+
+scripts/clock_insertion.tcl on the routed block:
+
+=========================================  ==========  ==========
+core_clk, run 11, extracted                SS          FF
+=========================================  ==========  ==========
+Mean insertion delay at the registers      332.8 ps    210.5 ps
+Register spread, min to max                55.5 ps     40.0 ps
+Register spread, 5th to 95th percentile    32.1 ps     21.0 ps
+Gated registers (3,797), min to max        317.5 to 356.0 ps
+Ungated registers (375), min to max        307.1 to 362.6 ps
+Memories, mean                             312.7 ps (20.1 ps early)
+EVENTS counters and flags, mean            337.6 ps (+4.8 ps)
+=========================================  ==========  ==========
+
+The clock tree stage estimated a spread of 36.3 ps, 19.2 ps under the routed
+one. The latest registers sit behind the candidates' gates, each with a
+subtree of two to four buffers (up to 21.3 ps after the mean), and the
+earliest on an ungated leaf (25.7 ps before it). With EVENTS in the RTL its
+counters hang on the tree like any gated register, instead of 100 ps late
+behind the ECO's gate in release 1.1.
