@@ -26,8 +26,47 @@ equiv, rtl, structure, crossings, power, ir and parasitics failed::
       rtl, structure, crossings, power, ir, parasitics, goals, record
 
 The net was renamed (hold_pin_net_6874) in the routed database, which
-changes no shape, and the sign-off was run again for the figures below. The
-closure stage now names its nets apart from its cells (commit 3b5980f).
+changes no shape, and the sign-off was run again: 28 checks passed and only
+record failed, since runs/signoff.csv held release 1.0's figures (2,390
+excepted endpoints against 2,258, the EVENTS registers' crossings). The
+same clash stopped the own scan shift simulation, which compiled the netlist
+before the rename. The closure stage now names its nets apart from its cells
+(commit 3b5980f).
+
+==========================================  ==============  ==============
+Sign-off figure                             Run 10f (1.1)   Run 11
+==========================================  ==============  ==============
+Setup slack at SS                           +4.8 ps         +12.5 ps
+Hold slack (worst corner)                   +6.3 ps         +6.8 ps
+Power, workload at TT                       43.31 mW        43.46 mW
+Standard-cell area                          5,569.6 um2     5,558.8 um2
+Wire length                                 283,161 um      273,430 um
+==========================================  ==============  ==============
+
+Power by group
+--------------
+
+scripts/power_groups.py on the sign-off's table of instance power (workload
+at TT):
+
+======================  =======  ===========  ===========
+Group                   Cells    Area (um2)   Power (mW)
+======================  =======  ===========  ===========
+Clock network           1,208    296.2        4.405
+  tree buffers          996      254.2        3.804
+  balance buffers       85       8.7          0.281
+  clock gates           119      31.2         0.130
+  memory clock leaves   5        1.3          0.160
+Registers               4,801    1,750.0      4.520
+Hold buffers            2,359    171.9        0.756
+Memories                5        1,825.8      28.089
+Combinational           31,460   3,340.7      5.693
+All                                           43.464
+======================  =======  ===========  ===========
+
+The tree's 996 buffers take 3.8 mW, most of them below the clock gates, where
+they toggle whenever the gate is open. Hold buffers take 0.76 mW and
+171.9 um2, about 3% of the cell area.
 
 Hold buffers by cause
 ---------------------
