@@ -22,6 +22,9 @@ Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   
 10b   EVENTS ECO in make        01f3f99   extracted  +8.7     0       -11.5 FF  n/a   not run    n/a
 10e   EVENTS ECO, clean         24b5005   sign-off   +4.8     0       +6.3 FF   n/a   12411 (2)  5,570 um2
 10f   EVENTS ECO, release 1.1   5103cb3   sign-off   +4.8     0       +6.3 FF   n/a   0          5,570 um2
+11    folded RTL, 1.0's flow    36ef7d8   sign-off   +12.5    0       +6.8 FF   0     0          5,559 um2
+12j   gates at the leaves       0eeca48   cts        met      0       met       n/a   n/a        5,367 um2
+13b   first recovery run        3b5980f   sign-off   +10.8    0       +9.0 FF   0     not run    5,311 um2
 ====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -44,7 +47,12 @@ judged at the clock tree and global routing), r08_release_signoff.rst (the
 release build, its ECO stage and SIGNOFF PASS), r09_events_eco.rst (release
 1.1's ECO, its first attempts and hand sign-off), r10_events_hold.rst (the
 ECO stage in make: counter clock, hold, the extraction that rewrote the
-wires, and release 1.1). routed_events.png is release 1.1's routed layout
+wires, and release 1.1), r11_baseline.rst (the folded RTL built with
+release 1.0's flow: power by group, hold buffers by cause and insertion by
+subtree, against which release 1.2 is measured), r12_recovery_trials.rst
+(the clock structure and hold trials at the clock tree stage) and
+r13_first_recovery.rst (the first recovery run and its incremental closure
+route). routed_events.png is release 1.1's routed layout
 with the ECO's cells highlighted (run 10f, made by ``make events-picture``). placed.png is the placed
 layout of run 02, routed.png the routed layout of run 08 (macros, slice
 registers and clock wires). signoff.csv holds the main figures of run 08,
