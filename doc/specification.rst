@@ -535,23 +535,27 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock pin drives a BUFx16f beside it, which feeds the root of the
-clock's tree in the middle of the strip. core_clk's tree is built by the
-tree builder as an H-tree of LVT buffers, with leaf clusters of at most 16
-registers within 20 um, and clock wires estimated on M5. The 118 clock gates
-hang on it like registers, each with a subtree of its own. The memories'
-clock pins are taken off before the tree is built, and each memory then gets
-a BUFx12f leaf of its own, fed from the branch that feeds the nearest ungated
+clock's tree in the middle of the strip. The clock gates are the tree's leaves
+for the registers behind them: each gate is split by place into copies that
+drive their registers directly (Release 1.2 recovery). core_clk's tree is
+built by the tree builder from the clock port only, as an H-tree of LVT
+buffers, with the ungated registers in leaf clusters of at most 16 within
+20 um and the gates clustered eight to a buffer within 20 um, and clock
+wires estimated on M5. Clock nets route on M4 to M7. The memories' clock
+pins are taken off before the tree is built, and each memory then gets a
+BUFx12f leaf of its own, fed from the branch that feeds the nearest ungated
 leaf.
 
-The tree builder balances gated subtrees against ungated leaves coarsely, so
-the flow balances them itself. Every leaf buffer further than 3 um from the
-centre of its registers is moved there, and every branch whose registers
-arrive earlier than the 90th percentile of all arrivals by more than half a
-BUFx4 (27 ps at SS) gets BUFx4 delay cells at its input. The memories stay
-early, since each of their inputs needs about 50 ps of hold. The registers
+Every leaf buffer further than 3 um from the centre of its registers is
+moved there, an ungated register that the tree builder left on a trunk
+buffer or on a leaf of fewer than four joins the nearest full leaf, and a
+gate or leaf buffer whose registers arrive more than 4 ps before the mean is
+sized one step down, at most twice. No delay buffer is added. The registers
 at the IN and OUT rows are then moved to the leaf, within 25 um, whose
-arrival is nearest the mean, and the scan chains are stitched again so that
-flops of one leaf follow one another.
+arrival is nearest the mean, and the scan chains are stitched again leaf by
+leaf in falling order of arrival.
+
+Release 1.0's tree, for comparison (run 08):
 
 =========================================  =============  =============
 core_clk, run 08, extracted                SS             FF
