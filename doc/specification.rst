@@ -541,7 +541,7 @@ drive their registers directly (Release 1.2 recovery). core_clk's tree is
 built by the tree builder from the clock port only, as an H-tree of LVT
 buffers, with the ungated registers in leaf clusters of at most 16 within
 20 um and the gates clustered eight to a buffer within 20 um, and clock
-wires estimated on M5. Clock nets route on M4 to M7. The memories' clock
+wires estimated on M5. The memories' clock
 pins are taken off before the tree is built, and each memory then gets a
 BUFx12f leaf of its own, fed from the branch that feeds the nearest ungated
 leaf.
