@@ -25,6 +25,8 @@ Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   
 11    folded RTL, 1.0's flow    36ef7d8   sign-off   +12.5    0       +6.8 FF   0     0          5,559 um2
 12j   gates at the leaves       0eeca48   cts        met      0       met       n/a   n/a        5,367 um2
 13b   first recovery run        3b5980f   sign-off   +10.8    0       +9.0 FF   0     not run    5,311 um2
+14    recovery, release flow    e0c1cfa   sign-off   +13.0    0       +7.6 FF   0     0          5,330 um2
+15    14 with clock on M4-M7    695a687   eco        same     as 14   same      0     n/a        same
 ====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -52,7 +54,10 @@ release 1.0's flow: power by group, hold buffers by cause and insertion by
 subtree, against which release 1.2 is measured), r12_recovery_trials.rst
 (the clock structure and hold trials at the clock tree stage) and
 r13_first_recovery.rst (the first recovery run and its incremental closure
-route). routed_events.png is release 1.1's routed layout
+route), r14_recovery_release.rst (runs 14 to 16: the recovery run that
+passed sign-off, the clock layer trial and release 1.2's build).
+routed_r12.png is release 1.2's routed layout (run 14, made by ``make
+routed-picture``). routed_events.png is release 1.1's routed layout
 with the ECO's cells highlighted (run 10f, made by ``make events-picture``). placed.png is the placed
 layout of run 02, routed.png the routed layout of run 08 (macros, slice
 registers and clock wires). signoff.csv holds the main figures of run 08,
