@@ -5,9 +5,10 @@ Painter-PSA is delivered as one hard block, ``painter_psa``, placed in the
 strip between carrier recovery (north) and the demapper and FEC (south). This
 note collects what the chip level needs to connect, time, power and test it.
 Function and registers are in the Painter-PSA specification and the
-Painter-PSA interface description. Figures marked as measured come from run 08,
-the release build, with the memories' typical-only
-timing views, so every figure that involves a memory is an estimate.
+Painter-PSA interface description. Figures marked as measured come from
+release 1.2's build (runs/r14_recovery_release.rst), with the memories'
+typical-only timing views, so every figure that involves a memory is an
+estimate.
 
 Placement and pins
 ------------------
@@ -42,8 +43,8 @@ own tree to the block's insertion delay.
 =========  =======================  =======================  ==========================
 Clock      Mean insertion at SS     Mean insertion at FF     Register spread (SS / FF)
 =========  =======================  =======================  ==========================
-core_clk   308.4 ps                 194.0 ps                 56.8 / 43.7 ps
-cfg_clk    145.0 ps                 87.6 ps
+core_clk   263.3 ps                 170.8 ps                 80.5 / 52.6 ps
+cfg_clk    103.5 ps                 63.2 ps
 =========  =======================  =======================  ==========================
 
 Timing at the boundary
@@ -85,9 +86,10 @@ Power
 ==============================  ==========================================
 Item                            Value (measured)
 ==============================  ==========================================
-Total power, workload           43.3 mW at TT, 28.1 mW of it in the
-                                memories and 4.2 mW in the clock tree
-Static IR drop                  1.66% of VDD (11.6 mV), worst rail
+Total power, workload           41.3 mW at TT, 28.1 mW of it in the
+                                memories and 2.8 mW in the clock network
+Static IR drop                  1.64% of VDD (11.4 mV), worst rail,
+                                beside ring memory 2
 IR-drop share                   the whole 3% budget is the block's own,
                                 since it is flat and fed on its M9 straps
 ==============================  ==========================================
@@ -106,7 +108,7 @@ Chain      Ports                 Flops   Clock
 =========  ====================  ======  ===============
 0          scan_in[0] to         83      cfg_clk
            scan_out[0]
-k, 1 to 7  scan_in[k] to         669     core_clk
+k, 1 to 7  scan_in[k] to         674     core_clk
            scan_out[k]
 =========  ====================  ======  ===============
 
@@ -121,8 +123,10 @@ chain in it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database of the ECO stage
-into build/handoff, and ``make handoff-check`` reads each one back.
+``make handoff`` writes the views from the final database of the closure
+stage into build/handoff, reads each one back (``make handoff-check``) and
+compares the LEF's outline and pins with release 1.1's (``make
+lef-compare``).
 
 =================================  =============================================
 View                               Contents and what it rests on
@@ -149,27 +153,29 @@ Output arcs are exact at the 4 fF budget load and follow the output buffer's
 table at other loads. Input check arcs are single values at zero input slew.
 The model is written in func mode only and has no arcs for scan_en.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 differs from release 1.0 only by the EVENTS register at 0x13
-(Painter-PSA interface, Event counters). Ports, pins, outline and the places
-of all release 1.0 cells are the same, and ID reads the same value, so
-software tells the releases apart only from the part's documentation. Its
-views are written by ``make handoff-events`` (and by ``make handoff``,
-with release 1.0's) into build/handoff_events, in the same set as release
-1.0's: GDS, LEF, Liberty at SS and FF (each with its _min view of early delays),
-netlist and physical netlist, SPEF at SS and FF, and the func and shift
-SDC. The LEF is release 1.0's outline and pins. In run 10f the hand-off
-check read them back and passed; release 1.1's worst setup at SS is 4.8 ps
-inside the block, against 9.8 ps for release 1.0, and its hold at FF 6.3 ps
-(runs/r10_events_hold.rst).
+Release 1.2 has release 1.1's function, registers and ID. Its ports, pins,
+their order and the outline equal release 1.1's: ``make lef-compare`` finds
+the LEF abstract's outline and all 644 pins (664 shapes) equal to the table
+of release 1.1's abstract (tests/cases/release11_pins.tsv). Inside, the clock
+tree, the scan chain order, the cells and the wires differ, so release 1.2's
+views replace release 1.1's as a set.
 
-Release 1.1 register map: release 1.0's map with EVENTS added at word
-address 0x13 (read; a write of any data clears it): bits 7:0 count
-falls of frame_lock, 15:8 of block_lock, 23:16 of resolved_x and 31:24 of
-resolved_y, each saturating at 255 and cleared by the core reset
-(Painter-PSA interface, Event counters).
+=======  ========  ============  ==============  =========  ===========
+Release  Commit    Setup at SS   Hold (worst)    Power      Cell area
+=======  ========  ============  ==============  =========  ===========
+1.0      b67bab5   +9.8 ps       +6.9 ps at FF   43.30 mW   5,526.0 um2
+1.1      7c187af   +4.8 ps       +6.3 ps at FF   43.31 mW   5,569.6 um2
+1.2      run 16    +13.0 ps      +7.6 ps         41.31 mW   5,330.4 um2
+=======  ========  ============  ==============  =========  ===========
+
+Release 1.1 added the EVENTS register at word address 0x13 (read; a write of
+any data clears it): bits 7:0 count falls of frame_lock, 15:8 of block_lock,
+23:16 of resolved_x and 31:24 of resolved_y, each saturating at 255 and
+cleared by the core reset (Painter-PSA interface, Event counters). Release
+1.0 has no EVENTS register.
 
 Known limits
 ------------
