@@ -473,8 +473,9 @@ trials at the clock tree stage are in runs/r12_recovery_trials.rst.
        lower-metal share of each arrival is one leaf net. The routed spread
        is compared with the estimate on every run and the difference is
        recorded.
-     - own script clock_insertion.tcl on the placed and routed block of
-       run 13
+     - own script clock_insertion.tcl on runs 13b, 14 and 15: the routed
+       spread stayed 20 to 44 ps over the estimate, as the case predicted,
+       and stands open in signoff/pending
    * - P3
      - About 1,370 of release 1.1's hold buffers sit on sym_in (no minimum
        input delay) and about 300 at the memories, which the chain order
@@ -504,4 +505,5 @@ trials at the clock tree stage are in runs/r12_recovery_trials.rst.
      - The closure stage names the nets of a DRT-1231 stop from the router's
        messages, destroys their wires and routes once more, and reports its
        changed and crossing nets and its route time.
-     - closure stage of run 13
+     - closure stages of runs 13 and 14: no DRT-1231 stop, 3,873 and
+       1,779 nets routed again in 823 s and 740 s at 8 threads
