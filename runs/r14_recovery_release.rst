@@ -26,7 +26,10 @@ no effect. It was taken out again (510f279) and run 15 was stopped before
 its sign-off.
 
 Run 16 is release 1.2's build: the same flow as run 14 at commit 9907d27,
-from an empty build folder in a clean checkout, with ``--record``.
+from an empty build folder in a clean checkout, with ``--record``. Its
+closure stage gave the same figures as run 14's (1,779 nets, no violation,
+setup 13.0 ps and hold 8.5 ps on its own extraction), with the route in
+686 s at 8 threads.
 
 ==========================================  ==============  ==============  ==============
 Figure (sign-off unless named)              Run 10f (1.1)   Run 11          Run 14

@@ -9,31 +9,41 @@ among eight candidates by windowed histogram scores, and releases the symbols
 with OpenROAD-flow-scripts as one level, `painter_psa`, with five SRAMs, and
 counts lock events in its EVENTS register.
 
-![Routed layout of release 1.1, run 10f](runs/routed_events.png)
+![Routed layout of release 1.2](runs/routed_r12.png)
 
-*Routed layout of release 1.1, run 10f (229.5 x 57.24 um).*
+*Routed layout of release 1.2 (229.5 x 57.24 um): the five memories (black),
+the clock wires and the IN and OUT rows along the north and south edges.*
 
-**Status: release 1.2 is open and not signed off.** Release 1.2 recovers
-power and area on release 1.1's function, ports, pins and outline, with the
-EVENTS register in the RTL (frozen at 36ef7d8). Its flow is built and its
-first recovery run (run 13b, runs/r13_first_recovery.rst) met the power,
-area, setup and hold-buffer targets; its routed clock spread did not, and no
-run of it has yet given SIGNOFF PASS. Releases 1.0 and 1.1 are signed off.
+**Status: release 1.2 gives SIGNOFF PASS (run 16, built from an empty build
+folder at commit 9907d27) and is open on one of its own targets, the routed
+clock spread, which three attempts missed (signoff/pending).** Releases 1.0
+and 1.1 are signed off and released. Release 1.2 has release 1.1's function,
+ports, pins and outline, with the EVENTS register in the RTL (frozen at
+36ef7d8), and recovers power and area at their causes.
 
-| Target | Required | Run 13b | Source |
+| Target | Required | Release 1.2 (run 16) | Source |
 |---|---|---|---|
-| Setup slack at SS | >= 9.8 ps | +10.8 ps | sign-off slack, goal |
-| Hold slack, SS and FF | >= 0 | +9.0 ps at FF | sign-off slack |
-| Power, workload at TT | <= 42.0 mW | 41.13 mW | sign-off power, goal |
-| Standard-cell area | <= 5,400 um2 | 5,310.5 um2 | sign-off placement, goal |
-| Hold buffers in the final netlist | <= 1,150 | 799 | scripts/hold_causes.tcl |
-| Routed core_clk spread at SS | <= 40 ps, within 10 ps of the estimate | 64.0 ps, 20.7 ps over | scripts/clock_insertion.tcl |
-| Closure stage route | changed and crossing nets only | 3,873 nets, 823 s at 8 threads | flow/eco.tcl |
+| Sign-off | SIGNOFF PASS, lock compared | PASS, 28 checks | `signoff run` |
+| Setup slack at SS | >= 9.8 ps | +13.0 ps | sign-off slack, goal |
+| Hold slack, SS, TT and FF | >= 0 | +7.6 ps (worst) | sign-off slack |
+| Power, workload at TT | <= 42.0 mW | 41.31 mW (28.09 in the memories) | sign-off power, goal |
+| Standard-cell area | <= 5,400 um2 | 5,330.4 um2 | sign-off placement, goal |
+| Hold buffers in the final netlist | <= 1,150 | 931 | scripts/hold_causes.tcl |
+| Routed core_clk spread at SS | <= 40 ps, within 10 ps of the estimate | 80.5 ps, 43.9 ps over (open) | scripts/clock_insertion.tcl |
+| Closure stage route | changed and crossing nets only | 1,779 nets, 686 s at 8 threads, against 31 min at 14 for a full route | flow/eco.tcl |
+| Port skew at the IN and OUT rows | within 44.45 ps of the mean | 31.9 ps at SS | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps | 53.4 ps | sign-off clocks |
+| Static IR drop | <= 3% per rail | 1.64% | sign-off ir |
+| SLVT share | <= 28% of cells | 8.8% of 37,965 | scripts/check_placed.tcl |
+| Slice registers within 1 um | >= 98% | 1,664 of 1,664 | scripts/check_slice_sites.py |
+| Pins, order and outline | equal release 1.1's | equal, 644 pins | scripts/lef_pins.py |
+| Throughput, latency | 8 symbols a cycle, 128 to 136 cycles | 8, 131 | bench, workload |
 
 | Release | Commit | Setup at SS | Hold | Power | Cell area | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | b67bab5 | +9.8 ps | +6.9 ps at FF | 43.30 mW | 5,526.0 um2 | runs/r08_release_signoff.rst |
 | 1.1 | 7c187af | +4.8 ps | +6.3 ps at FF | 43.31 mW | 5,569.6 um2 | runs/r10_events_hold.rst |
+| 1.2 | see above | +13.0 ps | +7.6 ps | 41.31 mW | 5,330.4 um2 | runs/r14_recovery_release.rst |
 
 Each earlier release is rebuilt at its own commit, from an empty build
 folder, with `FLOW_HOME` naming the flow folder: `git checkout b67bab5 &&
@@ -49,18 +59,26 @@ Closed:
   and coverage pass on it.
 - The baseline of the folded RTL with release 1.0's flow (run 11): power by
   group, hold buffers by cause and insertion delay by subtree.
-- The recovery flow: clock gates cloned at the leaves and the tree built from
-  the ports, balance by sizing without delay buffers, chains stitched in
-  falling order of leaf arrival, HB delay cells for hold, power recovery above
-  40 ps of slack, a fanout limit of 32 in both modes, scan inputs buffered by
-  the stitch, and a closure stage that routes only what it changes.
-- The recovery plan was reviewed before the first recovery run (doc/design_review.rst, P1 to P5).
+- The recovery, reviewed before its first run (doc/design_review.rst, P1 to
+  P5): clock gates cloned at the leaves and the tree built from the ports,
+  balance by sizing without delay buffers, chains stitched in falling order
+  of leaf arrival, HB delay cells for hold, power recovery above 40 ps of
+  slack, a fanout limit of 32 in both modes, scan inputs buffered by the
+  stitch, and a closure stage that routes only what it changes. Against run
+  11 it saves 2.15 mW (1.56 in the clock network, 0.54 in hold buffers),
+  228 um2 and 1,428 hold buffers, and gains setup.
+- SIGNOFF PASS on run 16 with the lock compared and its figures recorded in
+  runs/signoff.csv; every own script passes on it but the spread target.
 
-Open:
-- Release 1.2 has no SIGNOFF PASS yet, no `--record`, hand-off or release.
-- The routed core_clk spread at SS (64.0 ps in run 13b) misses 40 ps, and lies
-  20.7 ps over the balance estimate, since the gates' leaf wires routed on M1
-  to M3. Clock nets now route on M4 to M7; that run has not finished.
+Open and known weaknesses:
+- The routed core_clk spread at SS is 80.5 ps against 40 ps, 43.9 ps over the
+  balance estimate (best 64.0 ps in run 13b). The gates' leaf wires route on
+  M1 to M3 at about twice the resistance that the estimate assumes, and the
+  closure stage's 55 slew buffers add a cell below some leaves. Three
+  attempts missed it (runs/r14_recovery_release.rst), and `make signoff`
+  fails on it (`make recovery-targets`).
+- Most remaining hold buffers (541 of 931) are on the port rows, since sym_in
+  has no minimum input delay and the IN registers sit at the mean.
 - The memories have typical-only timing views, so every figure that rests on
   them is an estimate.
 
