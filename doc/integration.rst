@@ -168,7 +168,7 @@ Release  Commit    Setup at SS   Hold (worst)    Power      Cell area
 =======  ========  ============  ==============  =========  ===========
 1.0      b67bab5   +9.8 ps       +6.9 ps at FF   43.30 mW   5,526.0 um2
 1.1      7c187af   +4.8 ps       +6.3 ps at FF   43.31 mW   5,569.6 um2
-1.2      run 16    +13.0 ps      +7.6 ps         41.31 mW   5,330.4 um2
+1.2      66cd942   +13.0 ps      +7.6 ps         41.31 mW   5,330.4 um2
 =======  ========  ============  ==============  =========  ===========
 
 Release 1.1 added the EVENTS register at word address 0x13 (read; a write of

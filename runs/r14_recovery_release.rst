@@ -74,3 +74,21 @@ earliest ungated leaves sat 33 ps before it. The next step is to size and
 split the gate groups on the routed leaf resistance, so that no leaf needs
 a slew buffer and the estimate sees the wire the router lays. It stands in
 signoff/pending.
+
+Release
+-------
+
+Run 16's sign-off printed::
+
+    SIGNOFF PASS painter_psa: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+Its figures went to runs/signoff.csv (commit 66cd942). At that commit,
+``signoff run signoff/painter_psa.toml --release`` on run 16's build
+printed ``SIGNOFF PASS painter_psa: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, with the record compared. ``make
+handoff`` wrote the views, read each back (``hand-off: PASS``) and found
+``outline and 644 pins (664 shapes) equal release11_pins.tsv``; ``make
+handoff-bad`` failed on both broken views as it must. The own scripts on run
+16's build passed, each broken input failed, and ``make recovery-targets``
+failed on the spread alone (931 hold buffers within 1,150; spread 80.5 ps).

@@ -14,9 +14,15 @@ counts lock events in its EVENTS register.
 *Routed layout of release 1.2 (229.5 x 57.24 um): the five memories (black),
 the clock wires and the IN and OUT rows along the north and south edges.*
 
-**Status: release 1.2 gives SIGNOFF PASS (run 16, built from an empty build
-folder at commit 9907d27) and is open on one of its own targets, the routed
-clock spread, which three attempts missed (signoff/pending).** Releases 1.0
+**Status: release 1.2 is signed off and released at commit 66cd942, and
+open on one of its own targets, the routed clock spread, which three
+attempts missed (signoff/pending).** Run 16 built it in a clean checkout of
+commit 9907d27 from an empty build folder (`make signoff
+SIGNOFF_ARGS=--record`: SIGNOFF PASS, 28 passed). At 66cd942, whose commits
+since 9907d27 change only documents, runs/ and signoff/pending, `signoff run
+signoff/painter_psa.toml --release` printed `SIGNOFF PASS painter_psa: 29
+passed` (record compared), and `make handoff` wrote and read back the views
+and found the LEF's outline and pins equal to release 1.1's. Releases 1.0
 and 1.1 are signed off and released. Release 1.2 has release 1.1's function,
 ports, pins and outline, with the EVENTS register in the RTL (frozen at
 36ef7d8), and recovers power and area at their causes.
@@ -43,7 +49,7 @@ ports, pins and outline, with the EVENTS register in the RTL (frozen at
 |---|---|---|---|---|---|---|
 | 1.0 | b67bab5 | +9.8 ps | +6.9 ps at FF | 43.30 mW | 5,526.0 um2 | runs/r08_release_signoff.rst |
 | 1.1 | 7c187af | +4.8 ps | +6.3 ps at FF | 43.31 mW | 5,569.6 um2 | runs/r10_events_hold.rst |
-| 1.2 | see above | +13.0 ps | +7.6 ps | 41.31 mW | 5,330.4 um2 | runs/r14_recovery_release.rst |
+| 1.2 | 66cd942 | +13.0 ps | +7.6 ps | 41.31 mW | 5,330.4 um2 | runs/r14_recovery_release.rst |
 
 Each earlier release is rebuilt at its own commit, from an empty build
 folder, with `FLOW_HOME` naming the flow folder: `git checkout b67bab5 &&
@@ -67,8 +73,9 @@ Closed:
   stitch, and a closure stage that routes only what it changes. Against run
   11 it saves 2.15 mW (1.56 in the clock network, 0.54 in hold buffers),
   228 um2 and 1,428 hold buffers, and gains setup.
-- SIGNOFF PASS on run 16 with the lock compared and its figures recorded in
-  runs/signoff.csv; every own script passes on it but the spread target.
+- SIGNOFF PASS on run 16 with the lock compared, its figures recorded in
+  runs/signoff.csv, `--release` PASS at 66cd942, and the hand-off views
+  read back; every own script passes on it but the spread target.
 
 Open and known weaknesses:
 - The routed core_clk spread at SS is 80.5 ps against 40 ps, 43.9 ps over the
@@ -96,8 +103,8 @@ both modes, and the project's own checks of the placed design
 (`scripts/check_placed.tcl`, `scripts/check_floorplan.py`,
 `scripts/check_slice_sites.py`). Each own check is also run on a broken input
 and must fail there. `.ci/run` needs `FLOW_HOME` to name the flow folder of
-OpenROAD-flow-scripts. A fresh clone at commit 2915c81 passed it with an
-empty HOME in 9.2 minutes, beside two flow runs.
+OpenROAD-flow-scripts. A fresh clone at commit 66cd942 passed it with an
+empty HOME in 9.3 minutes, beside a sign-off run.
 
 `make signoff` builds every stage from an empty build folder to GDS (the
 closure stage included), runs the sign-off command, then the own scripts on
