@@ -6,6 +6,8 @@
     "rtl/psa_sram_score.sv",
     "rtl/psa_sram_ring.sv",
     "rtl/psa_reg_if.sv",
+    "rtl/psa_revision.sv",
+    "rtl/psa_event_counter.sv",
     "rtl/psa_events.sv",
     "rtl/psa_regs.sv",
     "rtl/psa_ingress.sv",

@@ -40,6 +40,9 @@ export SYNTH_HIERARCHICAL = 0
 -include $(WORK_HOME)/floorplan/outline.mk
 export PSA_PLAN = $(WORK_HOME)/floorplan/plan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
+# The revision field's tie cells are kept from dead-logic removal and from
+# the tie fanout repair, which would remove the unused cell of each pair.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_cells.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -47,7 +50,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
+# Slice registers, then the spare-cell clusters, are placed and locked before
+# global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_fixed.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
 export PLACE_DENSITY = 0.62

@@ -27,8 +27,7 @@ module psa_events (
   assign fall = flags_q & ~flags;
 
   // counters
-  // A clear and a fall in the same cycle leave a count of 1, so that no fall
-  // is lost to a clear.
+  // One module a counter (psa_event_counter), under one clock gate.
   logic            count_clk;
   logic [3:0][7:0] count_q;
 
@@ -39,17 +38,17 @@ module psa_events (
     .gated_clk(count_clk)
   );
 
-  always_ff @(posedge count_clk) begin
-    for (int flag = 0; flag < 4; flag++) begin
-      if (rst) begin
-        count_q[flag] <= 8'd0;
-      end else if (clear) begin
-        count_q[flag] <= {7'd0, fall[flag]};
-      end else if (fall[flag] && count_q[flag] != 8'hff) begin
-        count_q[flag] <= count_q[flag] + 8'd1;
-      end
+  generate
+    for (genvar flag = 0; flag < 4; flag++) begin : g_counter
+      psa_event_counter u_counter (
+        .clk(count_clk),
+        .rst(rst),
+        .clear(clear),
+        .fall(fall[flag]),
+        .count(count_q[flag])
+      );
     end
-  end
+  endgenerate
 
   assign events_word = count_q;
 

@@ -40,6 +40,7 @@ module psa_regs #(
   input  logic [CANDIDATES-1:0][3:0][7:0] block_bins
 );
 
+  // The low byte is the metal revision (psa_revision).
   localparam logic [31:0] IDENTIFICATION = 32'h5053_4131;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -233,6 +234,16 @@ module psa_regs #(
     .events_word(events_word)
   );
 
+  // ID
+  // The low byte comes from tie cells that a change in metal alone can set.
+  logic [7:0] revision;
+
+  psa_revision #(
+    .VALUE(IDENTIFICATION[7:0])
+  ) u_revision (
+    .revision(revision)
+  );
+
   // register words
   logic [31:0]       status_word;
   logic [31:0][31:0] control_words;
@@ -247,7 +258,7 @@ module psa_regs #(
 
   always_comb begin
     control_words = '0;
-    control_words[ADDRESS_ID[4:0]] = IDENTIFICATION;
+    control_words[ADDRESS_ID[4:0]] = {IDENTIFICATION[31:8], revision};
     control_words[ADDRESS_SLICER[4:0]] = {9'd0, threshold_q[2], 1'b0, threshold_q[1], 1'b0, threshold_q[0]};
     control_words[ADDRESS_WEIGHT[4:0]] = {16'd0, weight_q};
     control_words[ADDRESS_TARGET[4:0]] = target_q;

@@ -1,10 +1,5 @@
-# Files, memories, scan, bench, port budgets and crossings of both speed
-# grades, which sign off the same routed block.
-[files]
-synth = "build/flow/results/asap7/painter_psa/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/painter_psa/eco/6_final.odb"
-gds = "build/flow/results/asap7/painter_psa/eco/6_final.gds"
-
+# Memories, scan, port budgets and crossings of both speed grades and both
+# releases (1.4 and its metal revision 1.4.1).
 [[macro]]
 name = "fakeram_256x64"
 
@@ -17,14 +12,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
-
-# The bench holds twelve runs, so the four that the events runs displaced run
-# here, on the same bench and cases.
-[[extra_bench]]
-top = "painter_psa_tb"
-files = ["tb/painter_psa_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=tie7", "+test=tie63", "+test=slip", "+test=gaps"]
 
 # Port budgets that the specification leaves to the implementation: the scan
 # ports in func mode, and every port in shift mode, where the SDC keeps the

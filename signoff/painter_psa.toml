@@ -1,4 +1,4 @@
-include = ["signoff/painter_psa.limits.toml", "signoff/painter_psa.common.toml"]
+include = ["signoff/painter_psa.limits.toml", "signoff/painter_psa.common.toml", "signoff/painter_psa.base.toml"]
 design = "design.json"
 
 # The 1.125 GHz grade (889 ps) of release 1.3's block, which the flow closes

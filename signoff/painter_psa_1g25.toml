@@ -1,4 +1,4 @@
-include = ["signoff/painter_psa.limits.toml", "signoff/painter_psa.common.toml"]
+include = ["signoff/painter_psa.limits.toml", "signoff/painter_psa.common.toml", "signoff/painter_psa.base.toml"]
 name = "painter_psa-1g25"
 design = "design_1g25.json"
 
