@@ -842,3 +842,189 @@ target's estimate on a global route of the clock tree stage's database, the
 hand-off SDC for each grade and the period variable. The routed spread
 target stays open in signoff/pending with its best figure and cause.
 
+
+
+Release 1.4 spare cells and revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is release 1.3's block with base layers that are ready for a
+change in metal alone: clusters of spare cells spread over the strip, and a
+revision field in ID that metal can set. Function, cycle behaviour, latency
+(131 cycles), ports, pins and outline are release 1.3's, and ID reads
+0x50534131. The sign-off goals are release 1.3's at both grades, with the
+spares counted in cell area and power.
+
+Likely changes
+""""""""""""""
+
+A metal revision of this block is most likely a change of a register field
+or its decode (a clear, a mask, an enable, a new value on a read), a term of
+a state machine (frame sync, score window lock, restarts), or a threshold
+compare. Each is a few gates between registers that already exist: an
+address or data bit with a write strobe, two or three product terms, an
+equality bit, or a polarity. A new state bit needs a flip-flop, and a
+constant needs a tie cell.
+
+Spare mix
+"""""""""
+
+Each cluster holds 18 cells, all LVT, the Vt of the flip-flops and the
+clock tree:
+
+=========================  =====  ===========================================
+Cell                       Count  Use
+=========================  =====  ===========================================
+INVx1                      2      polarity, a pin's inversion
+BUFx2                      1      drive, a delay on a short hold path
+NAND2x1                    2      decodes, enables
+NOR2x1                     2      decodes, zero tests
+AOI21x1                    2      a strobe gated by one of two terms
+OAI21x1                    2      the same with inverted inputs
+AOI22x1                    1      a two-input select, two product terms
+OAI22x1                    1      the same with inverted inputs
+XOR2x1                     1      an equality bit of a compare, a bit flip
+DFFHQNx1                   1      a state or pipeline bit
+TIEHIx1                    1      a constant one
+TIELOx1                    2      hold the cluster's inputs low
+=========================  =====  ===========================================
+
+The two tie-low cells each hold about half the inputs (15 and 20), under the
+fanout limit of 32, and either can also give a change a constant zero. The
+flip-flop's clock and data are tied low like every other input. Outputs are
+left open. A flip-flop used by a change must be joined to a clock leaf,
+which changes the clock tree, so a change is planned in gates first.
+
+Spacing
+"""""""
+
+A spare drives its loads through the wires of the change. An x1 gate at SS
+takes about 20 ps into a few fanouts, and a 30 um M2 to M4 wire adds about
+15 to 25 ps, so a change of four or five gates a path with two such wires
+costs about 150 ps. The register and configuration paths that such changes
+touch have far more than that to spare in an 800 ps cycle (the register
+port's write data are held for many cycles and bounded at one period), and
+a state machine term of about two gates costs about 60 ps. Every register
+is therefore held within 30 um (Manhattan) of a cluster that holds every
+kind of the mix, measured to the cluster's centre.
+
+The clusters stand in two rows 10 um inside the core's lower and upper
+edges. The lower row has eight, in the middle of eight columns of 28.4 um,
+and the upper row nine, at the column edges. A point of the core is then at
+most 10 um from its row and half a column (14.2 um) from a cluster, 24.2 um,
+or in the middle band 17.5 um from both rows and a quarter column (7.1 um)
+from a cluster, 24.6 um. A cluster planned inside a memory (with 3 um of
+clearance) moves to the nearest of the memory's four sides, and the plan is
+checked against 27 um over the free core before it is placed. The 17
+clusters hold 306 cells, 0.8% of about 38,000 (limit 1.5%).
+
+Placement
+"""""""""
+
+The spares are created and placed by flow/spares.tcl in the hook before
+global placement, right after the slice registers, so that each cluster
+stands at its planned point and global placement spreads the logic around
+it. Placed after global placement they would displace logic in
+legalization. Each cell takes the free site nearest its cluster's point,
+rows nearest first, outside the macros' clearance and outside every row that
+holds a slice register, with one free site on each side for pin access, so
+the slice-site check holds. Every spare is locked, and all but the
+flip-flops are dont_touch, as are the tie nets, so that no later stage
+sizes, moves, removes or buffers them. A dont_touch flip-flop stops the
+clock tree builder, and no repair reaches a flip-flop that no path reaches.
+Their supply pins are joined before dont_touch is set, since global_connect
+skips dont_touch cells. Leakage of the 306 spares at TT is about 0.16 uW.
+
+scripts/check_spares.tcl measures the placed and the routed block: the
+spares' share of the cells, the mix of every cluster, that every spare input
+is on its cluster's tie nets and every output open, that the spares are
+locked, and the worst register distance to a complete cluster. It fails on
+a copy with the cluster left out whose absence moves the registers
+furthest.
+
+Revision field
+""""""""""""""
+
+The low byte of ID is the metal revision. In psa_revision each bit has a
+pair of tie cells, a TIEHIx1 and a TIELOx1, and its net is joined to the
+cell that gives the release's value (0x31 in release 1.4). A change in metal
+moves a bit's net from one cell of its pair to the other, either way. Both
+cells are kept by the keep attribute in synthesis and by dont_touch from the
+floorplan on (flow/keep_cells.tcl), before dead-logic removal and the tie
+fanout repair, which would otherwise remove the open cell and replace the
+other. Like the clock gates, the tie cells appear only in this wrapper. Each
+EVENTS counter is a module of its own (psa_event_counter, kept by synthesis)
+so that its clear is a pin of its own cells, apart from the other
+counters'.
+
+Release 1.4.1 metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 changes the register port in metal and vias alone, on release
+1.4's routed database: a write to EVENTS clears by counter, and ID reads
+0x50534132 (Painter-PSA interface, Event counters). No cell is added,
+removed, moved, resized or swapped in Vt, and no repair that sizes or
+inserts cells runs.
+
+Logic
+"""""
+
+Counter k is cleared by a write to EVENTS whose bits 3:0 are zero or whose
+bit k is set, clear_k = clear & (zero | d_k). The holding flops of the
+register port's write data have only QN, so bits 3:0 are taken inverted,
+and nine spares make the change:
+
+==========================  =======  =========================================
+Net                         Spare    Function
+==========================  =======  =========================================
+eco_write_any_low           NAND2    d0 | d1, from the inverted bits
+eco_write_any_high          NAND2    d2 | d3
+eco_write_zero              NOR2     bits 3:0 all zero
+eco_write_nonzero           INV      any of bits 3:0 set
+eco_clear_n                 INV      the EVENTS write strobe, inverted
+eco_clear_0 to eco_clear_3  AOI21    clear & (zero | d_k), one a counter
+==========================  =======  =========================================
+
+Each AOI21 takes over its counter's clear pins (three in release 1.4's
+netlist), and the count gate's enable keeps the shared strobe, so a write
+opens the gate as before and a counter that is not cleared holds or counts.
+The revision bits 0 and 1 move to the other cell of their pairs (0x31 to
+0x32).
+
+Method
+""""""
+
+eco/metal.tcl runs on release 1.4's routed database as make rebuilds it. It
+finds the counters' clear pins by tracing the strobe through any repair
+buffers to the pins inside each counter module, the held write data by their
+flops' names, and the nearest free spare of each kind by query to the centre
+of the counters' clear pins. It moves each spare's pins from its tie net to
+the change's nets and checks that no cell differs from the start. The global
+router then routes only the changed nets, with no capacity on M5 to M7, so
+that their guides stay on M1 to M4, the changed nets' wires are destroyed and
+detailed routing runs on the whole block, which keeps every untouched wire
+unless a violation makes it move one. The result is extracted and reported
+by the flow's final report, with the slack of the changed paths at both
+grades.
+
+Layers and estimate
+"""""""""""""""""""
+
+The change uses M1 to M4 and the vias V1 to V3, and leaves M5 to M9 and V4
+to V8 as they were, so only the masks of M1 to M4 and V1 to V3 change. The
+nets that change their pins are the nine new ones, the four held data bits,
+the strobe, the two revision bits and the tie nets of the clusters that give
+up spares (four to six), about 22. With a few neighbours that the detailed
+router moves to clear a violation, the estimate is 40 nets rerouted, and the
+goal is at most 80.
+
+Sign-off
+""""""""
+
+Both grades have a configuration of their own, painter_psa-metal at
+1.125 GHz and painter_psa-metal-1g25 at 1.25 GHz, with release 1.4's timing
+and power goals and a [frozen] table that starts at release 1.4's routed
+database and keeps its base layers, ports, pins, pin order, outline and
+clock tree, and M5 to M9 with V4 to V8. Cells added, removed, resized and
+moved must all be 0. equiv compares the routed netlist with the patched
+RTL's synthesis and rtl with the patched design, in a copy of the sources
+that make patches (eco/).

@@ -1,7 +1,19 @@
 # supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+# global_connect skips dont_touch cells (the revision field's tie pairs), so
+# it is lifted around the connection
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid

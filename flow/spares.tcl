@@ -229,6 +229,7 @@ proc spare_net {name} {
 }
 
 set spare_count 0
+set spare_kept {}
 set cluster 0
 foreach p $points {
   lassign $p x y
@@ -238,7 +239,7 @@ foreach p $points {
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "${prefix}_tie$k"]
     set net [spare_net "${prefix}_tie${k}_net"]
     [$tie findITerm L] connect $net
-    $tie setDoNotTouch 1
+    lappend spare_kept $tie
     spare_place $tie $x $y
     lappend ties $net
     incr spare_count
@@ -259,7 +260,7 @@ foreach p $points {
         }
       }
       if {$kind ne "dff"} {
-        $inst setDoNotTouch 1
+        lappend spare_kept $inst
       }
       spare_place $inst $x $y
       incr spare_count
@@ -271,7 +272,12 @@ foreach p $points {
   }
   incr cluster
 }
+
+# supplies, then dont_touch, which global_connect would skip
 global_connect
+foreach inst $spare_kept {
+  $inst setDoNotTouch 1
+}
 
 # list of the clusters for the run records
 set path [file join [file dirname $::env(PSA_PLAN)] spares.tsv]
