@@ -141,14 +141,20 @@ proc take_spare {kind x y label} {
   return $best
 }
 
-# A spare's pin leaves its tie net for a net of the change.
+# A spare's pin leaves its tie net for a net of the change. dont_touch is
+# lifted for the connection and set again.
 proc join_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 965 "metal: [$inst getName] has no pin $pin"
   }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
-  $iterm connect $net
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $kept
 }
 
 proc new_net {name} {
@@ -250,12 +256,9 @@ foreach {bit from to} {0 u_high u_low 1 u_low u_high} {
   set to_pin [lindex [lmap iterm [$to_cell getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0]
   set bit_net [$from_pin getNet]
   set open_net [$to_pin getNet]
-  $from_pin disconnect
-  $to_pin disconnect
-  $to_pin connect $bit_net
-  if {$open_net ne "NULL"} {
-    $from_pin connect $open_net
-  }
+  join_pin $from_cell [[$from_pin getMTerm] getName] NULL
+  join_pin $to_cell [[$to_pin getMTerm] getName] $bit_net
+  join_pin $from_cell [[$from_pin getMTerm] getName] $open_net
   utl::info FLW 968 "metal: revision bit $bit now from [$to_cell getName] on [$bit_net getName]"
 }
 
@@ -282,6 +285,14 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 970 "metal: [llength $changed] nets changed: [join [lsort $changed] {, }]"
+foreach entry $spare_report {
+  utl::info FLW 973 "metal: [join $entry {  }]"
+}
+
+# PSA_METAL_CONNECT_ONLY stops here, to try the connections on any database
+if {[info exists ::env(PSA_METAL_CONNECT_ONLY)]} {
+  exit 0
+}
 
 # route the changed nets on M1 to M4
 # The global router gets no capacity on M5 to M7, so that the change's guides,
@@ -309,21 +320,25 @@ write_db $metal_odb
 set route_threads $::env(NUM_CORES)
 set route_result $::env(OBJECTS_DIR)/6_0_metal_route.txt
 file delete $route_result $::env(RESULTS_DIR)/6_1_fill.odb
-catch {child_session $route_threads "
+set route_script [join [list \
+  [list set metal_odb $metal_odb] \
+  [list set route_result $route_result]] \n]
+append route_script {
   read_db $metal_odb
-  set start \[clock milliseconds\]
-  set failed \[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1}\]
-  set seconds \[expr {(\[clock milliseconds\] - \$start) / 1000.0}\]
-  set result \[open $route_result w\]
-  puts \$result \"seconds \$seconds\"
-  puts \$result \"failed \$failed\"
-  if {!\$failed} {
-    puts \$result \"violations \[drt::detailed_route_num_drvs\]\"
+  set start [clock milliseconds]
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1}]
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  set result [open $route_result w]
+  puts $result "seconds $seconds"
+  puts $result "failed $failed"
+  if {!$failed} {
+    puts $result "violations [drt::detailed_route_num_drvs]"
     global_connect
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
   }
-  close \$result
-"}
+  close $result
+}
+catch {child_session $route_threads $route_script}
 if {![file exists $route_result]} {
   utl::error FLW 972 "metal: the detailed route ended without a result"
 }
@@ -346,9 +361,6 @@ foreach entry $spare_report {
   puts $report [join $entry "\t"]
 }
 close $report
-foreach entry $spare_report {
-  utl::info FLW 973 "metal: [join $entry {  }]"
-}
 utl::info FLW 974 [format "metal: %d nets changed, detailed route %.0f s on %d threads, %d violations" \
   [llength $changed] [dict get $result seconds] $route_threads $violations]
 if {$violations} {
