@@ -40,10 +40,15 @@ proc branch_of {net} {
       }
       set net [[$driver findITerm CLK] getNet]
     } else {
+      # a spare flip-flop's clock is tied low, with no clock above it
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        return [list $branch ""]
+      }
       if {$branch eq ""} {
         set branch $driver
       }
-      set net [[$driver findITerm A] getNet]
+      set net [$input getNet]
     }
   }
   return [list $branch ""]

@@ -131,3 +131,19 @@ routed-picture: $(FLOW_STAMPS)/eco
 	  PSA_LAYERS="M2 M3 M4 M5 M6 M7" PSA_CLOCK=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
 	convert $(FLOW_BUILD)/routed.png -filter Box -resize 1000x -colors 64 -strip $(FLOW_BUILD)/routed.png
+
+# spare clusters on the placed block; a copy without the cluster whose
+# absence moves the registers furthest must fail on the distance
+.PHONY: check-spares check-spares-bad check-spares-routed
+CHECK_SPARES = openroad -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/check_spares.tcl
+check-spares: $(FLOW_STAMPS)/place
+	PSA_ODB=$(FLOW_RESULTS)/3_place.odb $(CHECK_SPARES) > $(FLOW_BUILD)/check_spares.log; status=$$?; \
+	  sed -n '/^ok \|^FAIL\|^spares:/p' $(FLOW_BUILD)/check_spares.log; exit $$status
+
+check-spares-bad: $(FLOW_STAMPS)/place
+	PSA_ODB=$(FLOW_RESULTS)/3_place.odb PSA_PERTURB=remove-cluster $(CHECK_SPARES) > $(FLOW_BUILD)/check_spares_bad.log; test $$? -eq 1
+	grep -q '^FAIL every register within 30 um of a complete cluster' $(FLOW_BUILD)/check_spares_bad.log
+
+check-spares-routed: $(FLOW_STAMPS)/eco
+	PSA_ODB=$(FLOW_ECO_RESULTS)/6_final.odb $(CHECK_SPARES) > $(FLOW_BUILD)/check_spares_routed.log; status=$$?; \
+	  sed -n '/^ok \|^FAIL\|^spares:/p' $(FLOW_BUILD)/check_spares_routed.log; exit $$status
