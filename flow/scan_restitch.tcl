@@ -164,13 +164,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr total [llength $order]
 }
 
-# buffers left driving nothing
+# buffers left driving nothing, spares (dont_touch) aside
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match "BUF*" [[$inst getMaster] getName]]} continue
+    if {![string match "BUF*" [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
       odb::dbInst_destroy $inst
