@@ -868,7 +868,7 @@ constant needs a tie cell.
 Spare mix
 """""""""
 
-Each cluster holds 18 cells, all LVT, the Vt of the flip-flops and the
+Each cluster holds 19 cells, all LVT, the Vt of the flip-flops and the
 clock tree:
 
 =========================  =====  ===========================================
@@ -882,13 +882,14 @@ AOI21x1                    2      a strobe gated by one of two terms
 OAI21x1                    2      the same with inverted inputs
 AOI22x1                    1      a two-input select, two product terms
 OAI22x1                    1      the same with inverted inputs
-XOR2x1                     1      an equality bit of a compare, a bit flip
+XOR2x1                     1      a bit flip, an inequality bit
+XNOR2x1                    1      an equality bit of a compare
 DFFHQNx1                   1      a state or pipeline bit
 TIEHIx1                    1      a constant one
 TIELOx1                    2      hold the cluster's inputs low
 =========================  =====  ===========================================
 
-The two tie-low cells each hold about half the inputs (15 and 20), under the
+The two tie-low cells each hold about half the inputs (17 and 20), under the
 fanout limit of 32, and either can also give a change a constant zero. The
 flip-flop's clock and data are tied low like every other input. Outputs are
 left open. A flip-flop used by a change must be joined to a clock leaf,
@@ -915,7 +916,9 @@ or in the middle band 17.5 um from both rows and a quarter column (7.1 um)
 from a cluster, 24.6 um. A cluster planned inside a memory (with 3 um of
 clearance) moves to the nearest of the memory's four sides, and the plan is
 checked against 27 um over the free core before it is placed. The 17
-clusters hold 306 cells, 0.8% of about 38,000 (limit 1.5%).
+clusters hold 323 cells, 0.85% of about 38,000 (limit 1.5%). A compare of
+two fields takes an XOR2 or XNOR2 a bit, two a cluster, so a compare wider
+than four bits reaches beyond the nearest two clusters.
 
 Placement
 """""""""
@@ -932,12 +935,15 @@ flip-flops are dont_touch, as are the tie nets, so that no later stage
 sizes, moves, removes or buffers them. A dont_touch flip-flop stops the
 clock tree builder, and no repair reaches a flip-flop that no path reaches.
 Their supply pins are joined before dont_touch is set, since global_connect
-skips dont_touch cells. Leakage of the 306 spares at TT is about 0.16 uW.
+skips dont_touch cells. The spares' leakage at TT is about 0.25 uW
+(report_power with their inputs low), a thousandth of the 0.22 mW that
+release 1.3 left under the 1.25 GHz grade's limit.
 
 scripts/check_spares.tcl measures the placed and the routed block: the
 spares' share of the cells, the mix of every cluster, that every spare input
 is on its cluster's tie nets and every output open, that the spares are
-locked, and the worst register distance to a complete cluster. It fails on
+locked, that each revision pair stands within 2 um, and the worst register
+distance to a complete cluster. It fails on
 a copy with the cluster left out whose absence moves the registers
 furthest.
 
@@ -951,7 +957,9 @@ moves a bit's net from one cell of its pair to the other, either way. Both
 cells are kept by the keep attribute in synthesis and by dont_touch from the
 floorplan on (flow/keep_cells.tcl), before dead-logic removal and the tie
 fanout repair, which would otherwise remove the open cell and replace the
-other. Like the clock gates, the tie cells appear only in this wrapper. Each
+other. The open cell has no net to place it, so it is put beside its
+partner after global placement, and both are locked once legalized, so that
+a change in metal joins them over a wire of a few sites. Like the clock gates, the tie cells appear only in this wrapper. Each
 EVENTS counter is a module of its own (psa_event_counter, kept by synthesis)
 so that its clear is a pin of its own cells, apart from the other
 counters'.

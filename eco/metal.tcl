@@ -60,6 +60,13 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
+# The incremental global route starts before the first edit, so that it
+# routes every net that the edits change. It gets no capacity on M5 to M7, so
+# the change's guides, and the detailed router's wires, stay below M5 and the
+# masks above M4 are unchanged.
+set_global_routing_layer_adjustment M5-M7 1.0
+global_route -start_incremental
+
 # the EVENTS clear and the loads of each counter
 # The clear reaches the four counter modules and the count gate's enable,
 # through any buffers that repair added. Loads inside counter k take its own
@@ -295,10 +302,6 @@ if {[info exists ::env(PSA_METAL_CONNECT_ONLY)]} {
 }
 
 # route the changed nets on M1 to M4
-# The global router gets no capacity on M5 to M7, so that the change's guides,
-# and the detailed router's wires, stay below M5 and its masks are unchanged.
-set_global_routing_layer_adjustment M5-M7 1.0
-global_route -start_incremental
 foreach name $changed {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -306,13 +309,34 @@ foreach name $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt
+# Every changed net with two pins or more must have guides on M1 to M4 alone
+# that reach each of its cells.
 foreach name $changed {
-  foreach guide [[$block findNet $name] getGuides] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set boxes {}
+  foreach guide [$net getGuides] {
     if {[[$guide getLayer] getRoutingLevel] > 4} {
-      utl::warn FLW 971 "metal: net $name has a guide on [[$guide getLayer] getName]"
+      utl::error FLW 971 "metal: net $name has a guide on [[$guide getLayer] getName]"
+    }
+    lappend boxes [$guide getBox]
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getBBox]
+    set reached 0
+    foreach box $boxes {
+      if {[$box xMin] <= [$cell xMax] && [$box xMax] >= [$cell xMin] &&
+          [$box yMin] <= [$cell yMax] && [$box yMax] >= [$cell yMin]} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      utl::error FLW 971 "metal: no guide of net $name reaches [[$iterm getInst] getName]"
     }
   }
 }
+utl::info FLW 971 "metal: guides of the changed nets on M1 to M4, reaching every cell"
 
 # The route runs in a session of its own on the database written here.
 set metal_odb $::env(OBJECTS_DIR)/6_0_metal.odb

@@ -34,7 +34,7 @@ flow_inputs_synth = $(FLOW_PROJECT)/design.json $(FLOW_RTL) \
 flow_inputs_floorplan = $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/flow/floorplan.py \
   $(addprefix $(FLOW_PROJECT)/flow/,footprint.tcl keep_cells.tcl macros.tcl pdn.tcl scan_swap.tcl)
 flow_inputs_place = $(FLOW_STAMPS)/floorplan \
-  $(addprefix $(FLOW_PROJECT)/flow/,place_fixed.tcl slices.tcl spares.tcl spare_mix.tcl clock_gates.tcl global_place_post.tcl scan_common.tcl scan_stitch.tcl scan_enable.tcl place_connect.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/,place_fixed.tcl slices.tcl spares.tcl spare_mix.tcl revision_pairs.tcl clock_gates.tcl global_place_post.tcl scan_common.tcl scan_stitch.tcl scan_enable.tcl place_connect.tcl)
 flow_inputs_cts = $(FLOW_STAMPS)/place \
   $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_balance.tcl port_registers.tcl clock_balance.tcl \
     scan_common.tcl scan_restitch.tcl)

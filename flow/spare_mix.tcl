@@ -8,6 +8,7 @@ set spare_mix {
   {nand2 NAND2x1_ASAP7_75t_L  2 0}
   {nor2  NOR2x1_ASAP7_75t_L   2 0}
   {xor2  XOR2x1_ASAP7_75t_L   1 0}
+  {xnor2 XNOR2x1_ASAP7_75t_L  1 0}
   {dff   DFFHQNx1_ASAP7_75t_L 1 0}
   {aoi21 AOI21x1_ASAP7_75t_L  2 1}
   {oai21 OAI21x1_ASAP7_75t_L  2 1}
@@ -16,6 +17,6 @@ set spare_mix {
   {tiehi TIEHIx1_ASAP7_75t_L  1 -}
 }
 # two tie-low cells a cluster hold the inputs low, tie0 and tie1, each under
-# the fanout limit of 32 (15 and 20 inputs)
+# the fanout limit of 32 (17 and 20 inputs)
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_ties 2

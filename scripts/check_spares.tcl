@@ -13,7 +13,8 @@
 # - a spare whose inputs are not all on a tie net of its own cluster, whose
 #   output drives anything, or that is not locked (and dont_touch, the
 #   flip-flops aside);
-# - the revision field without its sixteen tie cells.
+# - the revision field without its sixteen tie cells, or a pair of them
+#   more than 2 um apart.
 # PSA_PERTURB=remove-cluster leaves out the cluster whose absence moves the
 # registers furthest, as a broken copy that must fail.
 # Prints one line for each item ("ok" or "FAIL") and ends with
@@ -98,6 +99,21 @@ set share [expr {$cells > 0 ? double($spare_cells) / $cells : 1.0}]
 item [expr {$share <= $share_limit}] [format "spare cells %d of %d cells, %.2f%% (limit %.1f%%)" \
   $spare_cells $cells [expr {100.0 * $share}] [expr {100.0 * $share_limit}]]
 item [expr {$revision == 16}] "revision field: $revision tie cells (16)"
+
+# each revision pair side by side, so that metal joins them over a short wire
+set pair_worst 0.0
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [$block findInst "u_regs.u_revision.g_bit\\\[$bit\\\].u_high"]
+  set low [$block findInst "u_regs.u_revision.g_bit\\\[$bit\\\].u_low"]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    set pair_worst 1e9
+    continue
+  }
+  lassign [centre $high] hx hy
+  lassign [centre $low] lx ly
+  set pair_worst [expr {max($pair_worst, abs($hx - $lx) + abs($hy - $ly))}]
+}
+item [expr {$pair_worst <= 2.0}] [format "revision pairs within 2 um: worst %.2f um" $pair_worst]
 
 # each cluster: complete, tied, open, locked
 set complete {}

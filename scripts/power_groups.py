@@ -17,6 +17,8 @@ COMPONENTS = ["internal", "switching", "leakage", "total"]
 # The first rule that matches names the group. With the database, a cell that
 # drives a clock net joins the clock network unless an earlier rule took it.
 RULES = [
+    ("spares", "spare cells", r"spare_c\d+_.*", None),
+    ("spares", "revision field", r"u_regs\.u_revision\..*", None),
     ("memories", "memories", None, r"fake(ram|regfile)"),
     ("clock network", "pin buffers", r"(core|cfg)_clk_pin_buffer", None),
     ("clock network", "clock gates", None, r"ICG"),
@@ -36,7 +38,7 @@ RULES = [
     ("combinational", "repair buffers", r"(place|wire|load_slew|rebuffer|split|max_cap|fanout)\d+", None),
     ("combinational", "tie cells", None, r"TIE"),
 ]
-GROUPS = ["clock network", "registers", "hold buffers", "memories", "combinational", "fill and tap"]
+GROUPS = ["clock network", "registers", "hold buffers", "memories", "combinational", "spares", "fill and tap"]
 
 DUMP = """read_db $::env(PSA_ODB)
 set block [ord::get_db_block]
