@@ -6,6 +6,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
 -include flow/flow.mk
+-include eco/metal.mk
+-include eco/layout.mk
 
 # the core_clk period (ps) that the flow closes at, from flow/config.mk, for
 # the own scripts that read the SDC
@@ -106,7 +108,7 @@ design-grades:
 	! $(PYTHON) scripts/grade_design.py --check --root build/grade_bad 2> build/grade_bad/check.log
 	grep -q 'design_1g25.json differs from design.json' build/grade_bad/check.log
 
-ci: design-grades model-test mutants bench-1g25 coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own
+ci: design-grades model-test mutants bench-1g25 coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own metal-bench metal-mutants metal-coverage
 
 # own scripts on the routed design
 BASE_RESULTS := build/flow/results/asap7/painter_psa/base

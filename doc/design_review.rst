@@ -619,3 +619,73 @@ now in the specification and the flow.
      - Accepted. hold_causes.tcl counts the memory-input buffers, and the
        restitch keeps its 6 ps bands.
      - hold_causes.tcl on run 17 and the release build
+
+Release 1.4 spare and metal revision review
+-------------------------------------------
+
+The plan for the spare cells, the revision field and the metal revision
+(specification, Release 1.4 spare cells and revision field, and Release
+1.4.1 metal revision) was reviewed by reading and by short sessions on
+copies of release 1.4's first placed database and of release 1.3's routed
+database, before the first full run. Two faults (M5, M6) had already been
+met and fixed in the flow while the review ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The metal ECO moved every pin before it started the incremental
+       global route, so the changed nets kept their old guides. On a copy
+       of release 1.3's routed block, a NAND2 input moved onto a held data
+       bit's net in that order left the net's 21 guides ending at x 49.6 um,
+       11 um short of the new pin; moved after the start, the net got 35
+       guides reaching x 61.0 um, all on M1 to M4.
+     - high
+     - The incremental global route starts before the first edit, and the
+       stage stops on a changed net whose guides leave M1 to M4 or miss one
+       of its cells.
+     - the metal ECO stage on the routed block (FLW-0971)
+   * - M2
+     - Global placement put the open cell of each revision pair at the
+       core's east edge (x 227.5 to 227.8 um), 170 um from its partner, so
+       bits 0 and 1 of release 1.4.1 each needed a 190 um wire south of the
+       score memory.
+     - medium
+     - The open cell is put beside its partner after global placement, and
+       both are locked once legalized. check_spares fails on a pair more
+       than 2 um apart.
+     - check-spares on the placed and routed block
+   * - M3
+     - One XOR2 a cluster reached only the third bit of an 8-bit compare
+       within 30 um of the EVENTS counters (the XOR2 spares stood at 18.0,
+       25.9, 46.4 um and on).
+     - low
+     - Every cluster has an XOR2 and an XNOR2 (19 cells, 323 in all), and
+       the specification says how far a compare reaches.
+     - check-spares on the placed block
+   * - M4
+     - The plan gave 0.16 uW for the spares' leakage at TT, where
+       report_power with their inputs low gives 0.24 uW for 306 cells.
+     - low
+     - The specification restates the figure with its method.
+     - report_power on release 1.4's routed block (run record)
+   * - M5
+     - The scan restitch after the clock tree removes buffers that drive
+       nothing, which took in every spare BUFx2 and stopped the clock tree
+       stage (ODB-0362 on spare_c00_buf_0).
+     - high
+     - The sweep leaves dont_touch cells alone.
+     - check-spares on the routed block (every cluster complete)
+   * - M6
+     - The first metal ECO lifted dont_touch only on the tie nets, and odb
+       refuses to rewire a dont_touch cell (ODB-0369, ODB-0370).
+     - high
+     - Each spare or revision cell has its dont_touch lifted while its pins
+       move and set again after.
+     - the metal ECO stage's connection step

@@ -64,7 +64,7 @@ Writes to read-only registers are ignored. All registers live in core_clk.
 =========  ===========  ======  =============================================  ============
 Address    Name         Access  Fields                                         Reset
 =========  ===========  ======  =============================================  ============
-0x00       ID           RO      identification                                 0x50534131
+0x00       ID           RO      identification                                 see ID
 0x01       SLICER       RW      6:0 T1, 14:8 T2, 22:16 T3                      0x00482810
 0x02       WEIGHT       RW      3:0 w0, 7:4 w1, 11:8 w2, 15:12 w3              0x00001111
 0x03       TARGET       RW      7:0 t0, 15:8 t1, 23:16 t2, 31:24 t3            0x3F3F3F3F
@@ -109,6 +109,19 @@ are not reset (they read unknown data until each candidate has closed a
 block after power-up). SUM, WINDOW, MARGIN and best_candidate read the window
 as it stood after its last counted entry or restart.
 
+ID
+~~
+
+ID is a constant. Its low byte is the revision, which a change in metal
+alone can set, and release 1.4.1 raises it by one.
+
+============  ============
+Release       ID
+============  ============
+1.0 to 1.4    0x50534131
+1.4.1         0x50534132
+============  ============
+
 Event counters
 ~~~~~~~~~~~~~~
 
@@ -116,14 +129,14 @@ EVENTS is added in release 1.1. In release 1.0 address 0x13 is unlisted, and
 ID reads the same value in both releases. EVENTS holds four 8-bit counters,
 each of which counts the falling edges of one STATUS flag.
 
-======  ===========  ===================================
-Bits    Counter      Flag whose falls it counts
-======  ===========  ===================================
-7:0     frame        frame_lock (STATUS bit 0)
-15:8    block        block_lock (STATUS bit 2)
-23:16   x            resolved_x (STATUS bit 20)
-31:24   y            resolved_y (STATUS bit 21)
-======  ===========  ===================================
+======  ===========  ===========================  ======================================
+Bits    Counter      Flag whose falls it counts   Write data bit that clears it (1.4.1)
+======  ===========  ===========================  ======================================
+7:0     frame        frame_lock (STATUS bit 0)    0
+15:8    block        block_lock (STATUS bit 2)    1
+23:16   x            resolved_x (STATUS bit 20)   2
+31:24   y            resolved_y (STATUS bit 21)   3
+======  ===========  ===========================  ======================================
 
 A fall is counted at the first core_clk edge that samples the flag low, one
 edge after the flag itself falls. Every fall counts, whatever its cause. A
@@ -137,10 +150,24 @@ Each counter stops at 255. All four are 0 after a core reset, and the falls
 that the reset itself causes are not counted. A cfg reset leaves them as they
 are.
 
-A write to EVENTS clears all four counters, whatever its data, at the edge
-that serves it. A fall counted at that same edge leaves its counter at 1, so
-no fall is lost to the clear. A fall at 255 leaves the counter at 255. Reads
-return the counts as they stood at the serving edge and change nothing.
+A write to EVENTS clears counters at the edge that serves it, according to
+bits 3:0 of its data. Bits 31:4 are ignored.
+
+=============  =====================================  ==========================
+Bits 3:0       Release 1.4.1                          Releases 1.1 to 1.4
+=============  =====================================  ==========================
+0              all four counters are cleared          all four are cleared
+other values   the counters whose bits are set are    all four are cleared
+               cleared, and the others keep counting
+=============  =====================================  ==========================
+
+A fall counted at the serving edge leaves a cleared counter at 1, so no fall
+is lost to the clear. A counter that is not selected counts a fall at that
+edge as at any other. A fall at 255 leaves the counter at 255. Reads return
+the counts as they stood at the serving edge and change nothing.
+
+Software that must run on every release clears all four with a write of 0 or
+0xF, which both rules read alike.
 
 Note that falls counted between a read of EVENTS and the write that clears it
 are lost. An access takes about six cfg_clk cycles, so after a read and a
@@ -157,7 +184,7 @@ value is unchanged. A write to LOCK_LIMIT applies from the next counted entry.
 A write to PILOT changes the expected sequence from the next beat that the
 frame sync processes, and can cause a frame loss.
 
-A write to EVENTS clears the event counters. Reads are free of side
-effects. Values that change with the symbol stream are stable only while no
-valid beat is in flight; the testbench reads them in gaps of sym_in_valid of
-at least 140 cycles.
+A write to EVENTS clears the event counters that it selects. Reads are free
+of side effects. Values that change with the symbol stream are stable only
+while no valid beat is in flight; the testbench reads them in gaps of
+sym_in_valid of at least 140 cycles.

@@ -434,3 +434,120 @@ whenever they are drawn.
   stuck at 1 by hand, all 16 runs of release 1.1's patched copy passed, and a
   monitor in a copy of the score window saw the pilot class sums differ in no
   cycle of any run.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes release 1.4's block in metal alone. A write to EVENTS
+clears the counters that bits 3:0 of its data select, or all four when those
+bits are 0, and ID reads 0x50534132 (Painter-PSA interface, Event counters
+and ID). Release 1.4's RTL, model, testbench and cases stay as they are. The
+change is held in three patches (``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/bench.patch``), which ``make metal-copy`` applies to a copy of the
+project in ``build/metal/project``. The same stage generates the copy's new
+cases with the patched model and writes the copy's design files
+(``build/metal/design.json`` at 0.889 ns and ``build/metal/design_1g25.json``
+at 0.8 ns). ``make metal-synth`` synthesizes the copy with the project's flow
+configuration.
+
+Changes
+~~~~~~~
+
+=========  ===================================================================
+Part       Change
+=========  ===================================================================
+RTL        Counter k of psa_events is cleared by clear & (d == 0 | d[k]),
+           with d the held write data bits 3:0. psa_event_counter and the
+           count gate's enable (reset, clear or any fall) are unchanged.
+           IDENTIFICATION is 0x50534132, whose low byte psa_revision takes.
+Model      ID_VALUE is 0x50534132, and an EVENTS write zeroes the selected
+           counts before the falls of its edge are added.
+Unit       18 tests added: writes of 0, 0xFFFFFFF0, 0xF and 0xFFFFFFFF clear
+tests      all four, nine data words clear their own counters, clears that
+           meet falls of x and y, and a counter at 255 kept by a clear of the
+           others. The register view reads the new ID.
+Testbench  The ID default is 0x50534132. The EVENTS writes of the reset
+           suite carry random data and are checked against the counters they
+           select. The undisturbed write clears all four with bits 3:0 at 0
+           or 0xF and is read back.
+=========  ===================================================================
+
+Cases
+~~~~~
+
+The regs run reads ID at edges 200 and 3680, so it is generated again in the
+copy. Its other lines equal release 1.4's. The four EVENTS runs of release 1.4
+are kept, and ``make metal-copy`` stops unless the patched model writes them
+byte for byte as they stand. Their writes to EVENTS either select all four
+counters or meet counts of 0, so both rules give the same values. Four runs
+are added:
+
+===========  ======  ==========================================================
+Run          Edges   Content
+===========  ======  ==========================================================
+evclearall   15,433  A SLICER restart and a frame loss (0x01010201), then a
+                     write of 0 that clears all four. A second loss counts in
+                     frame alone, and a write of 0xFFFFFFF0 clears it.
+evclearone   15,138  A WEIGHT restart, then a write of 0x1 served at edge
+                     14447, which counts the falls of x and y after a frame
+                     loss. Frame reads 0, x and y 1, and block counts to 2
+                     four edges later (0x01010200). Writes of 0x5A5A5A58,
+                     0x5A5A5A52 and 0x5A5A5A54 then clear y, block and x one
+                     at a time.
+evclearedge  25,390  A TARGET restart, a frame loss and a second acquisition
+                     (0x01010201), then a write of 0xC3C3C304 served at edge
+                     25060 on the second loss's falls of x and y. x reads 1,
+                     y 2, frame 2 and block 3 (0x02010302).
+evclearsat   51,830  255 frame losses after acquisition (0x010101FF), then a
+                     write of 0x6 served at edge 50679, which counts the next
+                     frame fall. Frame stays at 255 and block and x read 0
+                     (0x010000FF). Writes of 0x8 and 0x1 clear the rest, and
+                     one more loss counts 1.
+===========  ======  ==========================================================
+
+The copy's design.json keeps release 1.4's twelve runs. The metal sign-off
+configurations run release 1.4's four extra runs and the four runs above as
+two extra benches of the patched testbench. Note that the sign-off bench check
+runs only design.json's runs. The extra benches run under coverage and
+mutants, so coverage is taken at both grades.
+
+Results
+~~~~~~~
+
+The figures below were made on release 1.4's RTL, model, testbench and
+cases as committed in 1cce423, with ``make metal-copy metal-synth
+metal-bench metal-mutants metal-coverage`` at four threads, and the unit
+tests run in the copy.
+
+========================  ==============================  ==================================
+Check                     1.125 GHz (painter_psa-metal)   1.25 GHz (painter_psa-metal-1g25)
+========================  ==============================  ==================================
+Unit tests in the copy    101 passed
+Synthesis of the copy     4 psa_event_counter modules
+                          and 4 instances, one clear
+                          net each
+lock                      2 of 2                          2 of 2
+design                    14 of 14                        14 of 14
+bench (12 runs)           16 of 16 items                  16 of 16 items
+coverage (20 runs)        lines 635 of 635, branches      lines 635 of 635, branches
+                          175 of 175                      175 of 175
+mutants (20 runs)         29 of 30, control 20 of 20      not run
+========================  ==============================  ==================================
+
+Every run passes at both periods with release 1.4's figures (8.0 symbols a
+cycle, latency 131 cycles). The mutant draw sets aside mutants 5 and 21. Its
+survivor is mutant 30, a compare bit of argmin stage 1 (beats[14] of group 0
+stuck at 1), of the kind under Surviving mutants. No mutant of the draw
+falls in the new clear logic, so 16 mutants of it were also made by hand in
+a copy of psa_events and run against the eight EVENTS runs and regs: the zero
+test stuck at 0 and at 1, each select bit stuck at 0 and at 1, the zero
+constant with each bit set, the clear strobe stuck at 1, and the OR of the
+two terms made an AND. Each fails at least one run, and the mutant that
+fails fewest (x's select bit stuck at 1) fails evclearone. With release 1.4's
+RTL the patched testbench fails regs, evclearone, evclearedge, evclearsat and
+evresets, and passes evclearall, whose writes clear all four in both
+releases.
+
+Gate-level simulation, equivalence and the layout checks of the metal
+configurations need the routed database of the metal revision and were not
+run.
