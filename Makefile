@@ -16,7 +16,7 @@ ifeq ($(PSA_CORE_PERIOD_PS),)
 $(error flow/config.mk sets no PSA_CORE_PERIOD_PS)
 endif
 
-.PHONY: ci model-test cases bench bench-1g25 mutants coverage early check-placed check-own signoff reset-xsim reset-xsim-bad
+.PHONY: ci model-test cases bench bench-1g25 mutants coverage coverage-1g25 early check-placed check-own signoff reset-xsim reset-xsim-bad
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
@@ -36,6 +36,11 @@ bench-1g25:
 
 coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
+
+# The bench check runs only design.json's runs; the extra bench runs under
+# coverage, so coverage is taken at the faster grade too.
+coverage-1g25:
+	signoff run $(CONFIG_1G25) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_1g25
 
 # every stage from a clean checkout to GDS, release 1.4 and its metal
 # revision 1.4.1, then sign-off of both releases at both speed grades, two
@@ -113,7 +118,7 @@ design-grades:
 	! $(PYTHON) scripts/grade_design.py --check --root build/grade_bad 2> build/grade_bad/check.log
 	grep -q 'design_1g25.json differs from design.json' build/grade_bad/check.log
 
-ci: design-grades model-test mutants bench-1g25 coverage reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own check-spares check-spares-bad metal-bench metal-mutants metal-coverage
+ci: design-grades model-test mutants bench-1g25 coverage coverage-1g25 reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own check-spares check-spares-bad metal-bench metal-mutants metal-coverage
 
 # own scripts on the routed design
 BASE_RESULTS := build/flow/results/asap7/painter_psa/base

@@ -51,6 +51,7 @@ mapfile -t rtl_files <<< "$rtl"
 if ! iverilog -g2012 -gsupported-assertions -s reset_xsim_tb -o "$out/$name.vvp" \
     tests/xsim/reset_xsim_tb.sv \
     tests/xsim/ICGx1_ASAP7_75t_L.v \
+    tests/xsim/tie_cells.v \
     "$out/fakeram_256x64.v" \
     rtl/models/fakeregfile_128x64.sv \
     "${rtl_files[@]}" > "$out/$name.compile.log" 2>&1; then
