@@ -599,12 +599,19 @@ cfg_clk pins.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 36ef7d8, which carries release 1.1's signed-off
-change, the EVENTS register, into the source. It was first frozen at c3181f3
-(release 1.0), and release 1.1 added EVENTS as a post-route functional ECO of
-release 1.0's database (commit 7c187af). CANDIDATES is 8. Synthesis gives
-36,114 cells (4,801 flops, 119 clock gates and 5 memories), with 4,724.8 um2
-of cells and 1,788.0 um2 of memories, in the frozen core of 227.34 x 55.08 um
+The RTL is frozen at commit 1cce423 for release 1.4, which readies the base
+layers for changes in metal alone: the revision field (psa_revision) and one
+kept module a counter in EVENTS (psa_event_counter), with release 1.3's
+function. It was first frozen at c3181f3 (release 1.0) and again at 36ef7d8,
+which carries release 1.1's signed-off change, the EVENTS register, into the
+source after release 1.1 had added it as a post-route functional ECO of
+release 1.0's database (commit 7c187af). Release 1.4.1's change is a patch
+in eco/, applied to a copy, and leaves the RTL as it is. CANDIDATES is 8.
+Synthesis of release 1.3's RTL gave 36,114 cells (4,801 flops, 119 clock
+gates and 5 memories), with 4,724.8 um2 of cells and 1,788.0 um2 of
+memories. Release 1.4's gives 36,585 cells with 4,770.7 um2 of cells, 1.0%
+more, and maps fewer paths to SLVT cells (5,023 against 6,773). The cause of
+that shift was not traced. Both lie in the frozen core of 227.34 x 55.08 um
 (die 229.5 x 57.24 um, 4.01:1), whose 52% starting utilization was set at
 the first freeze. A later change of the RTL needs a reason from a report, a
 review or a failing test, given in its commit.

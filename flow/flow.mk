@@ -147,3 +147,11 @@ check-spares-bad: $(FLOW_STAMPS)/place
 check-spares-routed: $(FLOW_STAMPS)/eco
 	PSA_ODB=$(FLOW_ECO_RESULTS)/6_final.odb $(CHECK_SPARES) > $(FLOW_BUILD)/check_spares_routed.log; status=$$?; \
 	  sed -n '/^ok \|^FAIL\|^spares:/p' $(FLOW_BUILD)/check_spares_routed.log; exit $$status
+
+# routed block with the spare clusters and the revision pairs highlighted
+.PHONY: spares-picture
+spares-picture: $(FLOW_STAMPS)/eco
+	PSA_ODB=$(FLOW_BUILD)/results/asap7/painter_psa/eco/6_final.odb PSA_PICTURE=$(FLOW_BUILD)/spares.png \
+	  PSA_LAYERS="M4 M5 M6 M7" PSA_HIGHLIGHT="spare_c* u_regs.u_revision.*" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
+	convert $(FLOW_BUILD)/spares.png -filter Box -resize 1000x -colors 64 -strip $(FLOW_BUILD)/spares.png
