@@ -213,9 +213,12 @@ foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
 set repaired [timing_figures]
 report_figures repaired $repaired
 # Setup is repaired to 15 ps, the release margin of 9.8 ps and some room for
-# the differences between this extraction and sign-off's.
+# the differences between this extraction and sign-off's. Buffers are not
+# removed: most on these paths are the hold buffers just placed, and the
+# incremental global route failed to merge the nets of a removed one
+# (GRT-0703 on hold5948, release 1.4's first build).
 if {[dict get $repaired setup] < 15.0} {
-  repair_timing -setup -setup_margin 15 -verbose
+  repair_timing -setup -setup_margin 15 -sequence "vt_swap,sizeup,swap,buffer,clone,split" -verbose
 }
 
 # new and resized cells
