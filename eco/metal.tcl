@@ -338,19 +338,22 @@ foreach name $changed {
 }
 utl::info FLW 971 "metal: guides of the changed nets on M1 to M4, reaching every cell"
 
-# The route runs in a session of its own on the database written here.
+# The route runs in a session of its own on the database written here. The
+# router can rip up an untouched net whose pin has no access point
+# (DRT-1231); that cell's nets then lose their wires and the route is
+# repeated, at most four times.
 set metal_odb $::env(OBJECTS_DIR)/6_0_metal.odb
-write_db $metal_odb
 set route_threads $::env(NUM_CORES)
 set route_result $::env(OBJECTS_DIR)/6_0_metal_route.txt
-file delete $route_result $::env(RESULTS_DIR)/6_1_fill.odb
+set route_log $::env(OBJECTS_DIR)/6_0_metal_route.log
 set route_script [join [list \
   [list set metal_odb $metal_odb] \
+  [list set route_log $route_log] \
   [list set route_result $route_result]] \n]
 append route_script {
   read_db $metal_odb
   set start [clock milliseconds]
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1}]
+  set failed [catch {tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1]}]
   set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
   set result [open $route_result w]
   puts $result "seconds $seconds"
@@ -362,22 +365,51 @@ append route_script {
   }
   close $result
 }
-catch {child_session $route_threads $route_script}
-if {![file exists $route_result]} {
-  utl::error FLW 972 "metal: the detailed route ended without a result"
-}
-set channel [open $route_result]
-set result [read $channel]
-close $channel
-if {[dict get $result failed]} {
-  utl::error FLW 972 "metal: the detailed route failed"
+set access {}
+set route_seconds 0.0
+for {set attempt 1} {1} {incr attempt} {
+  write_db $metal_odb
+  file delete $route_result $route_log $::env(RESULTS_DIR)/6_1_fill.odb
+  catch {child_session $route_threads $route_script}
+  if {![file exists $route_result]} {
+    utl::error FLW 972 "metal: detailed route attempt $attempt ended without a result"
+  }
+  set channel [open $route_result]
+  set result [read $channel]
+  close $channel
+  set route_seconds [expr {$route_seconds + [dict get $result seconds]}]
+  utl::info FLW 976 [format "metal: detailed route attempt %d took %.0f s" $attempt [dict get $result seconds]]
+  if {![dict get $result failed]} break
+
+  set channel [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt > 4 || ![llength $pins]} {
+    utl::error FLW 972 "metal: detailed route attempt $attempt failed, see $route_log"
+  }
+  foreach {line inst_name term_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 972 "metal: detailed route failed on $inst_name/$term_name, which names no cell"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend access [$net getName]
+    }
+    utl::warn FLW 977 "metal: $inst_name/$term_name has no access point (DRT-1231), the wires of its cell's nets are destroyed and the route repeated"
+  }
 }
 set violations [dict get $result violations]
 
 # report
 set report [open $::env(REPORTS_DIR)/metal.txt w]
 puts $report "changed_nets [llength $changed]"
-puts $report [format "route_seconds %.0f" [dict get $result seconds]]
+puts $report "access_nets [llength [lsort -unique $access]]"
+puts $report [format "route_seconds %.0f" $route_seconds]
 puts $report "route_threads $route_threads"
 puts $report "violations $violations"
 puts $report "spare\tmaster\tfunction\tx_um\ty_um\tdistance_um"
@@ -385,8 +417,8 @@ foreach entry $spare_report {
   puts $report [join $entry "\t"]
 }
 close $report
-utl::info FLW 974 [format "metal: %d nets changed, detailed route %.0f s on %d threads, %d violations" \
-  [llength $changed] [dict get $result seconds] $route_threads $violations]
+utl::info FLW 974 [format "metal: %d nets changed, %d more routed again for pin access, detailed route %.0f s on %d threads, %d violations" \
+  [llength $changed] [llength [lsort -unique $access]] $route_seconds $route_threads $violations]
 if {$violations} {
   utl::error FLW 975 "metal: $violations routing violations left"
 }

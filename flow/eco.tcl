@@ -372,6 +372,12 @@ append route_script {
   close $result
 }
 
+# The router rips up untouched nets to clear violations, and a pin of such a
+# net can lack an access point (DRT-1231), one at a time: release 1.4's first
+# build met two on scan_en and data pins of untouched flops. Each stop
+# destroys that cell's nets and routes again, up to four times, before the
+# whole block is routed again.
+set access_attempts 4
 set access {}
 set full_route 0
 set route_seconds 0.0
@@ -392,7 +398,7 @@ for {set attempt 1} {1} {incr attempt} {
   set channel [open $route_log]
   set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $channel]]
   close $channel
-  if {$attempt == 1 && [llength $pins]} {
+  if {$attempt <= $access_attempts && [llength $pins]} {
     # every net of the instance whose pin lost its access is routed again
     foreach {line inst_name term_name} $pins {
       set inst [$block findInst $inst_name]
@@ -409,8 +415,9 @@ for {set attempt 1} {1} {incr attempt} {
       }
       utl::warn FLW 986 "eco: $inst_name/$term_name has no access point (DRT-1231), the wires of its cell's nets are destroyed and the route repeated"
     }
-  } elseif {$attempt <= 2} {
-    # A second stop, or one without a named pin, ends the incremental route:
+  } elseif {$attempt <= $access_attempts + 1} {
+    # A stop without a named pin, or one more after the last retry, ends the
+    # incremental route:
     # every wire is destroyed and the block is routed again from its guides,
     # as release 1.0's stage did.
     set access {}
