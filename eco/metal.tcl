@@ -340,8 +340,9 @@ utl::info FLW 971 "metal: guides of the changed nets on M1 to M4, reaching every
 
 # The route runs in a session of its own on the database written here. The
 # router can rip up an untouched net whose pin has no access point
-# (DRT-1231); that cell's nets then lose their wires and the route is
-# repeated, at most four times.
+# (DRT-1231); that pin's net then loses its wires and the route is
+# repeated, at most four times. Only that net is routed again, so that the
+# cell's clock keeps its wires.
 set metal_odb $::env(OBJECTS_DIR)/6_0_metal.odb
 set route_threads $::env(NUM_CORES)
 set route_result $::env(OBJECTS_DIR)/6_0_metal_route.txt
@@ -392,15 +393,14 @@ for {set attempt 1} {1} {incr attempt} {
     if {$inst eq "NULL"} {
       utl::error FLW 972 "metal: detailed route failed on $inst_name/$term_name, which names no cell"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$net ne "NULL"} {
       lappend access [$net getName]
     }
-    utl::warn FLW 977 "metal: $inst_name/$term_name has no access point (DRT-1231), the wires of its cell's nets are destroyed and the route repeated"
+    utl::warn FLW 977 "metal: $inst_name/$term_name has no access point (DRT-1231), the wires of its net are destroyed and the route repeated"
   }
 }
 set violations [dict get $result violations]

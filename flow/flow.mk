@@ -16,6 +16,15 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # FILL_CELLS, and their M1 shapes short the routed M1 wires (run 05).
 FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
+# The global route stage repairs hold only where it misses by more than
+# 60 ps, and leaves the rest to the closure stage, which repairs on extracted
+# parasitics with the HB delay cells free. In release 1.4's first build the
+# global route estimate put the memories' write data 45 ps further under
+# their hold than the routed block did (wd_in[22]: -49.5 ps estimated, about
+# -4 ps routed without its buffers), and the stage added 750 BUFx2 chains,
+# 0.28 mW at 1.25 GHz.
+FLOW_ROUTE_HOLD_MARGIN = -60
+
 # ORFS's goals run one after another (-j1): inside `make signoff`, which runs
 # two sign-offs side by side, a parallel sub-make started do-1_synth before
 # do-yosys had written the netlist, from an empty build folder.
@@ -53,7 +62,7 @@ flow_config_synth = sed -n '1,/^\# floorplan/p' $(FLOW_CONFIG)
 flow_config_floorplan = sed -n '/^\# floorplan/,/^\# placement/p' $(FLOW_CONFIG)
 flow_config_place = sed -n '/^\# placement/,/^\# clock tree/p' $(FLOW_CONFIG)
 flow_config_cts = sed -n '/^\# clock tree/,/^\# routing/p' $(FLOW_CONFIG)
-flow_config_route = { sed -n '/^\# routing/,/^\# reports/p' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS)'; }
+flow_config_route = { sed -n '/^\# routing/,/^\# reports/p' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS) $(FLOW_ROUTE_HOLD_MARGIN)'; }
 flow_config_final = sed -n '/^\# reports/,$$p' $(FLOW_CONFIG)
 flow_config_gds = true
 flow_config_eco = { cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE) $(FLOW_FILL) $(FLOW_THREADS)'; }
@@ -65,7 +74,7 @@ flow_run_floorplan = python3 $(FLOW_PROJECT)/flow/floorplan.py outline --build $
   $(ORFS) do-floorplan
 flow_run_place = $(ORFS) do-place
 flow_run_cts = $(ORFS) do-cts
-flow_run_route = $(ORFS) do-route
+flow_run_route = $(ORFS) HOLD_SLACK_MARGIN=$(FLOW_ROUTE_HOLD_MARGIN) do-route
 flow_run_final = $(ORFS) do-finish
 flow_run_gds = $(ORFS) do-gds
 # The ECO variant starts from the routed database, which it leaves as it is.
