@@ -971,6 +971,34 @@ EVENTS counter is a module of its own (psa_event_counter, kept by synthesis)
 so that its clear is a pin of its own cells, apart from the other
 counters'.
 
+Flow changes of release 1.4
+"""""""""""""""""""""""""""
+
+Release 1.4's first build (run 20) met the spares in three of the flow's
+own scripts, and two faults of the tools at the closure stage. The fixes
+are in the flow, each at its cause:
+
+- The supply pins of the spares and the revision cells are joined before
+  dont_touch is set, since global_connect skips dont_touch cells.
+- The clock balance's walk up a clock pin stops at a cell without an input,
+  such as a spare flip-flop's tie cell, and the scan restitch's sweep of
+  idle buffers leaves dont_touch cells alone.
+- The global route stage repairs hold only where it misses by more than
+  60 ps. Its global-route estimate put the memories' write data about 45 ps
+  further under their 50 ps hold than the routed block did (wd_in[22] of the
+  score memory: -49.5 ps estimated, about -4 ps routed without its
+  buffers), and it added 750 BUFx2 in chains, 0.28 mW at 1.25 GHz. The
+  closure stage repairs the rest on extracted parasitics with the HB delay
+  cells free.
+- The closure stage repairs setup without removing buffers. Its first
+  accepted removal, of a hold buffer, stopped the incremental global route
+  (GRT-0703), and the buffers on those paths are the hold buffers it has
+  just placed.
+- The closure route can stop on a pin without an access point (DRT-1231),
+  on a flop that the stage did not touch but whose net the router ripped up
+  to clear a violation. The stage destroys that cell's nets and repeats the
+  incremental route up to four times before it routes the whole block.
+
 Release 1.4.1 metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1017,9 +1045,11 @@ the change's nets and checks that no cell differs from the start. The global
 router then routes only the changed nets, with no capacity on M5 to M7, so
 that their guides stay on M1 to M4, the changed nets' wires are destroyed and
 detailed routing runs on the whole block, which keeps every untouched wire
-unless a violation makes it move one. The result is extracted and reported
-by the flow's final report, with the slack of the changed paths at both
-grades.
+unless a violation makes it move one. Where the router rips up an untouched
+net and stops on a pin without an access point (DRT-1231), that pin's net
+loses its wires and the route repeats, at most four times. The result is
+extracted and reported by the flow's final report, with the slack of the
+changed paths at both grades (scripts/eco_paths.tcl).
 
 Layers and estimate
 """""""""""""""""""
