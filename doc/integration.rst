@@ -205,6 +205,33 @@ Release  Commit    Grade       Setup at SS   Hold (worst)    Power      Cell are
 1.3      a3fa1ec   1.25 GHz    +3.9 ps       +7.8 ps at FF   45.78 mW   5,340.3 um2
 =======  ========  ==========  ============  ==============  =========  ===========
 
+Releases 1.4 and 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 has release 1.3's function, ID (0x50534131), ports, pins and
+outline, with 17 clusters of spare cells and a revision field in its base
+layers. Release 1.4.1 is release 1.4 changed in metal and vias alone: a
+write to EVENTS clears only the counters whose bits 3:0 it sets (all four
+for a write of 0), and ID reads 0x50534132. Its base layers (the cells and their
+places, fill included), pins and outline are release 1.4's, and so is every
+wire and via from V4 up.
+
+======================  ===============================  ===============================
+Item                    Release 1.4                      Release 1.4.1
+======================  ===============================  ===============================
+ID                      0x50534131                       0x50534132
+EVENTS write            clears all four counters         clears the counters whose bits
+                                                         3:0 are set, all four for 0
+Masks that differ       (new base)                       M1 to M4 and V1 to V3
+Cells                   every cell of release 1.4        the same, nine spares joined
+======================  ===============================  ===============================
+
+Software tells the releases apart by ID's low byte, the revision: 0x31 for
+releases 1.0 to 1.4 and 0x32 for release 1.4.1. Releases 1.1 to 1.4 clear
+all four counters on any write to EVENTS, and release 1.4.1 does the same
+for a write of 0, so software that clears with 0 serves every release from
+1.1 on.
+
 Release 1.1 added the EVENTS register at word address 0x13 (read; a write of
 any data clears it): bits 7:0 count falls of frame_lock, 15:8 of block_lock,
 23:16 of resolved_x and 31:24 of resolved_y, each saturating at 255 and

@@ -326,10 +326,14 @@ The bench takes core_clk's period from the sign-off configuration
 (``+period_ns``), from design.json at 0.889 ns and from design_1g25.json at
 0.8 ns. Every one of the sixteen runs (the twelve of design.json and the
 four of the extra bench) passes at both periods, with the same cycle counts
-and figures, since the bench counts core_clk edges. The 0.8 ns runs were
-made with ``signoff run signoff/painter_psa_1g25.toml --only
-lock,design,bench`` (lock 2 of 2, design 14 of 14, bench 16 of 16) before
-any flow change, and CI repeats them (``make bench-1g25``). No run failed
+and figures, since the bench counts core_clk edges. The sign-off bench check
+runs only design.json's twelve: ``signoff run signoff/painter_psa_1g25.toml
+--only lock,design,bench`` (lock 2 of 2, design 14 of 14, bench 16 of 16
+items) ran them at 0.8 ns before any flow change of release 1.3, and CI
+repeats it (``make bench-1g25``). The four runs of the extra bench run
+under coverage and mutants, so CI also takes coverage at 0.8 ns (``make
+coverage-1g25``, added in release 1.4). Release 1.3's documents had named
+the bench check for all sixteen at 0.8 ns, which it was not. No run failed
 because of the bench's own timing at 0.8 ns.
 
 Figures
