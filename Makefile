@@ -166,6 +166,7 @@ ECO_PATHS = PSA_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) openroad -no_ini
 
 .PHONY: own-metal eco-paths eco-paths-bad
 own-metal: metal eco-paths eco-paths-bad
+	$(MAKE) metal-layers
 	$(MAKE) check-routed RESULTS=$(METAL_RESULTS) ROUTED=$(METAL_ROUTED) PORT_SKEW_LOG=build/flow/port_skew_metal
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ROUTED) SCAN_OUT=build/scan_metal
 

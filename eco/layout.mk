@@ -11,3 +11,10 @@ flow_run_metal = rm -rf $(FLOW_METAL_RESULTS) && \
   $(ORFS) FLOW_VARIANT=metal do-6_report && $(ORFS) FLOW_VARIANT=metal do-gds
 
 $(eval $(call flow_stage,metal,eco))
+
+# wires and vias of release 1.4.1 against release 1.4, by layer, for the
+# run record; M5 and above must be as they were
+.PHONY: metal-layers
+metal-layers: $(FLOW_STAMPS)/metal
+	python3 $(FLOW_PROJECT)/scripts/layer_changes.py $(FLOW_ECO_RESULTS)/6_final.def $(FLOW_METAL_RESULTS)/6_final.def \
+	  --keep V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 | tee $(FLOW_BUILD)/metal_layers.log; test $${PIPESTATUS[0]} -eq 0

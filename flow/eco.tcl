@@ -221,6 +221,14 @@ if {[dict get $repaired setup] < 15.0} {
   repair_timing -setup -setup_margin 15 -sequence "vt_swap,sizeup,swap,buffer,clone,split" -verbose
 }
 
+# Setup repair can speed up a hold buffer by size or Vt: in release 1.4's
+# build it made hold6504, on ring memory 1's write data, an SLVT BUFx4 and
+# left -14.0 ps at FF. Hold is repaired once more before the route.
+set_dont_touch $port_nets
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_dont_touch $port_nets
+report_figures "repaired again" [timing_figures]
+
 # new and resized cells
 set added {}
 set resized 0

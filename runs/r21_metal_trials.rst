@@ -103,3 +103,38 @@ stopped at once:
 A routed net without guides is refused, so the router cannot be kept off
 the untouched nets this way, and with their guides left in place a top
 layer below M7 stops it (DRT-0155 in sign-off's closing notes).
+
+Attempt 3: nets that only gain pins keep their wires
+-----------------------------------------------------
+
+The four held data nets only gain a pin, so their wires were kept and the
+router was left to add the branch to the new pin, with every other changed
+net routed again as before. The route stopped three times on pins without
+an access point (the two flops of attempt 1 and ``u_regs.read_stage_q[14]/SI``)
+and finished in its fourth attempt (2,179 s at 7 threads) with no
+violation. The router ripped up and routed again the four held data nets
+all the same, and the layer comparison is the same above M4:
+
+======  =======  =====  ====
+Layer   removed  added  nets
+======  =======  =====  ====
+M4      52       106    23
+V4      21       30     13
+M5      21       18     13
+V5      8        2      4
+M6      4        1      4
+======  =======  =====  ====
+
+32 nets changed their wires in all. The three attempts leave M5 and M6
+changed on the same nets: the four held data nets, which start on M5 and M6
+at the register port, and the clock trunks and scan_en nets that the router
+moves to clear violations. With this router a route on a routed block
+cannot be held off M5 while other nets keep guides there, and it does not
+extend a routed net without routing it again. Sign-off's closing notes give
+the way that holds whole masks: the held nets made special wiring in a
+scratch session from the DEF, the changed nets routed there, and their
+wiring spliced back. That is not built yet.
+
+The frozen layers of the metal configurations (V4 to M9) therefore fail on
+every attempt, and stand in signoff/pending with the best figure: 13 nets
+changed on V4 and M5, four on V5 and M6, nothing on V6 to M9.
