@@ -161,6 +161,6 @@ check-spares-routed: $(FLOW_STAMPS)/eco
 .PHONY: spares-picture
 spares-picture: $(FLOW_STAMPS)/eco
 	PSA_ODB=$(FLOW_BUILD)/results/asap7/painter_psa/eco/6_final.odb PSA_PICTURE=$(FLOW_BUILD)/spares.png \
-	  PSA_LAYERS="M4 M5 M6 M7" PSA_HIGHLIGHT="spare_c* u_regs.u_revision.*" \
+	  PSA_HIGHLIGHT="spare_c* u_regs.u_revision.*" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/picture.tcl
 	convert $(FLOW_BUILD)/spares.png -filter Box -resize 1000x -colors 64 -strip $(FLOW_BUILD)/spares.png

@@ -396,6 +396,8 @@ class Design:
 
 # structure checks
 
+SPARE_FLOP = re.compile(r"^spare_c\d+_dff_\d+$")
+
 def check_cells(design):
     problems = []
     counts = Counter()
@@ -409,6 +411,9 @@ def check_cells(design):
             counts["scan flops"] += 1
         elif design.is_clock_gate(inst):
             counts["clock gates"] += 1
+        elif SPARE_FLOP.match(inst):
+            # a spare flip-flop, clock and data tied low, is on no chain
+            counts["spare flops"] += 1
         else:
             problems.append(f"{inst} ({design.netlist.instances[inst].cell}) is not a rising-edge scan flop")
     print(f"cells: {counts['scan flops']} scan flops, {counts['clock gates']} clock gates, "
