@@ -88,10 +88,18 @@ if {![dict size $arrival]} {
   lappend failures "no core_clk register sinks found"
 }
 
-# every register clock pin must be timed by one of the clocks
+# every register clock pin must be timed by one of the clocks, but for the
+# spare flip-flops, whose clock is tied low
 set missing {}
+set spares 0
 foreach pin [sta::all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[regexp {^spare_c\d+_dff_\d+$} [$inst getName]] && $net ne "NULL" && [string match "spare_c*_tie*_net" [$net getName]]} {
+    incr spares
+    continue
+  }
   set found 0
   dict for {name pins} $all {
     if {[dict exists $pins $pin]} {
@@ -105,6 +113,7 @@ foreach pin [sta::all_registers -clock_pins] {
 if {[llength $missing]} {
   lappend failures "[llength $missing] register clock pins have no propagated arrival, first [lindex $missing 0]"
 }
+puts "spare flip-flops with their clock tied low, not counted: $spares"
 
 # memory sinks
 # The write clock of a register file has no clock-to-output arc, so OpenSTA

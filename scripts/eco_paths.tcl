@@ -39,6 +39,11 @@ set worst 1e9
 foreach name $nets {
   set paths [find_timing_paths -through [get_nets $name] -path_delay $check -group_path_count 1]
   if {![llength $paths]} {
+    # the held write data cross from cfg_clk, whose paths carry no hold check
+    if {$check eq "min" && [llength [find_timing_paths -through [get_nets $name] -path_delay max -group_path_count 1]]} {
+      puts [format "%-20s  no hold check (setup-timed paths only)" $name]
+      continue
+    }
     puts "FAIL $name: no timed path"
     incr failures
     continue
