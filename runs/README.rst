@@ -31,6 +31,9 @@ Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   
 17    1.2's flow at 800 ps      5546c12   sign-off   +3.9     0       +7.8 FF   0     0          5,340 um2
 18    balance on a global rte   3703288   grt        -20.9    n/a     n/a       0     stopped    n/a
 19    release 1.3 build         673c820   sign-off   +3.9     0       +7.8 FF   0     0          5,340 um2
+20    spares, first build       9234efe   eco        +7.1     0       +9.6 FF   0     0          n/a
+21    metal revision trials     caef139   sign-off   +5.7     0       +9.0 FF   n/a   0          5,495 um2
+22    release 1.4 build         a82c6f1   sign-off   +2.7     0       -14.0 FF  0     0          5,453 um2
 ====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -62,12 +65,20 @@ route), r14_recovery_release.rst (runs 14 to 16: the recovery run that
 passed sign-off, the clock layer trial and release 1.2's build),
 r17_trial_800.rst (release 1.2's flow at 800 ps and its path classes),
 r18_clock_attempts.rst (the clock layer question and the balance on a
-global route) and r19_release.rst (release 1.3's build at both grades).
+global route), r19_release.rst (release 1.3's build at both grades),
+r20_spares_first_build.rst (release 1.4's first build: the flow's scripts
+and the spares, the global route's hold estimate, pin access in the closure
+route), r21_metal_trials.rst (the metal revision's three attempts at
+keeping M5 and above) and r22_release_build.rst (release 1.4 and 1.4.1
+from a clean checkout).
+routed_r14_spares.png is release 1.4's routed layout with the spare
+clusters and the revision pairs highlighted (run 22, made by ``make -f
+flow/flow.mk spares-picture``).
 routed_r13.png is release 1.3's routed layout (run 19, made by ``make -f
 flow/flow.mk routed-picture``).
 routed_r12.png is release 1.2's routed layout (run 14, made by ``make
 routed-picture``). routed_events.png is release 1.1's routed layout
 with the ECO's cells highlighted (run 10f, made by ``make events-picture``). placed.png is the placed
 layout of run 02, routed.png the routed layout of run 08 (macros, slice
-registers and clock wires). signoff.csv holds the main figures of run 19
-at both grades, written by the sign-off command with --record.
+registers and clock wires). signoff.csv holds the main figures of run 22
+for the four configurations, written by the sign-off command with --record.
