@@ -6,9 +6,11 @@ strip between carrier recovery (north) and the demapper and FEC (south). This
 note collects what the chip level needs to connect, time, power and test it.
 Function and registers are in the Painter-PSA specification and the
 Painter-PSA interface description. Figures marked as measured come from
-release 1.3's build (run 19, runs/r19_release.rst), with the memories'
-typical-only timing views, so every figure that involves a memory is an
-estimate.
+release 1.3's build (run 19, runs/r19_release.rst), the released block,
+with the memories' typical-only timing views, so every figure that involves
+a memory is an estimate. Releases 1.4 and 1.4.1 were built in run 22
+(runs/r22_release_build.rst) and are not signed off; their views are not
+yet handed off.
 
 Speed grades
 ------------
@@ -214,7 +216,8 @@ layers. Release 1.4.1 is release 1.4 changed in metal and vias alone: a
 write to EVENTS clears only the counters whose bits 3:0 it sets (all four
 for a write of 0), and ID reads 0x50534132. Its base layers (the cells and their
 places, fill included), pins and outline are release 1.4's, and so is every
-wire and via from V4 up.
+wire and via from V6 up; run 22 changed M5 and M6 on a few nets, against
+the plan's M1 to M4.
 
 ======================  ===============================  ===============================
 Item                    Release 1.4                      Release 1.4.1
@@ -222,7 +225,9 @@ Item                    Release 1.4                      Release 1.4.1
 ID                      0x50534131                       0x50534132
 EVENTS write            clears all four counters         clears the counters whose bits
                                                          3:0 are set, all four for 0
-Masks that differ       (new base)                       M1 to M4 and V1 to V3
+Masks that differ       (new base)                       M1 to M6 and V1 to V5 in
+                                                         run 22; the plan's M1 to M4
+                                                         and V1 to V3 is open
 Cells                   every cell of release 1.4        the same, nine spares joined
 ======================  ===============================  ===============================
 

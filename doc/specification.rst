@@ -1073,3 +1073,23 @@ clock tree, and M5 to M9 with V4 to V8. Cells added, removed, resized and
 moved must all be 0. equiv compares the routed netlist with the patched
 RTL's synthesis and rtl with the patched design, in a copy of the sources
 that make patches (eco/).
+
+Outcome
+"""""""
+
+Run 22 built both releases from a clean checkout (runs/r22_release_build.rst).
+Release 1.4 met every goal but hold: one write data bit of ring memory 1
+missed by 14.0 ps at FF after the closure stage's setup repair sped up its
+hold buffer, which the closure stage now repairs again. The spares cost
+0.83% of the cells and left power at 45.96 mW at 1.25 GHz. Release 1.4.1
+changed no cell and rerouted 29 nets, and its logic passed equivalence with
+the patched RTL, the patched bench and gate simulation. It changed V4 and M5
+on 13 nets and V5 and M6 on 6, against the plan's M1 to M4: the router
+routes again a net that gains a pin, and the four held data bits start on
+M5 and M6 at the register port, and it moves clock trunks on M5 to clear
+violations. Three attempts (runs/r21_metal_trials.rst) left the same nets
+changed, so the frozen layers stand open in signoff/pending, with the slew
+of the held data nets, which share the cause. A change that must keep M5
+and above would take its data from nets that stay below M5, or route the
+changed nets apart from special-wired held nets, as sign-off's closing notes
+describe.

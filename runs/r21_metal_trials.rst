@@ -85,8 +85,8 @@ of the changes above M4:
 - The router left its guides for two of the new nets (eco_clear_2 and
   eco_clear_n took vias up to M5).
 - To clear violations of its first iteration it ripped up and routed again
-  clock trunks (clknet_0_cfg_clk, clknet_0_core_clk, core_clk_regs,
-  delaynet_0_) and three scan_en nets, some of them on M5, as sign-off's
+  clock trunks (``clknet_0_cfg_clk``, ``clknet_0_core_clk``,
+  ``core_clk_regs``, ``delaynet_0_``) and three scan_en nets, some of them on M5, as sign-off's
   closing notes warn for this router.
 
 Attempt 2: untouched nets without guides, route held to M4
