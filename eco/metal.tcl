@@ -302,29 +302,12 @@ if {[info exists ::env(PSA_METAL_CONNECT_ONLY)]} {
 }
 
 # route the changed nets on M1 to M4
-# A net that only gains pins (a held data bit) keeps its wires, some of them
-# on M5 and M6, and the router adds the branch to its new pin. Every other
-# changed net is routed again.
-set extended {}
 foreach name $changed {
   set net [$block findNet $name]
-  if {[dict exists $pins_before $name]} {
-    set gained 1
-    foreach term [dict get $pins_before $name] {
-      if {[lsearch -exact [dict get $pins_after $name] $term] < 0} {
-        set gained 0
-      }
-    }
-    if {$gained && [$net getWire] ne "NULL"} {
-      lappend extended $name
-      continue
-    }
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 978 "metal: [llength $extended] nets keep their wires and gain a branch: [join $extended {, }]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt
 # Every changed net with two pins or more must have guides on M1 to M4 alone
 # that reach each of its cells.
@@ -354,7 +337,6 @@ foreach name $changed {
   }
 }
 utl::info FLW 971 "metal: guides of the changed nets on M1 to M4, reaching every cell"
-
 
 # The route runs in a session of its own on the database written here. The
 # router can rip up an untouched net whose pin has no access point
