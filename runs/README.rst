@@ -34,6 +34,7 @@ Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   
 20    spares, first build       9234efe   eco        +7.1     0       +9.6 FF   0     0          n/a
 21    metal revision trials     caef139   sign-off   +5.7     0       +9.0 FF   n/a   0          5,495 um2
 22    release 1.4 build         a82c6f1   sign-off   +2.7     0       -14.0 FF  0     0          5,453 um2
+23    hold after setup repair   251e4d2   sign-off   +8.1     0       +7.7 FF   0     0          5,454 um2
 ====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -69,8 +70,9 @@ global route), r19_release.rst (release 1.3's build at both grades),
 r20_spares_first_build.rst (release 1.4's first build: the flow's scripts
 and the spares, the global route's hold estimate, pin access in the closure
 route), r21_metal_trials.rst (the metal revision's three attempts at
-keeping M5 and above) and r22_release_build.rst (release 1.4 and 1.4.1
-from a clean checkout).
+keeping M5 and above), r22_release_build.rst (release 1.4 and 1.4.1
+from a clean checkout) and r23_hold_rebuild.rst (release 1.4 rebuilt with
+hold repaired after setup repair, signed off).
 routed_r14_spares.png is release 1.4's routed layout with the spare
 clusters and the revision pairs highlighted (run 22, made by ``make -f
 flow/flow.mk spares-picture``).
@@ -80,5 +82,5 @@ routed_r12.png is release 1.2's routed layout (run 14, made by ``make
 routed-picture``). routed_events.png is release 1.1's routed layout
 with the ECO's cells highlighted (run 10f, made by ``make events-picture``). placed.png is the placed
 layout of run 02, routed.png the routed layout of run 08 (macros, slice
-registers and clock wires). signoff.csv holds the main figures of run 22
-for the four configurations, written by the sign-off command with --record.
+registers and clock wires). signoff.csv holds the main figures of run 23
+for release 1.4 and of run 22 for release 1.4.1, written by the sign-off command with --record.

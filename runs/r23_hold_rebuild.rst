@@ -1,0 +1,45 @@
+Run 23: release 1.4 rebuilt with hold repaired after setup repair
+=================================================================
+
+Run 23 built commit 251e4d2 in a clean checkout from an empty build folder
+(``make signoff SIGNOFF_ARGS=--record``), with the closure stage repairing
+hold once more after its setup repair. Release 1.4's block closed: the
+closure stage read +16.2 ps of setup and +10.1 ps of hold on its own
+extraction before the route, and +8.1 ps and +7.7 ps after it.
+
+The run's metal stage stopped at once: at that commit the metal ECO kept
+the wires of the held data nets (run 21's attempt 3), whose old guides
+reach M5, and its guide check stopped on them::
+
+    [ERROR FLW-0971] metal: net _04505_ has a guide on M5
+
+so ``make signoff`` ran no sign-off, and the own scripts of release 1.4
+ran at that commit's versions. The metal ECO went back to run 22's method
+at 46743dd. Sign-off of release 1.4's two configurations was then run by
+hand on run 23's block at 251e4d2, first with ``--out`` of its own and then
+with ``--record``:
+
+=====================================  ==============  ==============
+Figure (sign-off)                      889 ps          800 ps
+=====================================  ==============  ==============
+Setup slack at SS                      +97.1 ps        +8.1 ps
+Hold slack at FF                       +7.7 ps         +7.7 ps
+Power, workload at TT                  41.44 mW        45.97 mW
+Standard-cell area                     5,454.2 um2     same die
+=====================================  ==============  ==============
+
+The first runs passed every check but record, whose figures were release
+1.3's (28 passed; failed: record), and the runs with ``--record`` printed::
+
+    SIGNOFF PASS painter_psa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS painter_psa-1g25: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The current own scripts, run by hand on the block: spares PASS (323 cells,
+0.83%, worst register 27.1 um), 1,000 hold buffers (limit 1,150), SLVT
+5.7%, placement check PASS, scan shift of all eight chains PASS, and the
+routed spread 75.1 ps at SS against 40 ps (open). The closure stage added 171 HB4xp67
+cells, 79 clock leaf buffers and 21 other buffers, changed 577 nets and
+routed 4,065 again (one pin-access retry, 1,080 s at 8 threads, no full
+route). Run 22's hold miss, on ring memory 1's write data bit 42, is gone.
+
+Release 1.4.1 was not built on run 23's block.

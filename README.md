@@ -14,33 +14,37 @@ release 1.4.1 changes the EVENTS clear and the revision in metal alone.
 
 ![Routed layout of release 1.4 with its spare clusters](runs/routed_r14_spares.png)
 
-*Routed layout of release 1.4 (229.5 x 57.24 um, run 22): the five memories
+*Routed layout of release 1.4 (229.5 x 57.24 um, run 22's block): the five memories
 (black) and the 17 spare clusters with the revision field's tie pairs
 (highlighted).*
 
-**Status: releases 1.4 and 1.4.1 are built but not signed off.** Run 22
-built commit a82c6f1 in a clean checkout from an empty build folder (`make
-signoff SIGNOFF_ARGS=--record`): release 1.4, the metal revision 1.4.1 on
-its routed block, and the four sign-off configurations
-(`signoff/painter_psa_1g25.toml`, `signoff/painter_psa.toml`,
-`signoff/painter_psa_metal_1g25.toml`, `signoff/painter_psa_metal.toml`).
-All four print SIGNOFF FAIL on one hold endpoint (-14.0 ps at FF, ring
-memory 1's write data), which the closure stage's setup repair caused and
-commit 251e4d2 addresses; release 1.4.1 also fails its frozen layers (M5
-and M6 changed on 13 and 6 nets) and slew on the four held data nets. Those
-misses stand in signoff/pending. The figures below are run 22's, at commit
-a82c6f1; the documents that describe them land at a later commit. Release
-1.3 (a3fa1ec) remains the released, signed-off block.
+**Status: release 1.4 is signed off at both speed grades; release 1.4.1,
+its metal revision, is built but not signed off.** Run 23 built commit
+251e4d2 in a clean checkout from an empty build folder (`make signoff
+SIGNOFF_ARGS=--record`). Its metal stage stopped on a guide check, so the
+make ran no sign-off, and `signoff run --record` of
+`signoff/painter_psa_1g25.toml` and `signoff/painter_psa.toml` was then run
+by hand on its release 1.4 block: `SIGNOFF PASS painter_psa-1g25: 28
+passed` and `SIGNOFF PASS painter_psa: 28 passed`. Release 1.4.1 comes from
+run 22 (commit a82c6f1), the metal ECO on that run's release 1.4 block,
+which missed hold by 14.0 ps (fixed in run 23): its configurations
+(`signoff/painter_psa_metal_1g25.toml`, `signoff/painter_psa_metal.toml`)
+print SIGNOFF FAIL on hold, on the frozen layers (M5 and M6 changed on 13
+and 6 nets) and on slew of the four held data nets; the misses stand in
+signoff/pending. Neither release has been through `--release` and `make
+handoff`, and `make signoff` has not passed as a whole, so release 1.3
+(a3fa1ec) remains the released block. Figures of release 1.4 are run 23's,
+of release 1.4.1 run 22's.
 
 | Target | 1.25 GHz grade (800 ps) | 1.125 GHz grade (889 ps) | Source |
 |---|---|---|---|
-| Sign-off, release 1.4 | SIGNOFF FAIL: 27 passed, slack (hold) | SIGNOFF FAIL: 27 passed, slack (hold) | `signoff run` |
-| Sign-off, release 1.4.1 | SIGNOFF FAIL: 26 passed, frozen, slack, electrical | SIGNOFF FAIL: 26 passed, frozen, slack, electrical | `signoff run` |
+| Sign-off, release 1.4 (run 23) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | `signoff run --record` |
+| Sign-off, release 1.4.1 (run 22) | SIGNOFF FAIL: 26 passed; frozen, slack, electrical | SIGNOFF FAIL: 26 passed; frozen, slack, electrical | `signoff run` |
 | Period | <= 0.800 ns: 0.800 ns | 0.889 ns | sign-off goal |
-| Setup slack at SS | >= 0: +2.7 ps | >= 9.8 ps: +91.7 ps | sign-off slack, goal |
-| Hold slack at FF | >= 0: -14.0 ps, one endpoint (open); 1.4.1 -15.2 ps | same die | sign-off slack |
-| Power, workload at TT | <= 46.0 mW: 45.96 mW (1.4.1: 45.97) | <= 42.0 mW: 41.44 mW | sign-off power, goal |
-| Standard-cell area, spares counted | same die | <= 5,569.6 um2: 5,453.3 um2 | sign-off placement, goal |
+| Setup slack at SS | >= 0: +8.1 ps (1.4.1: +2.7) | >= 9.8 ps: +97.1 ps (1.4.1: +91.7) | sign-off slack, goal |
+| Hold slack at FF | >= 0: +7.7 ps (1.4.1: -15.2 ps, one endpoint, open) | same die | sign-off slack |
+| Power, workload at TT | <= 46.0 mW: 45.97 mW (1.4.1: 45.97) | <= 42.0 mW: 41.44 mW (1.4.1: 41.44) | sign-off power, goal |
+| Standard-cell area, spares counted | same die | <= 5,569.6 um2: 5,454.2 um2 (1.4.1: 5,453.3) | sign-off placement, goal |
 | Spare cells | <= 1.5% of cells: 323, 0.83% | same die | scripts/check_spares.tcl |
 | Register to a complete cluster | <= 30 um: worst 27.1 um | same die | scripts/check_spares.tcl |
 | Revision pairs | side by side: within 1.57 um | same die | scripts/check_spares.tcl |
@@ -48,11 +52,11 @@ a82c6f1; the documents that describe them land at a later commit. Release
 | 1.4.1 nets rerouted | <= 80: 29 | same die | sign-off frozen |
 | 1.4.1 layers V4 to M9 unchanged | V4, M5 changed on 13 nets, V5, M6 on 6 (open) | same die | sign-off frozen |
 | 1.4.1 slack through the change | setup +75.0 ps | setup +164.0 ps | scripts/eco_paths.tcl |
-| Hold buffers in the final netlist | <= 1,150: 989 | same die | scripts/hold_causes.tcl |
-| SLVT share | <= 28% of cells: 5.8% of 39,132 | same die | scripts/check_placed.tcl |
-| Closure stage route | changed and crossing nets only: 4,012 nets, 1,187 s at 8 threads | same die | flow/eco.tcl |
-| Routed core_clk spread at SS | <= 40 ps and within 10 ps of the estimate: 74.8 ps against 78.5 ps (open) | same die | scripts/clock_insertion.tcl |
-| Clock-pin slew at TT | <= 60 ps: 50.9 ps | same die | sign-off clocks |
+| Hold buffers in the final netlist | <= 1,150: 1,000 | same die | scripts/hold_causes.tcl |
+| SLVT share | <= 28% of cells: 5.7% of 39,140 | same die | scripts/check_placed.tcl |
+| Closure stage route | changed and crossing nets only: 4,065 nets, 1,080 s at 8 threads | same die | flow/eco.tcl |
+| Routed core_clk spread at SS | <= 40 ps: 75.1 ps (open); run 22: 74.8 ps, 78.5 ps estimated | same die | scripts/clock_insertion.tcl |
+| Clock-pin slew at TT | <= 60 ps: passed (run 22: 50.9 ps) | same die | sign-off clocks |
 | Pins, order and outline | 1.4.1 equal to 1.4 (frozen ports, pins, pin order, outline pass); 1.4 against release 1.1 not compared, since `make handoff` was not run on run 22 | same die | sign-off frozen, scripts/lef_pins.py |
 | Throughput, latency | 8 symbols a cycle, 131 cycles (104.8 ns) | 8, 131 cycles (116.5 ns) | bench, workload |
 
@@ -91,31 +95,35 @@ Closed:
   cell: sign-off counted 0 cells added, removed, resized and moved and 29
   nets rerouted (goal 80), and equiv, rtl, crossings, the patched bench,
   gate simulation, DRC and LVS passed on it.
-- Power and area at both grades with the spares counted: 45.96 mW at
-  1.25 GHz (goal 46.0) and 41.44 mW at 1.125 GHz (goal 42.0), 5,453.3 um2.
-- Own targets other than the spread: 989 hold buffers, 5.8% SLVT, a closure
-  route of changed and crossing nets only.
+- Release 1.4 signed off at both grades on run 23's block (SIGNOFF PASS
+  with `--record`): setup +8.1 ps at 800 ps, hold +7.7 ps, power 45.97 mW
+  at 1.25 GHz and 41.44 mW at 1.125 GHz, 5,454.2 um2 with the spares.
+- Own targets other than the spread on run 23's block: 1,000 hold buffers,
+  5.7% SLVT, a closure route of changed and crossing nets only, the spare
+  check, the scan shift of all eight chains.
 
 Open and known weaknesses:
-- Hold at FF misses by 14.0 ps (15.2 ps in release 1.4.1) on ring memory
-  1's write data bit 42 in run 22, so no configuration is signed off. The
-  closure stage now repairs hold again after setup repair (251e4d2); a
-  build of that commit had not finished when these documents landed.
-- Release 1.4.1 changes V4 and M5 on 13 nets and V5 and M6 on 6, so its
-  frozen layers fail, and the four held data nets, routed again on low
-  metal, leave 8 pins over the slew limit. Three attempts (runs/r21 and
-  r22) left the same nets changed: the router routes a net that gains a pin
-  again and moves clock trunks to clear violations. Holding M5 and above
-  needs the changed nets routed apart from special-wired held nets, which
-  is not built.
-- The routed core_clk spread at SS is 74.8 ps against 40 ps, within 10 ps
-  of its estimate (78.5 ps); the cause is release 1.3's (signoff/pending).
-- The 1.25 GHz grade has +2.7 ps of setup and 0.04 mW of power margin.
-- `make handoff` and `--release` were not run on run 22, since its
-  sign-off failed.
-- Three own scripts stopped on the spare flip-flops in run 22 and were
-  fixed after it (scan shift, clock insertion, the change's slack report);
-  they pass on run 22's blocks at c67cd77.
+- `make signoff` has not passed as a whole: run 23's metal stage stopped on
+  a guide check of a method that run 21 had already found wanting (commit
+  46743dd goes back to run 22's method), and `--release`, `make handoff`
+  and the release commit of either release are still to be done.
+- Release 1.4.1 (run 22) misses hold by 15.2 ps on the base block that run
+  23 fixed, changes V4 and M5 on 13 nets and V5 and M6 on 6, so its frozen
+  layers fail, and leaves 8 pins of the four held data nets over the slew
+  limit. Three attempts (runs/r21_metal_trials.rst, r22) left the same nets
+  changed: the router routes a net that gains a pin again and moves clock
+  trunks to clear violations. Holding M5 and above needs the changed nets
+  routed apart from special-wired held nets, which is not built.
+- The routed core_clk spread at SS is 75.1 ps against 40 ps; the cause is
+  release 1.3's (signoff/pending).
+- The 1.25 GHz grade has +8.1 ps of setup and 0.03 mW of power margin.
+- Release 1.4's own scripts in run 23 ran at that commit's versions, two of
+  which stopped on the spare flip-flops; the current scan shift, clock
+  insertion, spare, hold buffer and placement checks were run on run 23's
+  block by hand and pass, but for the spread.
+- Two builds of the same flow inputs read -4.4 ps (run 22) and -0.4 ps (run
+  23) of setup before the closure stage, so the route is not repeatable
+  across builds run side by side; the cause was not traced.
 - The memories have typical-only timing views, so every figure that rests on
   them is an estimate.
 
@@ -137,8 +145,8 @@ modes, the project's own checks of the placed design
 1.4.1's patched copy (`make metal-bench metal-mutants metal-coverage`). Each
 own check is also run on a broken input and must fail there. `.ci/run` needs
 `FLOW_HOME` to name the flow folder of OpenROAD-flow-scripts. A fresh clone
-passed it with an empty HOME at commit e91b73c in 17.3 minutes, beside a
-flow run.
+passed it with an empty HOME at commit e91b73c in 17.3 minutes and at
+9d0fbfd in 14.2 minutes, each beside a flow run.
 
 `make signoff` builds every stage from an empty build folder to GDS (the
 closure stage included), applies the metal revision to a copy of release
