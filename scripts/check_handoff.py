@@ -323,6 +323,27 @@ def run(tool, step, environment, log):
     return result.stdout.splitlines(), warnings
 
 
+SPARE_CLOCK = re.compile(r"^spare_c\d+_dff_\d+/CLK$")
+
+
+def without_spare_clocks(lines, warnings):
+    """check_setup's unclocked-pin warning is dropped where every pin that it
+    lists is the tied clock of a spare flip-flop."""
+    kept = []
+    for warning in warnings:
+        match = re.search(r"There are (\d+) unclocked register/latch pins", warning)
+        if match and warning in lines:
+            listed = []
+            for line in lines[lines.index(warning) + 1:]:
+                if not line.startswith(" "):
+                    break
+                listed.append(line.strip())
+            if len(listed) == int(match[1]) and all(SPARE_CLOCK.match(pin) for pin in listed):
+                continue
+        kept.append(warning)
+    return kept
+
+
 def slack(text):
     return float("inf") if text.upper() in ("INF", "1E+30") else float(text)
 
@@ -655,6 +676,7 @@ def run_checks(args, report):
             label = f"{mode} at {period:g} ps ({grade})"
             block_lines = blocks[(grade, mode)][0]
             netlist_lines, netlist_warnings = netlists[(grade, mode)]
+            netlist_warnings = without_spare_clocks(netlist_lines, netlist_warnings)
             block_ports, block_worst = read_ports(block_lines)
             netlist_ports, netlist_worst = read_ports(netlist_lines)
             tolerance = ROUNDING_PS + reference_offset(block_lines, sdcs[(grade, mode)], label, report)
