@@ -8,9 +8,9 @@ Function and registers are in the Painter-PSA specification and the
 Painter-PSA interface description. Figures marked as measured come from
 release 1.3's build (run 19, runs/r19_release.rst), the released block,
 with the memories' typical-only timing views, so every figure that involves
-a memory is an estimate. Releases 1.4 and 1.4.1 were built in run 22
-(runs/r22_release_build.rst) and are not signed off; their views are not
-yet handed off.
+a memory is an estimate. Release 1.4 is signed off on run 23's
+block (runs/r23_hold_rebuild.rst), whose views were written and read back;
+release 1.4.1 (run 22) is not signed off and its views are not handed off.
 
 Speed grades
 ------------

@@ -42,4 +42,10 @@ cells, 79 clock leaf buffers and 21 other buffers, changed 577 nets and
 routed 4,065 again (one pin-access retry, 1,080 s at 8 threads, no full
 route). Run 22's hold miss, on ring memory 1's write data bit 42, is gone.
 
-Release 1.4.1 was not built on run 23's block.
+At commit 25afd8e, with the figures recorded, ``signoff run --release``
+passed both configurations on the block (29 passed each, record compared).
+``make handoff-views handoff-check lef-compare`` wrote the views and read
+them back; the check first failed on check_setup's warning of 17 unclocked
+register pins, the spare flip-flops' tied clocks, and passed (hand-off:
+PASS) once it took exactly those (6eba516). The LEF's outline and 644 pins
+equal release 1.1's.

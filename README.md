@@ -25,20 +25,25 @@ SIGNOFF_ARGS=--record`). Its metal stage stopped on a guide check, so the
 make ran no sign-off, and `signoff run --record` of
 `signoff/painter_psa_1g25.toml` and `signoff/painter_psa.toml` was then run
 by hand on its release 1.4 block: `SIGNOFF PASS painter_psa-1g25: 28
-passed` and `SIGNOFF PASS painter_psa: 28 passed`. Release 1.4.1 comes from
-run 22 (commit a82c6f1), the metal ECO on that run's release 1.4 block,
-which missed hold by 14.0 ps (fixed in run 23): its configurations
+passed` and `SIGNOFF PASS painter_psa: 28 passed`. At commit 25afd8e, which
+adds the recorded figures and documents, `signoff run --release` passed
+both (29 passed each, record compared), and the hand-off views of that block
+were written and read back (hand-off: PASS at commit 6eba516, whose check
+takes the spare flip-flops' tied clocks) with the LEF's outline and 644
+pins equal to release 1.1's. Release 1.4.1 comes from run 22 (commit
+a82c6f1), the metal ECO on that run's release 1.4 block, which missed hold
+by 14.0 ps (fixed in run 23): its configurations
 (`signoff/painter_psa_metal_1g25.toml`, `signoff/painter_psa_metal.toml`)
 print SIGNOFF FAIL on hold, on the frozen layers (M5 and M6 changed on 13
 and 6 nets) and on slew of the four held data nets; the misses stand in
-signoff/pending. Neither release has been through `--release` and `make
-handoff`, and `make signoff` has not passed as a whole, so release 1.3
+signoff/pending. `make signoff` has not passed as a whole, so the release
+process that the project asks for is not complete, and release 1.3
 (a3fa1ec) remains the released block. Figures of release 1.4 are run 23's,
 of release 1.4.1 run 22's.
 
 | Target | 1.25 GHz grade (800 ps) | 1.125 GHz grade (889 ps) | Source |
 |---|---|---|---|
-| Sign-off, release 1.4 (run 23) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | `signoff run --record` |
+| Sign-off, release 1.4 (run 23) | SIGNOFF PASS, `--release` 29 passed | SIGNOFF PASS, `--release` 29 passed | `signoff run` |
 | Sign-off, release 1.4.1 (run 22) | SIGNOFF FAIL: 26 passed; frozen, slack, electrical | SIGNOFF FAIL: 26 passed; frozen, slack, electrical | `signoff run` |
 | Period | <= 0.800 ns: 0.800 ns | 0.889 ns | sign-off goal |
 | Setup slack at SS | >= 0: +8.1 ps (1.4.1: +2.7) | >= 9.8 ps: +97.1 ps (1.4.1: +91.7) | sign-off slack, goal |
@@ -57,7 +62,7 @@ of release 1.4.1 run 22's.
 | Closure stage route | changed and crossing nets only: 4,065 nets, 1,080 s at 8 threads | same die | flow/eco.tcl |
 | Routed core_clk spread at SS | <= 40 ps: 75.1 ps (open); run 22: 74.8 ps, 78.5 ps estimated | same die | scripts/clock_insertion.tcl |
 | Clock-pin slew at TT | <= 60 ps: passed (run 22: 50.9 ps) | same die | sign-off clocks |
-| Pins, order and outline | 1.4.1 equal to 1.4 (frozen ports, pins, pin order, outline pass); 1.4 against release 1.1 not compared, since `make handoff` was not run on run 22 | same die | sign-off frozen, scripts/lef_pins.py |
+| Pins, order and outline | 1.4 equal release 1.1's (644 pins); 1.4.1 equal 1.4's (frozen) | same die | scripts/lef_pins.py, sign-off frozen |
 | Throughput, latency | 8 symbols a cycle, 131 cycles (104.8 ns) | 8, 131 cycles (116.5 ns) | bench, workload |
 
 | Release | Commit | Grade | Setup at SS | Hold | Power | Cell area | Record |
@@ -105,8 +110,8 @@ Closed:
 Open and known weaknesses:
 - `make signoff` has not passed as a whole: run 23's metal stage stopped on
   a guide check of a method that run 21 had already found wanting (commit
-  46743dd goes back to run 22's method), and `--release`, `make handoff`
-  and the release commit of either release are still to be done.
+  46743dd goes back to run 22's method). Release 1.4.1 has had neither
+  `--release` nor `make handoff`.
 - Release 1.4.1 (run 22) misses hold by 15.2 ps on the base block that run
   23 fixed, changes V4 and M5 on 13 nets and V5 and M6 on 6, so its frozen
   layers fail, and leaves 8 pins of the four held data nets over the slew
