@@ -10,7 +10,8 @@ release 1.3's build (run 19, runs/r19_release.rst), the released block,
 with the memories' typical-only timing views, so every figure that involves
 a memory is an estimate. Release 1.4 is signed off on run 23's
 block (runs/r23_hold_rebuild.rst), whose views were written and read back;
-release 1.4.1 (run 22) is not signed off and its views are not handed off.
+release 1.4.1, made on the same block, is not signed off (its frozen
+layers and slew on four nets are open) and its views are not handed off.
 
 Speed grades
 ------------
@@ -216,8 +217,8 @@ layers. Release 1.4.1 is release 1.4 changed in metal and vias alone: a
 write to EVENTS clears only the counters whose bits 3:0 it sets (all four
 for a write of 0), and ID reads 0x50534132. Its base layers (the cells and their
 places, fill included), pins and outline are release 1.4's, and so is every
-wire and via from V6 up; run 22 changed M5 and M6 on a few nets, against
-the plan's M1 to M4.
+wire and via from V6 up; run 23 changed M5 and M6 on 9 and 5 nets,
+against the plan's M1 to M4.
 
 ======================  ===============================  ===============================
 Item                    Release 1.4                      Release 1.4.1
@@ -226,7 +227,7 @@ ID                      0x50534131                       0x50534132
 EVENTS write            clears all four counters         clears the counters whose bits
                                                          3:0 are set, all four for 0
 Masks that differ       (new base)                       M1 to M6 and V1 to V5 in
-                                                         run 22; the plan's M1 to M4
+                                                         run 23; the plan's M1 to M4
                                                          and V1 to V3 is open
 Cells                   every cell of release 1.4        the same, nine spares joined
 ======================  ===============================  ===============================

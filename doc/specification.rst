@@ -1077,14 +1077,18 @@ that make patches (eco/).
 Outcome
 """""""
 
-Run 22 built both releases from a clean checkout (runs/r22_release_build.rst).
+Run 22 built both releases from a clean checkout (runs/r22_release_build.rst),
+and run 23 rebuilt release 1.4 with the fix below and signed it off at
+both grades (runs/r23_hold_rebuild.rst), with release 1.4.1 made on its
+block.
 Release 1.4 met every goal but hold: one write data bit of ring memory 1
 missed by 14.0 ps at FF after the closure stage's setup repair sped up its
 hold buffer, which the closure stage now repairs again. The spares cost
 0.83% of the cells and left power at 45.96 mW at 1.25 GHz. Release 1.4.1
 changed no cell and rerouted 29 nets, and its logic passed equivalence with
 the patched RTL, the patched bench and gate simulation. It changed V4 and M5
-on 13 nets and V5 and M6 on 6, against the plan's M1 to M4: the router
+on 9 nets and V5 and M6 on 5 in run 23 (13 and 6 in run 22), against the
+plan's M1 to M4: the router
 routes again a net that gains a pin, and the four held data bits start on
 M5 and M6 at the register port, and it moves clock trunks on M5 to clear
 violations. Three attempts (runs/r21_metal_trials.rst) left the same nets

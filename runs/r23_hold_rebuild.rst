@@ -49,3 +49,27 @@ them back; the check first failed on check_setup's warning of 17 unclocked
 register pins, the spare flip-flops' tied clocks, and passed (hand-off:
 PASS) once it took exactly those (6eba516). The LEF's outline and 644 pins
 equal release 1.1's.
+
+Release 1.4.1 on run 23's block
+-------------------------------
+
+The metal stage (eco/metal.tcl at 6eba516, run 22's method) ran on the
+block in the same build folder (``make metal metal-copy metal-synth``, the
+earlier stages unchanged): the same nine spares, 21 nets changed and one
+more routed again for pin access, no violation after 782 s at 8 threads.
+``signoff run --record`` of both metal configurations:
+
+::
+
+    SIGNOFF FAIL painter_psa-metal: 26 passed; failed: slack; open: frozen, electrical
+            fail pending/hold/*: nothing fails under the pending row painter_psa-metal*:slack:hold/*: remove the row
+            fail layer/V4: 9 changes ... fail layer/M6: 5 changes
+            fail slew/func/SS: 7 pins over; worst _52089_/B 0.3443 ns (at most 0.32)
+
+Hold passes (+6.9 ps), so the slack failure is only run 22's pending row,
+which is removed. Cells added, removed, resized and moved are 0 and 29 nets
+were rerouted. Power is 45.97 mW at 1.25 GHz and 41.44 mW at 1.125 GHz.
+scripts/eco_paths.tcl gives +67.8 ps of setup through the change's nets at
+800 ps, +156.8 ps at 889 ps and +162.5 ps of hold at FF, and
+scripts/layer_changes.py 28 nets with changed wires: V4 and M5 on 9, V5
+and M6 on 5, the rest on M1 to M4 and V1 to V3.

@@ -30,38 +30,39 @@ adds the recorded figures and documents, `signoff run --release` passed
 both (29 passed each, record compared), and the hand-off views of that block
 were written and read back (hand-off: PASS at commit 6eba516, whose check
 takes the spare flip-flops' tied clocks) with the LEF's outline and 644
-pins equal to release 1.1's. Release 1.4.1 comes from run 22 (commit
-a82c6f1), the metal ECO on that run's release 1.4 block, which missed hold
-by 14.0 ps (fixed in run 23): its configurations
-(`signoff/painter_psa_metal_1g25.toml`, `signoff/painter_psa_metal.toml`)
-print SIGNOFF FAIL on hold, on the frozen layers (M5 and M6 changed on 13
-and 6 nets) and on slew of the four held data nets; the misses stand in
-signoff/pending. `make signoff` has not passed as a whole, so the release
-process that the project asks for is not complete, and release 1.3
-(a3fa1ec) remains the released block. Figures of release 1.4 are run 23's,
-of release 1.4.1 run 22's.
+pins equal to release 1.1's. Release 1.4.1 was then made
+by the metal stage (eco/metal.tcl at 6eba516, run 22's method) on run 23's
+block, and its configurations (`signoff/painter_psa_metal_1g25.toml`,
+`signoff/painter_psa_metal.toml`, `--record`) pass every check but two that
+stand open in signoff/pending: the frozen layers (V4 and M5 changed on 9
+nets, V5 and M6 on 5) and slew on the four held data nets (7 pins at 0.344
+ns against 0.32 ns). Both print SIGNOFF FAIL until the stale pending row of
+run 22's hold miss is removed, which this commit does. `make signoff` has
+not passed as a whole, so the release process that the project asks for is
+not complete, and release 1.3 (a3fa1ec) remains the released block. All
+figures are run 23's.
 
 | Target | 1.25 GHz grade (800 ps) | 1.125 GHz grade (889 ps) | Source |
 |---|---|---|---|
 | Sign-off, release 1.4 (run 23) | SIGNOFF PASS, `--release` 29 passed | SIGNOFF PASS, `--release` 29 passed | `signoff run` |
-| Sign-off, release 1.4.1 (run 22) | SIGNOFF FAIL: 26 passed; frozen, slack, electrical | SIGNOFF FAIL: 26 passed; frozen, slack, electrical | `signoff run` |
+| Sign-off, release 1.4.1 (run 23's block) | 26 passed; frozen and electrical open | 26 passed; frozen and electrical open | `signoff run --record` |
 | Period | <= 0.800 ns: 0.800 ns | 0.889 ns | sign-off goal |
-| Setup slack at SS | >= 0: +8.1 ps (1.4.1: +2.7) | >= 9.8 ps: +97.1 ps (1.4.1: +91.7) | sign-off slack, goal |
-| Hold slack at FF | >= 0: +7.7 ps (1.4.1: -15.2 ps, one endpoint, open) | same die | sign-off slack |
-| Power, workload at TT | <= 46.0 mW: 45.97 mW (1.4.1: 45.97) | <= 42.0 mW: 41.44 mW (1.4.1: 41.44) | sign-off power, goal |
-| Standard-cell area, spares counted | same die | <= 5,569.6 um2: 5,454.2 um2 (1.4.1: 5,453.3) | sign-off placement, goal |
+| Setup slack at SS | >= 0: +8.1 ps (1.4.1 the same) | >= 9.8 ps: +97.1 ps (1.4.1 the same) | sign-off slack, goal |
+| Hold slack at FF | >= 0: +7.7 ps (1.4.1: +6.9 ps) | same die | sign-off slack |
+| Power, workload at TT | <= 46.0 mW: 45.97 mW (1.4.1 the same) | <= 42.0 mW: 41.44 mW (1.4.1 the same) | sign-off power, goal |
+| Standard-cell area, spares counted | same die | <= 5,569.6 um2: 5,454.2 um2 | sign-off placement, goal |
 | Spare cells | <= 1.5% of cells: 323, 0.83% | same die | scripts/check_spares.tcl |
 | Register to a complete cluster | <= 30 um: worst 27.1 um | same die | scripts/check_spares.tcl |
 | Revision pairs | side by side: within 1.57 um | same die | scripts/check_spares.tcl |
 | 1.4.1 cells added, removed, resized, moved | 0: 0, 0, 0, 0 | same die | sign-off frozen |
 | 1.4.1 nets rerouted | <= 80: 29 | same die | sign-off frozen |
-| 1.4.1 layers V4 to M9 unchanged | V4, M5 changed on 13 nets, V5, M6 on 6 (open) | same die | sign-off frozen |
-| 1.4.1 slack through the change | setup +75.0 ps | setup +164.0 ps | scripts/eco_paths.tcl |
+| 1.4.1 layers V4 to M9 unchanged | V4, M5 changed on 9 nets, V5, M6 on 5 (open) | same die | sign-off frozen |
+| 1.4.1 slack through the change | setup +67.8 ps, hold +162.5 ps | setup +156.8 ps | scripts/eco_paths.tcl |
 | Hold buffers in the final netlist | <= 1,150: 1,000 | same die | scripts/hold_causes.tcl |
 | SLVT share | <= 28% of cells: 5.7% of 39,140 | same die | scripts/check_placed.tcl |
 | Closure stage route | changed and crossing nets only: 4,065 nets, 1,080 s at 8 threads | same die | flow/eco.tcl |
 | Routed core_clk spread at SS | <= 40 ps: 75.1 ps (open); run 22: 74.8 ps, 78.5 ps estimated | same die | scripts/clock_insertion.tcl |
-| Clock-pin slew at TT | <= 60 ps: passed (run 22: 50.9 ps) | same die | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps: 51.6 ps | same die | sign-off clocks |
 | Pins, order and outline | 1.4 equal release 1.1's (644 pins); 1.4.1 equal 1.4's (frozen) | same die | scripts/lef_pins.py, sign-off frozen |
 | Throughput, latency | 8 symbols a cycle, 131 cycles (104.8 ns) | 8, 131 cycles (116.5 ns) | bench, workload |
 
@@ -98,8 +99,9 @@ Closed:
   coverage (100%) passing at both grades in CI.
 - The metal ECO (eco/metal.tcl) joins nine spares by query and changes no
   cell: sign-off counted 0 cells added, removed, resized and moved and 29
-  nets rerouted (goal 80), and equiv, rtl, crossings, the patched bench,
-  gate simulation, DRC and LVS passed on it.
+  nets rerouted (goal 80), and timing at both grades, equiv, rtl,
+  crossings, the patched bench, gate simulation, DRC and LVS passed on it
+  (run 23's block).
 - Release 1.4 signed off at both grades on run 23's block (SIGNOFF PASS
   with `--record`): setup +8.1 ps at 800 ps, hold +7.7 ps, power 45.97 mW
   at 1.25 GHz and 41.44 mW at 1.125 GHz, 5,454.2 um2 with the spares.
@@ -112,11 +114,10 @@ Open and known weaknesses:
   a guide check of a method that run 21 had already found wanting (commit
   46743dd goes back to run 22's method). Release 1.4.1 has had neither
   `--release` nor `make handoff`.
-- Release 1.4.1 (run 22) misses hold by 15.2 ps on the base block that run
-  23 fixed, changes V4 and M5 on 13 nets and V5 and M6 on 6, so its frozen
-  layers fail, and leaves 8 pins of the four held data nets over the slew
-  limit. Three attempts (runs/r21_metal_trials.rst, r22) left the same nets
-  changed: the router routes a net that gains a pin again and moves clock
+- Release 1.4.1 changes V4 and M5 on 9 nets and V5 and M6 on 5 (run 23),
+  so its frozen layers fail, and leaves 7 pins of the four held data nets
+  over the slew limit. Three attempts (runs/r21_metal_trials.rst, r22) and
+  run 23 left the same kind of nets changed: the router routes a net that gains a pin again and moves clock
   trunks to clear violations. Holding M5 and above needs the changed nets
   routed apart from special-wired held nets, which is not built.
 - The routed core_clk spread at SS is 75.1 ps against 40 ps; the cause is
