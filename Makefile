@@ -6,8 +6,6 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
 -include flow/flow.mk
--include eco/metal.mk
--include eco/layout.mk
 
 # the core_clk period (ps) that the flow closes at, from flow/config.mk, for
 # the own scripts that read the SDC
@@ -24,33 +22,42 @@ model-test:
 cases:
 	$(PYTHON) model/cases.py
 
-bench:
+# The bench of this release is the testbench in tb/ with tb/release15.patch,
+# which gives ID 0x50534133 and the EVENTS clear select of release 1.4.1.
+BENCH_SOURCE := build/bench/painter_psa_tb.sv
+
+.PHONY: bench-source
+bench-source:
+	mkdir -p $(dir $(BENCH_SOURCE))
+	patch --quiet -o - tb/painter_psa_tb.sv < tb/release15.patch > $(BENCH_SOURCE).new
+	cmp -s $(BENCH_SOURCE).new $(BENCH_SOURCE) && rm $(BENCH_SOURCE).new || mv $(BENCH_SOURCE).new $(BENCH_SOURCE)
+
+bench: bench-source
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 	signoff run $(CONFIG_1G25) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_1g25
 
-mutants:
+mutants: bench-source
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
 
-bench-1g25:
+bench-1g25: bench-source
 	signoff run $(CONFIG_1G25) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_1g25
 
-coverage:
+coverage: bench-source
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 # The bench check runs only design.json's runs; the extra bench runs under
 # coverage, so coverage is taken at the faster grade too.
-coverage-1g25:
+coverage-1g25: bench-source
 	signoff run $(CONFIG_1G25) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_1g25
 
-# every stage from a clean checkout to GDS, release 1.4 and its metal
-# revision 1.4.1, then sign-off of both releases at both speed grades, two
-# configurations side by side, and the own scripts
-SIGNOFF_RUNS := signoff signoff_1g25 signoff_metal signoff_metal_1g25
+# every stage from a clean checkout to GDS, then sign-off at both speed
+# grades side by side, and the own scripts
+SIGNOFF_RUNS := signoff signoff_1g25
 .PHONY: signoff signoff-run
 signoff:
 	rm -f $(foreach run,$(SIGNOFF_RUNS),build/$(run).status)
 	-$(MAKE) signoff-run
-	$(MAKE) -k own-routed own-metal
+	$(MAKE) -k own-routed
 	for run in $(SIGNOFF_RUNS); do test "$$(cat build/$$run.status)" = 0 || exit 1; done
 
 # Two runs of 7 threads side by side leave a core of the 15 free.
@@ -59,9 +66,8 @@ signoff_pair = ( signoff run $(1) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_ARGS) > bui
   ( signoff run $(3) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_ARGS) > build/$(4).log 2>&1; echo $$? > build/$(4).status ) & \
   wait; tail -n 3 build/$(2).log build/$(4).log
 
-signoff-run: eco metal metal-copy metal-synth
+signoff-run: eco bench-source
 	$(call signoff_pair,$(CONFIG),signoff,$(CONFIG_1G25),signoff_1g25)
-	$(call signoff_pair,$(METAL_CONFIG),signoff_metal,$(METAL_CONFIG_1G25),signoff_metal_1g25)
 
 # four-state reset simulation in Icarus
 reset-xsim:
@@ -118,7 +124,7 @@ design-grades:
 	! $(PYTHON) scripts/grade_design.py --check --root build/grade_bad 2> build/grade_bad/check.log
 	grep -q 'design_1g25.json differs from design.json' build/grade_bad/check.log
 
-ci: design-grades model-test mutants bench-1g25 coverage coverage-1g25 reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own check-spares check-spares-bad metal-bench metal-mutants metal-coverage
+ci: design-grades model-test mutants bench-1g25 coverage coverage-1g25 reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own check-spares check-spares-bad
 
 # own scripts on the routed design
 BASE_RESULTS := build/flow/results/asap7/painter_psa/base
@@ -156,29 +162,6 @@ check-own-routed: eco
 	$(MAKE) scan-shift-bad reset-xsim-bad
 
 own-routed: eco reset-xsim scan-shift check-routed check-spares-routed clock-insertion-routed check-own-routed recovery-targets
-
-# own scripts on release 1.4.1's routed block: the checks of the routed
-# block, the scan chains and the slack through the change's nets at both
-# grades; the slack report must fail on release 1.4, which has no such net
-METAL_RESULTS := build/flow/results/asap7/painter_psa/metal
-METAL_ROUTED := $(METAL_RESULTS)/6_final.odb
-ECO_PATHS = PSA_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 scripts/eco_paths.tcl
-
-.PHONY: own-metal eco-paths eco-paths-bad
-own-metal: metal eco-paths eco-paths-bad
-	$(MAKE) metal-layers
-	$(MAKE) check-routed RESULTS=$(METAL_RESULTS) ROUTED=$(METAL_ROUTED) PORT_SKEW_LOG=build/flow/port_skew_metal
-	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ROUTED) SCAN_OUT=build/scan_metal
-
-eco-paths: metal
-	for period in 800 889; do for corner in slow fast; do \
-	  PSA_CORE_PERIOD_PS=$$period PSA_CORNER=$$corner PSA_ODB=$(METAL_ROUTED) PSA_SPEF=$(METAL_RESULTS)/6_final.spef \
-	  $(ECO_PATHS) > build/flow/eco_paths_$${period}_$$corner.log || exit 1; \
-	  sed -n '/^corner /,$$p' build/flow/eco_paths_$${period}_$$corner.log; done; done
-
-eco-paths-bad: eco
-	! PSA_CORE_PERIOD_PS=800 PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(ECO_PATHS) > build/flow/eco_paths_bad.log
-	grep -q '^FAIL no net matches eco_' build/flow/eco_paths_bad.log
 
 # core_clk insertion delay at every register and memory, one corner a session
 CLOCK_INSERTION = PSA_SDC=constraints/func.sdc openroad -no_init -no_splash -exit -threads 2 scripts/clock_insertion.tcl
@@ -246,10 +229,8 @@ HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_handoff.py --hand
 # The views go to build/handoff and are read back by the hand-off check. The
 # Liberty is written at the flow's period and holds at both grades.
 .PHONY: handoff handoff-views handoff-check handoff-bad
-handoff: eco metal
+handoff: eco
 	$(MAKE) handoff-views handoff-check lef-compare
-	$(MAKE) handoff-views handoff-check lef-compare HANDOFF=build/handoff_metal HANDOFF_ODB=$(METAL_ROUTED) \
-	  HANDOFF_GDS=$(METAL_RESULTS)/6_final.gds
 
 handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work

@@ -29,7 +29,7 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "painter_psa_tb",
-    "files": ["tb/painter_psa_tb.sv"],
+    "files": ["build/bench/painter_psa_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -41,7 +41,7 @@
       "+test=relock",
       "+test=neg128",
       "+test=rotswitch",
-      "+test=regs",
+      "+test=regs15",
       "+test=resets",
       "+test=workload",
       "+test=evflags",

@@ -80,3 +80,27 @@ metal-mutants: metal-copy
 metal-coverage: metal-copy
 	signoff run $(METAL_CONFIG) -j $(METAL_THREADS) --only coverage --out build/signoff/metal_coverage
 	signoff run $(METAL_CONFIG_1G25) -j $(METAL_THREADS) --only coverage --out build/signoff/metal_coverage_1g25
+
+# own scripts on release 1.4.1's routed block: the checks of the routed
+# block, the scan chains and the slack through the change's nets at both
+# grades; the slack report must fail on release 1.4, which has no such net
+METAL_RESULTS := build/flow/results/asap7/painter_psa/metal
+METAL_ROUTED := $(METAL_RESULTS)/6_final.odb
+ECO_PATHS = PSA_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 scripts/eco_paths.tcl
+
+.PHONY: own-metal eco-paths eco-paths-bad
+own-metal: metal eco-paths eco-paths-bad
+	$(MAKE) metal-layers
+	$(MAKE) check-routed RESULTS=$(METAL_RESULTS) ROUTED=$(METAL_ROUTED) PORT_SKEW_LOG=build/flow/port_skew_metal
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ROUTED) SCAN_OUT=build/scan_metal
+
+eco-paths: metal
+	for period in 800 889; do for corner in slow fast; do \
+	  PSA_CORE_PERIOD_PS=$$period PSA_CORNER=$$corner PSA_ODB=$(METAL_ROUTED) PSA_SPEF=$(METAL_RESULTS)/6_final.spef \
+	  $(ECO_PATHS) > build/flow/eco_paths_$${period}_$$corner.log || exit 1; \
+	  sed -n '/^corner /,$$p' build/flow/eco_paths_$${period}_$$corner.log; done; done
+
+eco-paths-bad: eco
+	! PSA_CORE_PERIOD_PS=800 PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef $(ECO_PATHS) > build/flow/eco_paths_bad.log
+	grep -q '^FAIL no net matches eco_' build/flow/eco_paths_bad.log
+

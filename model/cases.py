@@ -959,7 +959,7 @@ def case_evclear(name, seed):
     bench.check(events(bench) == 0x01010100, f"clear meeting the fall gave {events(bench):08x}")
     bench.quiet_ops(events_reads())
 
-    # a clear by write, whatever its data
+    # a write of 0, then one whose bits 3:0 select block and x, at counts of 0
     bench.quiet_ops([("W", m.ADDR_EVENTS, 0x00000000), ("R", m.ADDR_EVENTS),
                      ("W", m.ADDR_EVENTS, 0xA5C3_0F96), ("R", m.ADDR_EVENTS)])
 
@@ -1032,6 +1032,110 @@ def case_evresets(name, seed):
     return bench, config, [("reset", fall, rise), ("events_suite", final)]
 
 
+def fall_edge(bench, channel, field):
+    # edge that counts the next fall of a field's flag
+    bench.check(bench.core.events.seen[field], f"flag of field {field} is low")
+    return forecast(bench, channel, lambda b: not b.core.events.seen[field], 1000)
+
+
+def case_evclearall(name, seed):
+    bench, config, channel = new_bench(name, seed, 24000, rho=(1, 2))
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    placed_restart(bench, channel, m.ADDR_SLICER, config.slicer_word())
+    frame_loss(bench, channel)
+    bench.run_edges(channel, 200)
+    bench.check(events(bench) == 0x01010201, f"before the clear {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # a write of 0 clears all four
+    bench.quiet_ops([("W", m.ADDR_EVENTS, 0x00000000), ("R", m.ADDR_EVENTS)])
+    bench.check(events(bench) == 0, f"write of 0 left {events(bench):08x}")
+
+    # bits above 3 select nothing
+    frame_loss(bench, channel)
+    bench.run_edges(channel, 200)
+    counted = events(bench)
+    bench.quiet_ops([("R", m.ADDR_EVENTS), ("W", m.ADDR_EVENTS, 0xFFFFFFF0), ("R", m.ADDR_EVENTS)])
+    bench.check(counted == 0x01 and events(bench) == 0, f"write of fffffff0 after {counted:08x}")
+    return bench, config, []
+
+
+def case_evclearone(name, seed):
+    bench, config, channel = new_bench(name, seed, 24000, rho=(2, 3))
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    placed_restart(bench, channel, m.ADDR_WEIGHT, config.weight_word())
+    bench.quiet_ops(events_reads())
+
+    # frame cleared on the edge that counts the falls of x and y, and block
+    # counts four edges later
+    corrupt_pilots(channel)
+    serve = fall_edge(bench, channel, 2)
+    bench.place_write(serve, m.ADDR_EVENTS, 0x1)
+    bench.traffic(channel, lambda b: b.edge > serve + 8, 1000)
+    bench.check(events(bench) == 0x01010200, f"frame clear among the falls gave {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # the other counters one at a time
+    ops = []
+    for select in (0x8, 0x2, 0x4):
+        ops += [("W", m.ADDR_EVENTS, 0x5A5A5A50 | select), ("R", m.ADDR_EVENTS)]
+    bench.quiet_ops(ops)
+    bench.check(events(bench) == 0, f"single clears left {events(bench):08x}")
+    return bench, config, [("clear_on_resolved_fall", serve)]
+
+
+def case_evclearedge(name, seed):
+    bench, config, channel = new_bench(name, seed, 36000, rho=(3, 1))
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    placed_restart(bench, channel, m.ADDR_TARGET, config.target_word())
+    loss = frame_loss(bench, channel, relock=False)
+    bench.traffic(channel, lock_after(loss), 30000)
+    bench.traffic(channel, released_for(200), 4000)
+    bench.check(events(bench) == 0x01010201, f"after the first loss {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # x cleared on the edge that counts its fall, with y counted there too
+    corrupt_pilots(channel)
+    serve = fall_edge(bench, channel, 2)
+    bench.place_write(serve, m.ADDR_EVENTS, 0xC3C3C304)
+    bench.traffic(channel, lambda b: b.edge > serve + 8, 1000)
+    bench.check(events(bench) == 0x02010302, f"x clear on its fall gave {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+    return bench, config, [("loss", loss), ("clear_on_resolved_fall", serve)]
+
+
+def case_evclearsat(name, seed, losses=256):
+    bench, config, channel = new_bench(name, seed, 60000, rho=(1, 1))
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    for loss in range(1, losses):
+        frame_loss(bench, channel)
+    bench.run_edges(channel, 64)
+    bench.check(events(bench) == 0x010101FF, f"after {losses - 1} losses {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # block and x cleared on the edge that counts a frame fall at 255
+    corrupt_pilots(channel)
+    serve = fall_edge(bench, channel, 0)
+    bench.place_write(serve, m.ADDR_EVENTS, 0x6)
+    bench.traffic(channel, lambda b: b.edge > serve + 8, 1000)
+    bench.check(events(bench) == 0x010000FF, f"clear beside the saturated frame gave {events(bench):08x}")
+    bench.quiet_ops(events_reads())
+
+    # y, then frame, then one more loss
+    bench.quiet_ops([("W", m.ADDR_EVENTS, 0x8), ("R", m.ADDR_EVENTS),
+                     ("W", m.ADDR_EVENTS, 0x1), ("R", m.ADDR_EVENTS)])
+    bench.traffic(channel, frame_locked, 1000)
+    bench.run_edges(channel, 64)
+    frame_loss(bench, channel)
+    bench.quiet_ops([("R", m.ADDR_EVENTS), ("R", m.ADDR_STATUS)])
+    bench.check(events(bench) == 1, f"no count after the clears: {events(bench):08x}")
+    return bench, config, [("losses", losses), ("clear_on_frame_fall", serve)]
+
+
 CASES = {
     "acquire": (case_acquire, 101),
     "noise": (case_noise, 202),
@@ -1041,7 +1145,7 @@ CASES = {
     "neg128": (case_neg128, 606),
     "slip": (case_slip, 707),
     "rotswitch": (case_rotswitch, 808),
-    "regs": (case_regs, 909),
+    "regs15": (case_regs, 909),
     "gaps": (case_gaps, 1010),
     "resets": (case_resets, 1111),
     "workload": (case_workload, 1212),
@@ -1049,6 +1153,10 @@ CASES = {
     "evclear": (case_evclear, 1414),
     "evsaturate": (case_evsaturate, 1515),
     "evresets": (case_evresets, 1616),
+    "evclearall": (case_evclearall, 1717),
+    "evclearone": (case_evclearone, 1818),
+    "evclearedge": (case_evclearedge, 1919),
+    "evclearsat": (case_evclearsat, 2020),
 }
 
 CASE_FILE_KEYS = ("figure_window", "latency_check", "events_suite")

@@ -42,7 +42,7 @@ ADDR_SUM = 0x20
 ADDR_SCORE = 0x40
 ADDR_BINS = 0x60
 
-ID_VALUE = 0x50534131
+ID_VALUE = 0x50534133
 
 RW_RESET = {
     ADDR_SLICER: 0x00482810,
@@ -647,6 +647,11 @@ class Formatter(Unit):
         return new
 
 
+def events_select(data):
+    # counters that an EVENTS write clears, all four when bits 3:0 are 0
+    return data & 0xF or 0xF
+
+
 class Events(Unit):
     def __init__(self):
         self.commit(self.reset_state(None))
@@ -667,7 +672,8 @@ class Events(Unit):
         flags = self.flags(core)
         counts = self.counts
         if core.regs.write is not None and core.regs.write[0] == ADDR_EVENTS:
-            counts = (0,) * 4
+            select = events_select(core.regs.write[1])
+            counts = tuple(0 if select >> j & 1 else c for j, c in enumerate(counts))
         counts = tuple(min(EVENT_LIMIT, c + int(before and not now))
                        for c, before, now in zip(counts, self.seen, flags))
         return {"seen": flags, "counts": counts}

@@ -563,7 +563,7 @@ def test_lock_limit_write_does_not_restart():
 
 def test_register_view():
     core = powered_core()
-    assert core.read(m.ADDR_ID) == 0x50534131
+    assert core.read(m.ADDR_ID) == 0x50534133
     assert core.read(m.ADDR_SLICER) == 0x00482810
     core.step(0, 1)
     core.step(0, 1)
@@ -572,7 +572,7 @@ def test_register_view():
     core.step(0, 1, write=(m.ADDR_ID, 0))
     core.step(0, 1, write=(0x05, 0xFFFFFFFF))
     assert core.read(m.ADDR_SLICER) == 0x007F7F7F
-    assert core.read(m.ADDR_ID) == 0x50534131
+    assert core.read(m.ADDR_ID) == 0x50534133
     assert core.read(0x05) == 0 and core.read(0x30) == 0 and core.read(0x47) == 0
     assert core.read(m.ADDR_STATUS) == 0
 
@@ -716,7 +716,7 @@ def test_clear_meeting_a_fall_keeps_it(write_after, expected):
     assert core.read(m.ADDR_EVENTS) == expected << 8
 
 
-def test_write_clears_whatever_its_data_and_is_not_stored():
+def test_write_is_not_stored():
     core = flagged_core()
     set_flags(core, False, False, False, False)
     core.step(0, 1)
@@ -730,6 +730,57 @@ def test_write_clears_whatever_its_data_and_is_not_stored():
     core.step(0, 1)
     assert core.read(m.ADDR_EVENTS) == 0x01010001
     core.step(0, 1, write=(m.ADDR_EVENTS, 0x12345678))
+    assert core.read(m.ADDR_EVENTS) == 0x00010001
+    core.step(0, 1)
+    assert core.read(m.ADDR_EVENTS) == 0x00010001
+
+
+def counted_core(counts=(3, 5, 7, 9)):
+    core = flagged_core()
+    core.events.counts = counts
+    return core
+
+
+@pytest.mark.parametrize("data", [0x00000000, 0xFFFFFFF0, 0x0000000F, 0xFFFFFFFF])
+def test_write_without_select_or_with_every_bit_clears_all(data):
+    core = counted_core()
+    core.step(0, 1, write=(m.ADDR_EVENTS, data))
+    assert core.read(m.ADDR_EVENTS) == 0
+
+
+@pytest.mark.parametrize("data, expected", [
+    (0x1, 0x09070500), (0x2, 0x09070003), (0x4, 0x09000503), (0x8, 0x00070503),
+    (0x5, 0x09000500), (0xA, 0x00070003), (0xE, 0x00000003),
+    (0x12345678, 0x00070503), (0xA5C30F96, 0x09000003),
+])
+def test_write_clears_the_selected_counters(data, expected):
+    core = counted_core()
+    core.step(0, 1, write=(m.ADDR_EVENTS, data))
+    assert core.read(m.ADDR_EVENTS) == expected
+
+
+@pytest.mark.parametrize("data, expected", [
+    (0x4, 0x0A010503),  # x selected: its fall leaves 1, y counts on
+    (0x8, 0x01080503),  # y selected
+    (0x3, 0x0A080000),  # neither: both count
+    (0x0, 0x01010000),
+])
+def test_clear_meeting_falls_of_x_and_y(data, expected):
+    core = counted_core()
+    set_flags(core, resolved_x=False, resolved_y=False)
+    core.step(0, 1, write=(m.ADDR_EVENTS, data))
+    assert core.read(m.ADDR_EVENTS) == expected
+
+
+def test_saturated_counter_kept_by_a_clear_of_the_others():
+    core = counted_core((3, 5, 7, 255))
+    set_flags(core, resolved_y=False)
+    core.step(0, 1, write=(m.ADDR_EVENTS, 0x6))
+    assert core.read(m.ADDR_EVENTS) == 0xFF000003
+    core.step(0, 1, write=(m.ADDR_EVENTS, 0x1))
+    assert core.read(m.ADDR_EVENTS) == 0xFF000000
+    set_flags(core)
+    core.step(0, 1, write=(m.ADDR_EVENTS, 0x8))
     assert core.read(m.ADDR_EVENTS) == 0
 
 

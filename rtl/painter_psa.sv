@@ -37,6 +37,17 @@ module painter_psa #(
     .q(cfg_rst_n_sync)
   );
 
+  // The core serves no request while the register port is in reset. At
+  // power-up the port's request and held access are random until its reset
+  // has acted, and the core can leave its own reset first.
+  logic cfg_rst_n_core_sync;
+
+  psa_sync u_cfg_rst_core_sync (
+    .clk(core_clk),
+    .d(cfg_rst_n),
+    .q(cfg_rst_n_core_sync)
+  );
+
   // register port
   logic        request_level;
   logic        hold_write;
@@ -99,6 +110,7 @@ module painter_psa #(
   ) u_regs (
     .clk(core_clk),
     .rst_n_sync(core_rst_n_sync),
+    .cfg_rst_n_sync(cfg_rst_n_core_sync),
     .scan_en(scan_en),
     .request_level(request_level),
     .hold_write(hold_write),

@@ -3,6 +3,7 @@ module psa_events (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        clear,
+  input  logic [3:0]  clear_select,
   input  logic [3:0]  flags,
   input  logic        block_lock_q,
   output logic [31:0] events_word
@@ -28,6 +29,9 @@ module psa_events (
 
   // counters
   // One module a counter (psa_event_counter), under one clock gate.
+  // A clear takes the counters whose select bits are set, or all four when
+  // none is. The gate still opens on every clear, as in the base layers, and
+  // a counter left out keeps its count at that edge.
   logic            count_clk;
   logic [3:0][7:0] count_q;
 
@@ -43,7 +47,7 @@ module psa_events (
       psa_event_counter u_counter (
         .clk(count_clk),
         .rst(rst),
-        .clear(clear),
+        .clear(clear & ((clear_select == 4'd0) | clear_select[flag])),
         .fall(fall[flag]),
         .count(count_q[flag])
       );

@@ -3,6 +3,7 @@ module psa_regs #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n_sync,
+  input  logic                            cfg_rst_n_sync,
   input  logic                            scan_en,
   input  logic                            request_level,
   input  logic                            hold_write,
@@ -41,7 +42,7 @@ module psa_regs #(
 );
 
   // The low byte is the metal revision (psa_revision).
-  localparam logic [31:0] IDENTIFICATION = 32'h5053_4131;
+  localparam logic [31:0] IDENTIFICATION = 32'h5053_4133;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SLICER = 8'h01;
@@ -70,13 +71,22 @@ module psa_regs #(
     .q(request_sync)
   );
 
+  // register port reset
+  // The flag takes one more stage than the request, so a request that the
+  // port's reset cleared has left the synchronizer before the flag falls.
+  logic cfg_in_reset;
+
+  always_ff @(posedge clk) begin
+    cfg_in_reset <= !cfg_rst_n_sync;
+  end
+
   // acknowledge
   // the acknowledge has no reset. only a low request clears it, so a core
   // reset in the middle of a transfer cannot serve the same access twice.
   logic ack_q;
   logic serve;
 
-  assign serve = request_sync && !ack_q && !rst;
+  assign serve = request_sync && !ack_q && !rst && !cfg_in_reset;
 
   always_ff @(posedge clk) begin
     if (!request_sync) begin
@@ -229,6 +239,7 @@ module psa_regs #(
     .rst(rst),
     .scan_en(scan_en),
     .clear(write_events),
+    .clear_select(hold_write_data[3:0]),
     .flags({resolved_y, resolved_x, block_lock, frame_lock}),
     .block_lock_q(block_lock_q),
     .events_word(events_word)

@@ -247,14 +247,17 @@ module psa_score_window #(
   end
 
   // argmin stage 2
-  // The lock threshold of every group winner is formed beside the compare.
+  // The lock threshold and sum test of every group winner are formed beside
+  // the compare, so both halves of LOCK_LIMIT are taken at the same edge.
   logic [GROUPS-1:0][GROUPS-1:0] group_not_above;
   logic [GROUPS-1:0][GROUPS-1:0] group_beats;
   logic [GROUPS-1:0]             group_wins;
   logic [GROUPS-1:0][16:0]       group_threshold;
+  logic [GROUPS-1:0]             group_sum_passes;
   logic [4:0]                    winner_index;
   logic [15:0]                   winner_sum;
   logic [16:0]                   winner_threshold;
+  logic                          winner_sum_passes;
 
   for (genvar i = 0; i < GROUPS; i++) begin : g_group_row
     for (genvar j = 0; j < GROUPS; j++) begin : g_group_column
@@ -275,20 +278,24 @@ module psa_score_window #(
   always_comb begin
     for (int i = 0; i < GROUPS; i++) begin
       group_threshold[i] = 17'(group_sum_q[i]) + 17'(margin_limit);
+      group_sum_passes[i] = group_sum_q[i] <= sum_limit;
     end
     winner_index = '0;
     winner_sum = '0;
     winner_threshold = '0;
+    winner_sum_passes = 1'b0;
     for (int i = 0; i < GROUPS; i++) begin
       winner_index = winner_index | (group_wins[i] ? group_index_q[i] : 5'd0);
       winner_sum = winner_sum | (group_wins[i] ? group_sum_q[i] : 16'd0);
       winner_threshold = winner_threshold | (group_wins[i] ? group_threshold[i] : 17'd0);
+      winner_sum_passes = winner_sum_passes | (group_wins[i] && group_sum_passes[i]);
     end
   end
 
   logic [4:0]  best_index_q;
   logic [15:0] best_sum_q;
   logic [16:0] threshold_q;
+  logic        sum_passes_q;
   logic        second_valid_q;
   logic        best_clk;
 
@@ -311,6 +318,7 @@ module psa_score_window #(
 
   always_ff @(posedge best_clk) begin
     threshold_q <= winner_threshold;
+    sum_passes_q <= winner_sum_passes;
   end
 
   // block lock
@@ -352,7 +360,7 @@ module psa_score_window #(
       block_lock_q <= 1'b0;
       best_candidate_q <= 5'd0;
     end else begin
-      block_lock_q <= fill_q[8] && best_sum_q <= sum_limit && &clear_margin;
+      block_lock_q <= fill_q[8] && sum_passes_q && &clear_margin;
       best_candidate_q <= best_index_q;
     end
   end

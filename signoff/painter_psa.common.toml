@@ -1,5 +1,4 @@
-# Memories, scan, port budgets and crossings of both speed grades and both
-# releases (1.4 and its metal revision 1.4.1).
+# Memories, scan, port budgets and crossings of both speed grades.
 [[macro]]
 name = "fakeram_256x64"
 
@@ -67,8 +66,8 @@ reason = "asynchronous reset pin into its two-flop reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_rst_sync.meta_q"]
-reason = "asynchronous reset pin into its two-flop reset synchronizer"
+to = ["u_cfg_rst_sync.meta_q", "u_cfg_rst_core_sync.meta_q"]
+reason = "asynchronous reset pin into its two-flop reset synchronizer, and into a two-flop synchronizer of core_clk that holds off the core's service of requests while the register port is in reset"
 
 [[crossing]]
 scheme = "qualified"
