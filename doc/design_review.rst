@@ -193,8 +193,8 @@ Second review
        reference model).
      - high
      - Four consecutive pilots against the resolved rotation make that
-       polarization unresolved, which restarts the window before any beat
-       rotated the old way leaves the ring.
+       polarization unresolved, which restarts the window. At full rate this
+       happens before any beat rotated the old way leaves the ring.
      - rotswitch
    * - S7
      - The score memory turned R270 cannot be reached by the router (run 04,

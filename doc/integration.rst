@@ -102,7 +102,11 @@ Item                     core_rst_n          cfg_rst_n
 Minimum low time         8 core_clk cycles   4 cfg_clk cycles
 Registers reset at       edge 4              edge 4
 First input sampled at   edge 4 after        edge 4 after
-                         release             release
+                         release             release, and
+                                             reg_req is taken
+                                             only after it has
+                                             been sampled low
+                                             at edge 4 or later
 =======================  ==================  ==================
 
 The two resets may be asserted and released in any order. A core reset must

@@ -52,8 +52,9 @@ cycle before the next request. reg_rdata is valid in the reg_ack cycle and
 holds until the next one. An access takes about six cfg_clk cycles from
 reg_req to reg_ack with core_clk running. Requests are served strictly one at
 a time, so two requests never meet in the register file. An access while the
-core is in reset is acknowledged only after the core reset ends. Reset
-behaviour is in the specification (Resets).
+core is in reset is acknowledged only after the core reset ends. Either clock
+may stop low, and an access completes once both run. Reset behaviour is in the
+specification (Resets).
 
 Registers
 ---------
@@ -105,8 +106,8 @@ Bits    Field                  Meaning
 ======  =====================  =================================================
 
 SCORE and BINS give each candidate's last closed block, counted or not, and
-are not reset (they read unknown data until each candidate has closed a
-block after power-up). SUM, WINDOW, MARGIN and best_candidate read the window
+are not reset. The first block that each candidate closes after power-up or a
+core reset is undefined. SUM, WINDOW, MARGIN and best_candidate read the window
 as it stood after its last counted entry or restart.
 
 ID

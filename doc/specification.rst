@@ -125,11 +125,12 @@ A polarization is *resolved* once a window has given it a rotation. While it
 is resolved, every voting pilot is also compared with the resolved rotation,
 and four consecutive pilots of that polarization that measure another rotation
 (ROTATION_MISSES) make it unresolved again, without waiting for the window to
-end. A carrier phase step that frame sync does not see (it keeps the
-differential quadrants) therefore stops release within four periods, before
-any beat rotated the old way has left the ring. The window goes on counting,
-and a later window end resolves the new rotation by the rule above. The
-resolver raises a *rotation switch* when a window end or the pilot
+end. The rotation of that polarization keeps the last value until a window
+end sets one. A carrier phase step that frame sync does not see (it keeps the
+differential quadrants) therefore stops release within four periods, which at
+full rate is before any beat rotated the old way has left the ring. The window
+goes on counting, and a later window end resolves the new rotation by the rule
+above. The resolver raises a *rotation switch* when a window end or the pilot
 comparison changes the rotation or the resolved flag of either polarization,
 the first resolution included. In
 every cycle in which frame lock is low, the resolver is held clear: both
@@ -413,8 +414,10 @@ Registers take their reset values        at edge 4           at edge 4
 Outputs may still change normally        edges 1 to 3        edges 1 to 3
 After release, inputs are ignored at     edges 1 to 3        edges 1 to 3
 First input sampled after release        edge 4              edge 4, and reg_req
-                                                             only after it was
-                                                             seen low
+                                                             is taken only after
+                                                             it has been sampled
+                                                             low at edge 4 or
+                                                             later
 Minimum low time at the pin              8 core_clk cycles   4 cfg_clk cycles
 =======================================  ==================  ==================
 

@@ -82,8 +82,10 @@ The remaining choices change no expected value in the runs below.
   do not count. Scores in flight still reach the score register, marked not
   counted. Only BINS and SCORE reads can see this, and no vector reads them near
   a restart.
-* Counts, entry and formatter use the pilot position register as it stands in
-  their own cycle. It changes only in HUNT, where nothing counts.
+* Counts and entry use the pilot position as it stood before the frame sync's
+  edge of the same beat, so a position taken from a beat applies from the next
+  one. The formatter uses the pilot position register as it stands in its own
+  cycle. The position changes only in HUNT, where nothing counts.
 * Only start beats change the formatter's release flag. A start beat sets it
   when it is released and clears it when block lock is low. A non-start beat
   with block lock low is not released and leaves the flag as it is.
@@ -107,7 +109,8 @@ confirm, lock, vote and loss, a decoy that fails CONFIRM so that the pilot's
 hunt counter starts again from 0, the resolver's 768 rule and its rotation
 misses (three misses and a match, four misses, a window end on the fourth miss,
 no counting while unresolved), the score window over more than 256 entries,
-restart timing at edge c+5, the block that a restart cuts, the reset latencies,
+restart timing at edge c+5, the block that a restart cuts, the blocks around a
+hit (the position taken from a beat counts from the next one), the reset latencies,
 the release latency of 130 edges to OUT, the release rule, and SUM, SCORE and
 BINS fields above the last candidate reading 0. They run with
 ``python3 -m pytest model/test_model.py -q``.

@@ -161,15 +161,15 @@ def release_start(pos, best):
 Beat = namedtuple("Beat", "valid phase data align marker")
 Taps = namedtuple("Taps", "valid phase quadrants")
 Levels = namedtuple("Levels", "valid phase levels align marker")
-Counts = namedtuple("Counts", "valid phase boundary low total align marker")
-Slot = namedtuple("Slot", "valid phase")
+Counts = namedtuple("Counts", "valid phase position boundary low total align marker")
+Slot = namedtuple("Slot", "valid phase position")
 Vote = namedtuple("Vote", "rho_x rho_y")
 
 NO_BEAT = Beat(False, 0, None, False, False)
 NO_TAPS = Taps(False, 0, None)
 NO_LEVELS = Levels(False, 0, None, False, False)
-NO_COUNTS = Counts(False, 0, None, None, None, False, False)
-NO_SLOT = Slot(False, 0)
+NO_COUNTS = Counts(False, 0, 0, None, None, None, False, False)
+NO_SLOT = Slot(False, 0, 0)
 
 
 class Unit:
@@ -438,6 +438,7 @@ class Resolver(Unit):
 class CandidateArray(Unit):
     def __init__(self):
         self.copy = NO_LEVELS
+        self.copy_position = 0
         self.counts = NO_COUNTS
         self.running = np.zeros((CANDIDATES, 4), dtype=np.int64)
         self.running_flag = np.zeros(CANDIDATES, dtype=bool)
@@ -473,7 +474,7 @@ class CandidateArray(Unit):
         onehot = (copy.levels[:, None] == np.arange(4)[None, :]) & counted[:, None]
         cumulative = np.vstack([np.zeros((1, 4), dtype=np.int64),
                                 np.cumsum(onehot, axis=0)])
-        return Counts(True, copy.phase, beta == copy.phase, cumulative[lam],
+        return Counts(True, copy.phase, pos, beta == copy.phase, cumulative[lam],
                       cumulative[LANES], copy.align, copy.marker)
 
     def next_state(self, core, n):
@@ -482,10 +483,13 @@ class CandidateArray(Unit):
         keep = not restart
 
         # level bus copy and counts
+        # The copy keeps the pilot position from before the frame sync's edge
+        # of the same beat, so a position taken from a beat applies from the next.
         new["copy"] = core.ingress.levels
+        new["copy_position"] = core.frame_sync.pos
         copy = self.copy
         if copy.valid:
-            new["counts"] = self.count_levels(copy, core.frame_sync.pos)
+            new["counts"] = self.count_levels(copy, self.copy_position)
         else:
             new["counts"] = NO_COUNTS._replace(marker=copy.marker)
 
@@ -528,7 +532,7 @@ class CandidateArray(Unit):
         new["scored_ever"] = self.scored_ever | fresh
 
         # beat slots of the bins and score stages
-        bins_slot = Slot(counts.valid, counts.phase)
+        bins_slot = Slot(counts.valid, counts.phase, counts.position)
         new["slots"] = (bins_slot,) + self.slots[:3]
         return new
 
@@ -556,7 +560,7 @@ class ScoreWindow(Unit):
 
         # entry on the beat after the pilot beat
         slot = candidates.slots[3]
-        entry_phase = (core.frame_sync.pos // 8 + 1) % PERIOD_BEATS
+        entry_phase = (slot.position // 8 + 1) % PERIOD_BEATS
         new["entry"] = None
         if slot.valid and slot.phase == entry_phase and candidates.score_flag.all():
             new["entry"] = candidates.score.copy()

@@ -339,10 +339,10 @@ def test_resolver_held_clear_without_frame_lock():
 
 def window_core(scores, marker=False, entry=True, limits=(0xFFFF, 0)):
     candidates = SimpleNamespace(counts=SimpleNamespace(marker=marker),
-                                 slots=(m.NO_SLOT,) * 3 + (m.Slot(entry, 1),),
+                                 slots=(m.NO_SLOT,) * 3 + (m.Slot(entry, 1, 0),),
                                  score=np.array(scores), score_flag=np.ones(m.CANDIDATES, bool))
     regs = SimpleNamespace(sum_limit=lambda: limits[0], margin_limit=lambda: limits[1])
-    return SimpleNamespace(candidates=candidates, frame_sync=SimpleNamespace(pos=0), regs=regs)
+    return SimpleNamespace(candidates=candidates, regs=regs)
 
 
 def feed_window(window, entries, gap=8, limits=(0xFFFF, 0)):
@@ -588,6 +588,70 @@ def test_score_and_bins_read_zero_above_the_candidates():
     assert core.read(m.ADDR_SCORE + last + 1) == 0
     assert core.read(m.ADDR_SUM + m.CANDIDATES) == 0
     assert core.read(m.ADDR_BINS + m.CANDIDATES) == 0
+
+
+# pilot position across a hit
+
+def hit_stream(seed, position, periods):
+    # pilot of quadrant 0 in every period, which the all-zero reset sequence expects
+    beats = np.random.default_rng(seed).integers(-128, 128, size=(8 * periods, m.LANES))
+    beats[position // 8::8, 4 * (position % 8):4 * (position % 8) + 4] = 100
+    return beats.astype(np.int16)
+
+
+def blocks_by_rule(beats, positions, thresholds, k):
+    closed = {}
+    running = np.zeros(4, dtype=int)
+    for j, (data, pos) in enumerate(zip(beats, positions)):
+        levels = m.slicer_levels(data, thresholds)
+        phase = j % m.PERIOD_BEATS
+        beta, lam = m.boundaries(pos)
+        for lane in range(m.LANES):
+            if phase == beta[k] and lane == lam[k]:
+                closed[j] = running
+                running = np.zeros(4, dtype=int)
+            if not (phase == pos // 8 and lane // 4 == pos % 8):
+                running[levels[lane]] += 1
+    return closed
+
+
+def test_hit_position_counts_from_the_next_beat():
+    position = 57
+    core = powered_core()
+    for _ in range(3):
+        core.step(0, 1)
+    beats = hit_stream(seed=3, position=position, periods=9)
+    reads = []
+    for data in beats:
+        core.step(1, 1, data)
+        reads.append((core.frame_sync.state, core.frame_sync.pos,
+                      [core.read(m.ADDR_BINS + k) for k in range(m.CANDIDATES)],
+                      [core.read(m.ADDR_SCORE + j) for j in range(m.CANDIDATES // 4)]))
+
+    # the frame sync takes a beat three edges after it is offered
+    hit = next(j for j, (state, *_) in enumerate(reads) if state != m.HUNT) - 3
+    assert hit == 5 * m.PERIOD_BEATS + position // 8 and reads[hit + 3][1] == position
+    positions = [0] * (hit + 1) + [position] * (len(beats) - hit - 1)
+    blocks = [blocks_by_rule(beats, positions, core.regs.thresholds(), k)
+              for k in range(m.CANDIDATES)]
+
+    # the block before the hit, then the first block at the new position
+    for read, close in ((hit + 9, hit - 7), (hit + 17, hit + 8)):
+        _, _, bins, scores = reads[read]
+
+        # BINS follows the closing beat by 5 edges and SCORE by 8
+        closing = [max(j for j in blocks[k] if j <= read - 8) for k in range(m.CANDIDATES)]
+        assert closing == [close] * m.CANDIDATES
+        assert all(max(j for j in blocks[k] if j <= read - 5) == close
+                   for k in range(m.CANDIDATES))
+        expected = [blocks[k][closing[k]] for k in range(m.CANDIDATES)]
+        assert bins == [sum(int(h) << (8 * i) for i, h in enumerate(b)) for b in expected]
+        score = m.block_score(expected, core.regs.weights(), core.regs.targets())
+        assert scores == [sum(int(score[4 * j + i]) << (8 * i) for i in range(4))
+                          for j in range(m.CANDIDATES // 4)]
+
+    # BINS[0] as the RTL reads it for this stream
+    assert reads[hit + 9][2][0] == 0x772F3224
 
 
 # capture range
