@@ -110,9 +110,10 @@ hunt counter starts again from 0, the resolver's 768 rule and its rotation
 misses (three misses and a match, four misses, a window end on the fourth miss,
 no counting while unresolved), the score window over more than 256 entries,
 restart timing at edge c+5, the block that a restart cuts, the blocks around a
-hit (the position taken from a beat counts from the next one), the reset latencies,
-the release latency of 130 edges to OUT, the release rule, and SUM, SCORE and
-BINS fields above the last candidate reading 0. They run with
+hit (the position taken from a beat counts from the next one, and a count over
+255 wraps), the reset latencies, the release latency of 130 edges to OUT, the
+release rule, and SUM, SCORE and BINS fields above the last candidate reading
+0. They run with
 ``python3 -m pytest model/test_model.py -q``.
 
 Vector format

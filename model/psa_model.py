@@ -498,7 +498,10 @@ class CandidateArray(Unit):
         if counts.valid:
             closing = counts.boundary
             new["closed_new"] = closing
-            new["closed"] = np.where(closing[:, None], self.running + counts.low, self.closed)
+            # the bins are 8 bits wide, so a block longer than 255 amplitudes
+            # (one that spans a hit) wraps its counts
+            new["closed"] = np.where(closing[:, None], (self.running + counts.low) % 256,
+                                     self.closed)
             new["closed_flag"] = closing & self.running_flag & keep
             new["running"] = np.where(closing[:, None], counts.total - counts.low,
                                       self.running + counts.total)

@@ -654,6 +654,33 @@ def test_hit_position_counts_from_the_next_beat():
     assert reads[hit + 9][2][0] == 0x772F3224
 
 
+def test_block_across_a_hit_wraps_its_counts():
+    # one level throughout, so the block that spans the hit holds more than
+    # 255 amplitudes of it and its count wraps as the 8-bit bins do
+    position = 57
+    core = powered_core()
+    for _ in range(3):
+        core.step(0, 1)
+    beats = hit_stream(seed=3, position=position, periods=9)
+    pilot = beats == 100
+    beats = np.where(beats < 0, -5, 5).astype(np.int16)
+    beats[pilot] = 100
+    reads = []
+    for data in beats:
+        core.step(1, 1, data)
+        reads.append((core.frame_sync.state,
+                      [core.read(m.ADDR_BINS + k) for k in range(m.CANDIDATES)]))
+
+    hit = next(j for j, (state, _) in enumerate(reads) if state != m.HUNT) - 3
+    positions = [0] * (hit + 1) + [position] * (len(beats) - hit - 1)
+    blocks = [blocks_by_rule(beats, positions, core.regs.thresholds(), k)
+              for k in range(m.CANDIDATES)]
+    expected = [blocks[k][hit + 8] for k in range(m.CANDIDATES)]
+    assert max(int(h) for b in expected for h in b) > 255
+    assert reads[hit + 17][1] == [sum((int(h) % 256) << (8 * i) for i, h in enumerate(b))
+                                  for b in expected]
+
+
 # capture range
 
 def default_stream(core, position, offset, seed):
