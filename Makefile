@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
 -include flow/flow.mk
+-include tests/mend/mend.mk
 
 # the core_clk period (ps) that the flow closes at, from flow/config.mk, for
 # the own scripts that read the SDC
@@ -124,7 +125,7 @@ design-grades:
 	! $(PYTHON) scripts/grade_design.py --check --root build/grade_bad 2> build/grade_bad/check.log
 	grep -q 'design_1g25.json differs from design.json' build/grade_bad/check.log
 
-ci: design-grades model-test mutants bench-1g25 coverage coverage-1g25 reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own check-spares check-spares-bad
+ci: design-grades model-test mend-tests mend-tests-bad mutants bench-1g25 coverage coverage-1g25 reset-xsim reset-xsim-bad triage-bad place early check-placed check-floorplan check-slices check-own check-spares check-spares-bad
 
 # own scripts on the routed design
 BASE_RESULTS := build/flow/results/asap7/painter_psa/base

@@ -689,3 +689,42 @@ met and fixed in the flow while the review ran.
      - Each spare or revision cell has its dont_touch lifted while its pins
        move and set again after.
      - the metal ECO stage's connection step
+
+Release 1.5 findings
+--------------------
+
+Two faults of release 1.4.1's RTL were found after its sign-off, each with a
+failing case in simulation. Release 1.5 mends both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Power-up from random state, core_rst_n low through core_clk edge 8
+       and cfg_rst_n through cfg_clk edge 4 or 5. The core left its reset
+       at about 10 ns, before the front end's reset acted at 12 to 16 ns,
+       and served the request level and held access with which the front
+       end powered up: a write of 0x3A6E7726 into PILOT3, read back by the
+       host in place of 0. About 1.5% of random power-ups served an
+       access.
+     - high
+     - The core serves no request while its copy of cfg_rst_n (two
+       synchronizer flops and one register in core_clk, one stage behind
+       the request) is low.
+     - powerup (tests/mend), crossings
+   * - F2
+     - A LOCK_LIMIT write from 0x0000012E to 0x0134FFFF served at an
+       entry's E14 edge, with a best sum near 308 and a margin near 272.
+       The entry was judged with the old margin limit and the new sum
+       limit, so block lock rose for one entry, a start beat was released
+       and EVENTS counted a block fall.
+     - medium
+     - The sum test of each group winner is registered beside the margin
+       threshold at E14, so one LOCK_LIMIT value judges each entry.
+     - lock_limit (tests/mend)

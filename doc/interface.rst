@@ -107,20 +107,22 @@ Bits    Field                  Meaning
 
 SCORE and BINS give each candidate's last closed block, counted or not, and
 are not reset. The first block that each candidate closes after power-up or a
-core reset is undefined. SUM, WINDOW, MARGIN and best_candidate read the window
+core reset is undefined. A block that spans a hit in HUNT can hold more than
+255 amplitudes of one level, and that count then wraps modulo 256. SUM, WINDOW, MARGIN and best_candidate read the window
 as it stood after its last counted entry or restart.
 
 ID
 ~~
 
 ID is a constant. Its low byte is the revision, which a change in metal
-alone can set, and release 1.4.1 raises it by one.
+alone can set. Each release since 1.4 raises it by one.
 
 ============  ============
 Release       ID
 ============  ============
 1.0 to 1.4    0x50534131
 1.4.1         0x50534132
+1.5           0x50534133
 ============  ============
 
 Event counters
@@ -131,7 +133,7 @@ ID reads the same value in both releases. EVENTS holds four 8-bit counters,
 each of which counts the falling edges of one STATUS flag.
 
 ======  ===========  ===========================  ======================================
-Bits    Counter      Flag whose falls it counts   Write data bit that clears it (1.4.1)
+Bits    Counter      Flag whose falls it counts   Write data bit that clears it (1.4.1 on)
 ======  ===========  ===========================  ======================================
 7:0     frame        frame_lock (STATUS bit 0)    0
 15:8    block        block_lock (STATUS bit 2)    1
@@ -155,7 +157,7 @@ A write to EVENTS clears counters at the edge that serves it, according to
 bits 3:0 of its data. Bits 31:4 are ignored.
 
 =============  =====================================  ==========================
-Bits 3:0       Release 1.4.1                          Releases 1.1 to 1.4
+Bits 3:0       Releases 1.4.1 and 1.5                 Releases 1.1 to 1.4
 =============  =====================================  ==========================
 0              all four counters are cleared          all four are cleared
 other values   the counters whose bits are set are    all four are cleared
@@ -181,8 +183,9 @@ Writes with side effects
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to SLICER, WEIGHT or TARGET restarts the score window, even when the
-value is unchanged. A write to LOCK_LIMIT applies from the next counted entry.
-A write to PILOT changes the expected sequence from the next beat that the
+value is unchanged. A write to LOCK_LIMIT applies, with both halves, from the
+first counted entry whose argmin stage 2 edge comes after the edge that serves
+it (specification, Score window). A write to PILOT changes the expected sequence from the next beat that the
 frame sync processes, and can cause a frame loss.
 
 A write to EVENTS clears the event counters that it selects. Reads are free

@@ -232,6 +232,11 @@ hold:
 - best sum <= the sum limit (LOCK_LIMIT bits 15:0);
 - margin >= the margin limit (LOCK_LIMIT bits 31:16).
 
+Both limits of an entry are taken at its argmin stage 2 edge (E14 below), so
+every entry is judged against one LOCK_LIMIT value. A write served before
+that edge applies to the entry, and a write served at it or later applies from
+the next one.
+
 Block lock and the best candidate are evaluated at every counted entry, so a
 later entry can clear lock or move the boundary.
 
@@ -330,6 +335,7 @@ E11    old scores                       read data, or 0 while the fill counter <
 E12    sums                             sum + new - old, fill counter, address
 E13    argmin stage 1
 E14    argmin stage 2                   best candidate, best sum, margin
+                                        threshold, sum test (LOCK_LIMIT)
 E15    block lock                       block lock, best candidate
 =====  ===============================  ==========================================
 
@@ -382,7 +388,8 @@ qualifies it.
    acknowledge is low. It captures reg_we, reg_addr and reg_wdata and raises
    its request level.
 2. The core serves the access at the first edge at which its synchronized
-   request is high, its acknowledge is low and it is out of reset. A write
+   request is high, its acknowledge is low, it is out of reset and it sees
+   cfg_rst_n high (Resets). A write
    takes effect at that edge. Read data is captured at that edge (0 for a
    write). The acknowledge rises.
 3. The front end, on seeing the acknowledge high while the synchronized
@@ -438,11 +445,21 @@ Cfg reset alone
    only after the acknowledge of the old one has fallen and reg_req has been
    seen low, so a request that the host holds through the reset is not taken
    twice. An access in flight when the reset takes effect may already have
-   been performed by the core, and is never acknowledged. The core side is
-   not disturbed.
+   been performed by the core, and is never acknowledged. The core serves no
+   request while cfg_rst_n is low, from core_clk edge 4 after the pin falls
+   until edge 4 after it rises, at which it can serve again (a synchronizer
+   of cfg_rst_n in core_clk and one more register). The core side is
+   otherwise not disturbed.
 Both together
    Both of the above. No access is performed twice, no stale acknowledge
-   remains, and neither side waits for the other after both resets end.
+   remains, and neither side waits for the other after both resets end. At
+   power-up the front end's request and held access are random until its
+   reset has acted at cfg_clk edge 4, and the core, at its minimum length,
+   leaves its own reset first. It serves nothing until it has seen cfg_rst_n
+   high, one stage later than the request, so only accesses that the host
+   made after both resets are performed. Before the core's reset acts, at
+   edges 1 to 3, its state is random too, and whatever it does then is
+   undone at edge 4.
 
 Constraints
 -----------

@@ -328,13 +328,13 @@ Speed grades
 
 The bench takes core_clk's period from the sign-off configuration
 (``+period_ns``), from design.json at 0.889 ns and from design_1g25.json at
-0.8 ns. Every one of the sixteen runs (the twelve of design.json and the
-four of the extra bench) passes at both periods, with the same cycle counts
+0.8 ns. Every one of the twenty runs (the twelve of design.json and the
+eight of the extra bench) passes at both periods, with the same cycle counts
 and figures, since the bench counts core_clk edges. The sign-off bench check
 runs only design.json's twelve: ``signoff run signoff/painter_psa_1g25.toml
 --only lock,design,bench`` (lock 2 of 2, design 14 of 14, bench 16 of 16
 items) ran them at 0.8 ns before any flow change of release 1.3, and CI
-repeats it (``make bench-1g25``). The four runs of the extra bench run
+repeats it (``make bench-1g25``). The eight runs of the extra bench run
 under coverage and mutants, so CI also takes coverage at 0.8 ns (``make
 coverage-1g25``, added in release 1.4). Release 1.3's documents had named
 the bench check for all sixteen at 0.8 ns, which it was not. No run failed
@@ -443,20 +443,16 @@ whenever they are drawn.
   monitor in a copy of the score window saw the pilot class sums differ in no
   cycle of any run.
 
-Release 1.4.1
--------------
+Release 1.5
+-----------
 
-Release 1.4.1 changes release 1.4's block in metal alone. A write to EVENTS
-clears the counters that bits 3:0 of its data select, or all four when those
-bits are 0, and ID reads 0x50534132 (Painter-PSA interface, Event counters
-and ID). Release 1.4's RTL, model, testbench and cases stay as they are. The
-change is held in three patches (``eco/rtl.patch``, ``eco/model.patch`` and
-``eco/bench.patch``), which ``make metal-copy`` applies to a copy of the
-project in ``build/metal/project``. The same stage generates the copy's new
-cases with the patched model and writes the copy's design files
-(``build/metal/design.json`` at 0.889 ns and ``build/metal/design_1g25.json``
-at 0.8 ns). ``make metal-synth`` synthesizes the copy with the project's flow
-configuration.
+Release 1.5 carries release 1.4.1's EVENTS clear select in its RTL, mends
+the register port's service at power-up and the edge at which LOCK_LIMIT is
+taken (Painter-PSA specification, Resets and Score window), and reads ID
+0x50534133. The testbench in ``tb/`` is release 1.4's and stays as it is.
+``tb/release15.patch`` turns it into this release's testbench, which ``make
+bench-source`` writes to ``build/bench/painter_psa_tb.sv`` and design.json
+names.
 
 Changes
 ~~~~~~~
@@ -465,16 +461,19 @@ Changes
 Part       Change
 =========  ===================================================================
 RTL        Counter k of psa_events is cleared by clear & (d == 0 | d[k]),
-           with d the held write data bits 3:0. psa_event_counter and the
-           count gate's enable (reset, clear or any fall) are unchanged.
-           IDENTIFICATION is 0x50534132, whose low byte psa_revision takes.
-Model      ID_VALUE is 0x50534132, and an EVENTS write zeroes the selected
+           with d the held write data bits 3:0. psa_regs serves no request
+           while its copy of cfg_rst_n (two synchronizer flops in core_clk
+           and one register) is low. The score window registers the sum
+           test of every group winner beside the margin threshold at argmin
+           stage 2, and block lock reads that bit. IDENTIFICATION is
+           0x50534133, whose low byte psa_revision takes.
+Model      ID_VALUE is 0x50534133, and an EVENTS write zeroes the selected
            counts before the falls of its edge are added.
-Unit       18 tests added: writes of 0, 0xFFFFFFF0, 0xF and 0xFFFFFFFF clear
-tests      all four, nine data words clear their own counters, clears that
-           meet falls of x and y, and a counter at 255 kept by a clear of the
-           others. The register view reads the new ID.
-Testbench  The ID default is 0x50534132. The EVENTS writes of the reset
+Unit       Writes of 0, 0xFFFFFFF0, 0xF and 0xFFFFFFFF clear all four, nine
+tests      data words clear their own counters, clears that meet falls of x
+           and y, and a counter at 255 kept by a clear of the others. The
+           register view reads the new ID.
+Testbench  The ID default is 0x50534133. The EVENTS writes of the reset
            suite carry random data and are checked against the counters they
            select. The undisturbed write clears all four with bits 3:0 at 0
            or 0xF and is read back.
@@ -483,12 +482,12 @@ Testbench  The ID default is 0x50534132. The EVENTS writes of the reset
 Cases
 ~~~~~
 
-The regs run reads ID at edges 200 and 3680, so it is generated again in the
-copy. Its other lines equal release 1.4's. The four EVENTS runs of release 1.4
-are kept, and ``make metal-copy`` stops unless the patched model writes them
-byte for byte as they stand. Their writes to EVENTS either select all four
-counters or meet counts of 0, so both rules give the same values. Four runs
-are added:
+The regs run reads ID at edges 200 and 3680, so this release runs regs15,
+which ``model/cases.py`` generates with the same seed and whose other lines
+equal regs. ``tests/cases/regs`` is release 1.4's and is no longer
+generated. The four EVENTS runs of release 1.4 are unchanged, since their
+writes to EVENTS either select all four counters or meet counts of 0. Four
+runs are added:
 
 ===========  ======  ==========================================================
 Run          Edges   Content
@@ -513,49 +512,39 @@ evclearsat   51,830  255 frame losses after acquisition (0x010101FF), then a
                      one more loss counts 1.
 ===========  ======  ==========================================================
 
-The copy's design.json keeps release 1.4's twelve runs. The metal sign-off
-configurations run release 1.4's four extra runs and the four runs above as
-two extra benches of the patched testbench. Note that the sign-off bench check
-runs only design.json's runs. The extra benches run under coverage and
-mutants, so coverage is taken at both grades.
+design.json holds twelve runs, with regs15 in place of regs. The extra bench
+of the sign-off configurations runs tie7, tie63, slip, gaps and the four runs
+above, under coverage and mutants only.
+
+Mend tests
+~~~~~~~~~~
+
+Two testbenches in ``tests/mend`` check the mends at the top level in
+Verilator, which starts every flop and latch from a real 0 or 1. ``make
+mend-tests`` runs them on ``rtl/``, and ``make mend-tests-bad`` runs each on
+a copy of ``rtl/`` in which a patch undoes its mend, where it must fail with
+its own line (``tests/mend/README.md``).
+
+==========  ================================================================
+Test        Content
+==========  ================================================================
+powerup     72 power-ups at random clock phases: 8 with the port holding a
+            write of a random value to LOCK_LIMIT, its request level 1 and
+            the core's acknowledge 0, released at the minimum lengths with
+            the core first, and 64 from fully random states with varied
+            reset lengths. Every address is read against its reset value,
+            every access that the core serves from core_clk edge 4 on must
+            be the host's, no stale reg_ack may appear, and a write made
+            during a core reset alone is served once after it.
+lock_limit  Full-rate traffic whose window sums are constant once it is
+            full (best sum 308, margin 272), with LOCK_LIMIT 0x0000012E.
+            32 writes alternate 0x0134FFFF and 0x0000012E at offsets around
+            an entry's E14 edge, and at least one of each must be served
+            at E14. Block lock must stay low, nothing may be released and
+            EVENTS must not count a block fall.
+==========  ================================================================
 
 Results
 ~~~~~~~
 
-The figures below were made on release 1.4's RTL, model, testbench and
-cases as committed in 1cce423, with ``make metal-copy metal-synth
-metal-bench metal-mutants metal-coverage`` at four threads, and the unit
-tests run in the copy.
-
-========================  ==============================  ==================================
-Check                     1.125 GHz (painter_psa-metal)   1.25 GHz (painter_psa-metal-1g25)
-========================  ==============================  ==================================
-Unit tests in the copy    101 passed
-Synthesis of the copy     4 psa_event_counter modules
-                          and 4 instances, one clear
-                          net each
-lock                      2 of 2                          2 of 2
-design                    14 of 14                        14 of 14
-bench (12 runs)           16 of 16 items                  16 of 16 items
-coverage (20 runs)        lines 635 of 635, branches      lines 635 of 635, branches
-                          175 of 175                      175 of 175
-mutants (20 runs)         29 of 30, control 20 of 20      not run
-========================  ==============================  ==================================
-
-Every run passes at both periods with release 1.4's figures (8.0 symbols a
-cycle, latency 131 cycles). The mutant draw sets aside mutants 5 and 21. Its
-survivor is mutant 30, a compare bit of argmin stage 1 (beats[14] of group 0
-stuck at 1), of the kind under Surviving mutants. No mutant of the draw
-falls in the new clear logic, so 16 mutants of it were also made by hand in
-a copy of psa_events and run against the eight EVENTS runs and regs: the zero
-test stuck at 0 and at 1, each select bit stuck at 0 and at 1, the zero
-constant with each bit set, the clear strobe stuck at 1, and the OR of the
-two terms made an AND. Each fails at least one run, and the mutant that
-fails fewest (x's select bit stuck at 1) fails evclearone. With release 1.4's
-RTL the patched testbench fails regs, evclearone, evclearedge, evclearsat and
-evresets, and passes evclearall, whose writes clear all four in both
-releases.
-
-Gate-level simulation, equivalence and the layout checks of the metal
-configurations need the routed database of the metal revision and were not
-run.
+RESULTS_TABLE

@@ -1,4 +1,4 @@
-# Release 1.4's routed block and bench, signed off at both speed grades.
+# Release 1.5's routed block and bench, signed off at both speed grades.
 [files]
 synth = "build/flow/results/asap7/painter_psa/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/painter_psa/eco/6_final.odb"
