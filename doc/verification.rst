@@ -328,13 +328,13 @@ Speed grades
 
 The bench takes core_clk's period from the sign-off configuration
 (``+period_ns``), from design.json at 0.889 ns and from design_1g25.json at
-0.8 ns. Every one of the twenty runs (the twelve of design.json and the
-eight of the extra bench) passes at both periods, with the same cycle counts
+0.8 ns. Every one of the twenty-one runs (the twelve of design.json and the
+nine of the extra bench) passes at both periods, with the same cycle counts
 and figures, since the bench counts core_clk edges. The sign-off bench check
 runs only design.json's twelve: ``signoff run signoff/painter_psa_1g25.toml
 --only lock,design,bench`` (lock 2 of 2, design 14 of 14, bench 16 of 16
 items) ran them at 0.8 ns before any flow change of release 1.3, and CI
-repeats it (``make bench-1g25``). The eight runs of the extra bench run
+repeats it (``make bench-1g25``). The nine runs of the extra bench run
 under coverage and mutants, so CI also takes coverage at 0.8 ns (``make
 coverage-1g25``, added in release 1.4). Release 1.3's documents had named
 the bench check for all sixteen at 0.8 ns, which it was not. No run failed
@@ -407,6 +407,8 @@ Top bit of a western lane count                   acquire,    beats with 16 west
                                                   relock      level 1, read back in SUM, SCORE and BINS
 Score stages that reload in every cycle           regs        SCORE reads after the TARGET and WEIGHT writes
 Threshold bit 6                                   relock      T2 = 70
+Margin test of block lock held passing            marginlock  block lock stays high under a margin limit of
+                                                              0xFFFF, and release goes on
 Rotation misses of Y without a rotation switch    rotswitch   the Y step, which must stop release
 ================================================  ==========  ===============================================
 
@@ -436,7 +438,7 @@ whenever they are drawn.
   these are the rows of offsets -1 and -2 in group 0 and of offset -4 in
   group 1. The sums of the pilot class are always equal, so the row's strict
   comparison with a class member of lower rank is never true, and the win
-  flag of the row stays 0 whatever the stuck bit holds. Survivor 29 of the
+  flag of the row stays 0 whatever the stuck bit holds. Survivor 31 of the
   current draw (beats[14] of group 0, offset -2 against offset +1, stuck at
   1) is of this kind; it was mutant 28 of release 1.0's draw. With that bit
   stuck at 1 by hand, all 16 runs of release 1.1's patched copy passed, and a
@@ -486,8 +488,9 @@ The regs run reads ID at edges 200 and 3680, so this release runs regs15,
 which ``model/cases.py`` generates with the same seed and whose other lines
 equal regs. ``tests/cases/regs`` is release 1.4's and is no longer
 generated. The four EVENTS runs of release 1.4 are unchanged, since their
-writes to EVENTS either select all four counters or meet counts of 0. Four
-runs are added:
+writes to EVENTS either select all four counters or meet counts of 0. Five
+runs are added, the last for the margin test of block lock, which no other
+run fails:
 
 ===========  ======  ==========================================================
 Run          Edges   Content
@@ -510,10 +513,14 @@ evclearsat   51,830  255 frame losses after acquisition (0x010101FF), then a
                      frame fall. Frame stays at 255 and block and x read 0
                      (0x010000FF). Writes of 0x8 and 0x1 clear the rest, and
                      one more loss counts 1.
+marginlock   14,577  After acquisition at p = 55, a LOCK_LIMIT write with a
+                     margin limit of 0xFFFF clears block lock at edge 12324
+                     and release stops for 600 edges. The old value written
+                     back locks again at edge 13753.
 ===========  ======  ==========================================================
 
 design.json holds twelve runs, with regs15 in place of regs. The extra bench
-of the sign-off configurations runs tie7, tie63, slip, gaps and the four runs
+of the sign-off configurations runs tie7, tie63, slip, gaps and the five runs
 above, under coverage and mutants only.
 
 Mend tests

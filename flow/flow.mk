@@ -35,11 +35,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   FILL_CELLS="$(FLOW_FILL)"
 
-FLOW_RTL := $(addprefix $(FLOW_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_PROJECT)/design.json'))['files']))"))
+FLOW_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_PROJECT)/design.json'))['files']))")
+FLOW_RTL := $(addprefix $(FLOW_PROJECT)/,$(FLOW_RTL_FILES))
 
 # stage inputs
-flow_inputs_synth = $(FLOW_PROJECT)/design.json $(FLOW_RTL) \
-  $(FLOW_PROJECT)/constraints/func.sdc
+flow_inputs_synth = $(FLOW_RTL) $(FLOW_PROJECT)/constraints/func.sdc
 flow_inputs_floorplan = $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/flow/floorplan.py \
   $(addprefix $(FLOW_PROJECT)/flow/,footprint.tcl keep_cells.tcl macros.tcl pdn.tcl scan_swap.tcl)
 flow_inputs_place = $(FLOW_STAMPS)/floorplan \
@@ -54,11 +54,12 @@ flow_inputs_eco = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJE
   $(FLOW_PROJECT)/flow/final_rc.tcl
 
 # Each stage also counts its own section of config.mk, and synthesis every
-# line above the floorplan section. Routing counts the cell lists and the
+# line above the floorplan section and the RTL file list (design.json's bench
+# is no input of the flow). Routing counts the cell lists and the
 # thread count given on the command line, since the router's result depends
 # on the thread count.
 FLOW_CONFIG = $(FLOW_PROJECT)/flow/config.mk
-flow_config_synth = sed -n '1,/^\# floorplan/p' $(FLOW_CONFIG)
+flow_config_synth = { sed -n '1,/^\# floorplan/p' $(FLOW_CONFIG); echo '$(FLOW_RTL_FILES)'; }
 flow_config_floorplan = sed -n '/^\# floorplan/,/^\# placement/p' $(FLOW_CONFIG)
 flow_config_place = sed -n '/^\# placement/,/^\# clock tree/p' $(FLOW_CONFIG)
 flow_config_cts = sed -n '/^\# clock tree/,/^\# routing/p' $(FLOW_CONFIG)

@@ -1136,6 +1136,33 @@ def case_evclearsat(name, seed, losses=256):
     return bench, config, [("losses", losses), ("clear_on_frame_fall", serve)]
 
 
+
+def case_marginlock(name, seed):
+    bench, config, channel = new_bench(name, seed, 24000)
+    start(bench, config)
+    acquire(bench, config, channel, release=200)
+    bench.quiet_ops(short_reads(bench))
+    held = config.sum_limit | (config.margin_limit << 16)
+
+    # a margin limit that no entry meets clears block lock at the next entry
+    serve = bench.edge + 200
+    bench.place_write(serve, m.ADDR_LOCK_LIMIT, 0xFFFF0000 | config.sum_limit)
+    bench.traffic(channel, lambda b: not b.core.window.lock, 300)
+    fall = bench.edge - 1
+    bench.check(fall <= serve + 24, f"block lock fell at {fall} after the write at {serve}")
+    bench.run_edges(channel, 600)
+    bench.check(not bench.core.window.lock, "the margin limit let block lock rise")
+    bench.quiet_ops(short_reads(bench))
+
+    # the old value locks again at the next entry
+    serve = bench.edge + 200
+    bench.place_write(serve, m.ADDR_LOCK_LIMIT, held)
+    bench.traffic(channel, lambda b: b.core.window.lock, 300)
+    bench.traffic(channel, released_for(200), 4000)
+    bench.quiet_ops(short_reads(bench))
+    return bench, config, [("margin_fall", fall)]
+
+
 CASES = {
     "acquire": (case_acquire, 101),
     "noise": (case_noise, 202),
@@ -1157,6 +1184,7 @@ CASES = {
     "evclearone": (case_evclearone, 1818),
     "evclearedge": (case_evclearedge, 1919),
     "evclearsat": (case_evclearsat, 2020),
+    "marginlock": (case_marginlock, 2121),
 }
 
 CASE_FILE_KEYS = ("figure_window", "latency_check", "events_suite")

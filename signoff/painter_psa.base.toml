@@ -11,5 +11,5 @@ top = "painter_psa_tb"
 files = ["build/bench/painter_psa_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=tie7", "+test=tie63", "+test=slip", "+test=gaps", "+test=evclearall",
-            "+test=evclearone", "+test=evclearedge", "+test=evclearsat"]
+            "+test=evclearone", "+test=evclearedge", "+test=evclearsat", "+test=marginlock"]
 
