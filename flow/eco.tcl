@@ -181,6 +181,49 @@ dict for {net pins} $leaves {
 }
 report_figures clock [timing_figures]
 
+# port registers to the mean arrival
+# Sign-off holds every register on a port path, the scan chains' last flops
+# included, within 5% of the period of the mean arrival at SS. The ungated
+# registers arrive about 40 ps before the mean, and the routed block read
+# them up to 13 ps earlier than this estimate, so a port register more than
+# 20 ps early gets a delay cell ahead of its clock pin (about 23 ps at SS).
+source $::env(FLOW_DIR)/port_registers.tcl
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set slow_latency {}
+set clock_pins {}
+dict for {pin corners} $latencies {
+  if {[dict exists $corners slow]} {
+    set value [dict get $corners slow]
+  } else {
+    set value [lindex [dict values $corners] 0]
+  }
+  set name [[sta::sta_to_db_inst [$pin instance]] getName]
+  dict set slow_latency $name [expr {$value * 1e12}]
+  dict set clock_pins $name $pin
+}
+set mean_latency [expr {[tcl::mathop::+ {*}[dict values $slow_latency]] / [dict size $slow_latency]}]
+set early {}
+foreach name [lsort -unique [concat [port_registers sym_in_* forward] [port_registers sym_out_* backward] \
+    [port_registers scan_out* backward]]] {
+  if {![dict exists $slow_latency $name]} continue
+  if {[dict get $slow_latency $name] - $mean_latency < -20.0} {
+    set pin [dict get $clock_pins $name]
+    dict lappend early [get_full_name [$pin net]] $pin
+  }
+}
+dict for {net_name pins} $early {
+  set first [lindex $pins 0]
+  set inst [sta::sta_to_db_inst [$first instance]]
+  set offset [expr {[dict get $slow_latency [$inst getName]] - $mean_latency}]
+  lassign [$inst getLocation] x y
+  insert_buffer -net [$first net] -load_pins $pins -buffer_cell HB1xp67_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_clock_delay_ -net_name port_clock_
+  [[sta::sta_to_db_pin $first] getNet] setSigType CLOCK
+  utl::info FLW 987 "eco: [llength $pins] port registers on $net_name, [format %.1f $offset] ps from the mean [format %.1f $mean_latency] ps, behind a delay cell"
+}
+report_figures ports [timing_figures]
+
 # slew, capacitance and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set port_nets {}

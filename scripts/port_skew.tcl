@@ -61,6 +61,7 @@ proc clocked {names} {
 set rows [dict create]
 dict set rows in [clocked [port_registers sym_in_* forward]]
 dict set rows out [clocked [port_registers sym_out_* backward]]
+dict set rows scan [clocked [port_registers scan_out* backward]]
 
 # PSA_PERTURB=late swaps the leaf buffer of one IN register for a delay
 # cell, a broken tree that the check must reject
