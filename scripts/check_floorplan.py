@@ -155,11 +155,34 @@ def perturb(design, kind):
         design.nets[port].extend(term for term in buffered if term[1] == "SI")
 
 
-class Report:
-    def __init__(self):
-        self.failures = 0
+def pending_keys(path):
+    # own-script rows of the open list: a key without a colon, then the reason
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if fields and ":" not in fields[0]:
+                keys.add(fields[0])
+    return keys
 
-    def check(self, ok, text):
+
+class Report:
+    def __init__(self, pending):
+        self.failures = 0
+        self.open = 0
+        self.pending = pending
+
+    def check(self, ok, text, key=None):
+        # A miss under a row of the open list is reported OPEN, and a row
+        # whose check passes must be removed.
+        if key in self.pending:
+            if ok:
+                print(f"FAIL {text}, which passes under the open row {key}: remove the row")
+                self.failures += 1
+            else:
+                print(f"OPEN {text} (open row {key})")
+                self.open += 1
+            return
         print(f"{'ok  ' if ok else 'FAIL'} {text}")
         if not ok:
             self.failures += 1
@@ -179,6 +202,8 @@ def main():
     parser.add_argument("--build", type=Path, default=PROJECT / "build" / "flow")
     parser.add_argument("--perturb", choices=["rotate-score", "move-pin", "bare-scan-in"],
                         help="break a copy of the design first, to see the check fail")
+    parser.add_argument("--pending", type=Path, default=PROJECT / "signoff" / "pending",
+                        help="open list whose own-script rows may stand")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as folder:
@@ -191,7 +216,7 @@ def main():
     if args.perturb:
         perturb(design, args.perturb)
     sizes = lef_sizes()
-    report = Report()
+    report = Report(pending_keys(args.pending))
 
     # outline and utilization
     die_x0, die_y0, die_x1, die_y1 = design.die
@@ -207,7 +232,8 @@ def main():
         cells, macros = synth_area(args.build, sizes)
         start = (cells + macros) / core_area
         report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"starting utilization {100 * start:.1f}% (synthesized cells and macros over the core)")
+                     f"starting utilization {100 * start:.1f}% (synthesized cells and macros over the core)",
+                     "starting_utilization")
     else:
         report.check(False, f"no synthesis report under {args.build}")
     placed = sum(math.prod(sizes.get(master, (0, 0))) for master, *_ in design.components.values()
@@ -386,7 +412,12 @@ def main():
         chained += len(order)
     report.check(chained == len(flops), f"{chained} of {len(flops)} scan flops on a chain")
 
-    print("PASS" if report.failures == 0 else f"FAIL: {report.failures} checks")
+    if report.failures:
+        print(f"FAIL: {report.failures} checks")
+    elif report.open:
+        print(f"OPEN: {report.open} checks on the open list, the rest pass")
+    else:
+        print("PASS")
     return 1 if report.failures else 0
 
 
