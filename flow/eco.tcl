@@ -186,7 +186,8 @@ report_figures clock [timing_figures]
 # included, within 5% of the period of the mean arrival at SS. The ungated
 # registers arrive about 40 ps before the mean, and the routed block read
 # them up to 13 ps earlier than this estimate, so a port register more than
-# 20 ps early gets a delay cell ahead of its clock pin (about 23 ps at SS).
+# 20 ps early gets a buffer ahead of its clock pin (about 15 ps at SS). A
+# delay cell would add more, but its slew breaks the clock-pin limit.
 source $::env(FLOW_DIR)/port_registers.tcl
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set slow_latency {}
@@ -216,11 +217,11 @@ dict for {net_name pins} $early {
   set inst [sta::sta_to_db_inst [$first instance]]
   set offset [expr {[dict get $slow_latency [$inst getName]] - $mean_latency}]
   lassign [$inst getLocation] x y
-  insert_buffer -net [$first net] -load_pins $pins -buffer_cell HB1xp67_ASAP7_75t_L \
+  insert_buffer -net [$first net] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name port_clock_delay_ -net_name port_clock_
   [[sta::sta_to_db_pin $first] getNet] setSigType CLOCK
-  utl::info FLW 987 "eco: [llength $pins] port registers on $net_name, [format %.1f $offset] ps from the mean [format %.1f $mean_latency] ps, behind a delay cell"
+  utl::info FLW 987 "eco: [llength $pins] port registers on $net_name, [format %.1f $offset] ps from the mean [format %.1f $mean_latency] ps, behind a buffer"
 }
 report_figures ports [timing_figures]
 
@@ -271,6 +272,16 @@ set_dont_touch $port_nets
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch $port_nets
 report_figures "repaired again" [timing_figures]
+
+# power recovery on extracted parasitics
+# The 1.25 GHz grade has a power goal of 46.0 mW, which release 1.5's first
+# build missed by 0.07 mW. Cells on paths with more than 25 ps of setup slack
+# at SS are downsized or moved to LVT, and hold is checked once more.
+set_dont_touch $port_nets
+repair_timing -recover_power 100 -setup_margin 25 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_dont_touch $port_nets
+report_figures recovered [timing_figures]
 
 # new and resized cells
 set added {}
