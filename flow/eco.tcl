@@ -186,8 +186,9 @@ report_figures clock [timing_figures]
 # included, within 5% of the period of the mean arrival at SS. The ungated
 # registers arrive about 40 ps before the mean, and the routed block read
 # them up to 13 ps earlier than this estimate, so a port register more than
-# 20 ps early gets a buffer ahead of its clock pin (about 15 ps at SS). A
-# delay cell would add more, but its slew breaks the clock-pin limit.
+# 20 ps early gets a BUFx4 ahead of its clock pin (about 13 ps at SS). A
+# delay cell (HB1xp67) or a BUFx2 on eight registers gave 152 and 59.7 ps of
+# clock-pin slew at TT, against a limit of 60.
 source $::env(FLOW_DIR)/port_registers.tcl
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set slow_latency {}
@@ -217,7 +218,7 @@ dict for {net_name pins} $early {
   set inst [sta::sta_to_db_inst [$first instance]]
   set offset [expr {[dict get $slow_latency [$inst getName]] - $mean_latency}]
   lassign [$inst getLocation] x y
-  insert_buffer -net [$first net] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
+  insert_buffer -net [$first net] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name port_clock_delay_ -net_name port_clock_
   [[sta::sta_to_db_pin $first] getNet] setSigType CLOCK
@@ -273,15 +274,46 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch $port_nets
 report_figures "repaired again" [timing_figures]
 
-# power recovery on extracted parasitics
-# The 1.25 GHz grade has a power goal of 46.0 mW, which release 1.5's first
-# build missed by 0.07 mW. Cells on paths with more than 25 ps of setup slack
-# at SS are downsized or moved to LVT, and hold is checked once more.
+# Vt recovery
+# The 1.25 GHz grade's power goal of 46.0 mW was missed by 0.07 mW in release
+# 1.5's first build, whose synthesis gave SLVT to 10.9% of the cells (5.7% in
+# release 1.4). An SLVT cell whose pins all keep more than 30 ps of setup
+# slack at SS goes back to its LVT twin, which has the same footprint and
+# pins, so no wire changes. A swap that leaves less is undone. OpenROAD's own
+# power recovery resized 1,254 cells here and left -14.2 ps and 620 slew
+# violations.
+proc worst_pin_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set vt_margin 30.0
+set vt_swapped {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![string match *_ASAP7_75t_SL $master] || [string match {FILLER*} $master] ||
+      [string match {DECAP*} $master] || [string match {TAPCELL*} $master]} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isDoNotTouch] || [worst_pin_slack $cell] <= $vt_margin} continue
+  replace_cell $cell [regsub {_SL$} $master _L]
+  if {[worst_pin_slack $cell] <= $vt_margin} {
+    replace_cell $cell $master
+  } else {
+    dict set vt_swapped [$inst getName] $master
+  }
+}
+utl::info FLW 983 "eco: [dict size $vt_swapped] SLVT cells moved to LVT"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_dont_touch $port_nets
-repair_timing -recover_power 100 -setup_margin 25 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch $port_nets
-report_figures recovered [timing_figures]
+report_figures "Vt recovered" [timing_figures]
 
 # new and resized cells
 set added {}
@@ -290,9 +322,13 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  # a cell moved to LVT and otherwise unchanged keeps its place
+  set swapped [expr {[dict exists $vt_swapped $name] && [dict exists $cells_before $name] &&
+    [lindex [dict get $cells_before $name] 0] eq [dict get $vt_swapped $name] &&
+    $master eq [regsub {_SL$} [dict get $vt_swapped $name] _L]}]
   if {![dict exists $cells_before $name]} {
     dict incr added $master
-  } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+  } elseif {[lindex [dict get $cells_before $name] 0] ne $master && !$swapped} {
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -311,8 +347,11 @@ check_placement -verbose
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $vt_swapped $name] && [dict exists $cells_before $name] &&
+      [lindex $now 0] eq [regsub {_SL$} [dict get $vt_swapped $name] _L] &&
+      [dict get $cells_before $name] eq [lreplace $now 0 0 [dict get $vt_swapped $name]]} continue
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
     lappend placed $inst
   }
 }
