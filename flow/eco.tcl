@@ -279,12 +279,21 @@ report_figures "repaired again" [timing_figures]
 # 1.5's first build, whose synthesis gave SLVT to 10.9% of the cells (5.7% in
 # release 1.4). An SLVT cell whose pins all keep more than 30 ps of setup
 # slack at SS goes back to its LVT twin, which has the same footprint and
-# pins, so no wire changes. A swap that leaves less is undone. OpenROAD's own
-# power recovery resized 1,254 cells here and left -14.2 ps and 620 slew
+# pins, so no wire changes. A swap that leaves less is undone. The drivers of
+# its inputs are read too, since a swap changes their load and so every path
+# through them (3,333 swaps read on the cell alone left -5.1 ps). OpenROAD's
+# own power recovery resized 1,254 cells here and left -14.2 ps and 620 slew
 # violations.
 proc worst_pin_slack {cell} {
+  set pins [get_pins -of_objects $cell]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+  }
   set worst 1e9
-  foreach pin [get_pins -of_objects $cell] {
+  foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
@@ -310,6 +319,9 @@ foreach cell [get_cells *] {
 }
 utl::info FLW 983 "eco: [dict size $vt_swapped] SLVT cells moved to LVT"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {[dict get [timing_figures] setup] < 15.0} {
+  repair_timing -setup -setup_margin 15 -sequence "vt_swap,sizeup,swap,buffer,clone,split" -verbose
+}
 set_dont_touch $port_nets
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch $port_nets
