@@ -17,7 +17,7 @@ module reset_xsim_tb;
 
   localparam logic [7:0]  AddressId        = 8'h00;
   localparam logic [7:0]  AddressLockLimit = 8'h04;
-  localparam logic [31:0] Identification   = 32'h5053_4131;
+  localparam logic [31:0] Identification   = 32'h5053_4133;
   localparam logic [31:0] LockLimitDefault = 32'h0040_0400;
 
   // pins
