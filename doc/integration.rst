@@ -212,35 +212,41 @@ Release  Commit    Grade       Setup at SS   Hold (worst)    Power      Cell are
 1.3      a3fa1ec   1.25 GHz    +3.9 ps       +7.8 ps at FF   45.78 mW   5,340.3 um2
 =======  ========  ==========  ============  ==============  =========  ===========
 
-Releases 1.4 and 1.4.1
-~~~~~~~~~~~~~~~~~~~~~~
+Releases 1.4, 1.4.1 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 has release 1.3's function, ID (0x50534131), ports, pins and
 outline, with 17 clusters of spare cells and a revision field in its base
 layers. Release 1.4.1 is release 1.4 changed in metal and vias alone: a
 write to EVENTS clears only the counters whose bits 3:0 it sets (all four
-for a write of 0), and ID reads 0x50534132. Its base layers (the cells and their
-places, fill included), pins and outline are release 1.4's, and so is every
-wire and via from V6 up; run 23 changed M5 and M6 on 9 and 5 nets,
-against the plan's M1 to M4.
+for a write of 0), and ID reads 0x50534132. It was built on release 1.4's
+block but not signed off, since its change reached M5 and M6 and left four
+nets over the slew limit. Release 1.5 is a new layout with release 1.4.1's
+function and two mends, and replaces both as a set of views.
 
-======================  ===============================  ===============================
-Item                    Release 1.4                      Release 1.4.1
-======================  ===============================  ===============================
-ID                      0x50534131                       0x50534132
-EVENTS write            clears all four counters         clears the counters whose bits
-                                                         3:0 are set, all four for 0
-Masks that differ       (new base)                       M1 to M6 and V1 to V5 in
-                                                         run 23; the plan's M1 to M4
-                                                         and V1 to V3 is open
-Cells                   every cell of release 1.4        the same, nine spares joined
-======================  ===============================  ===============================
+======================  ====================  ====================  ==========================
+Item                    Release 1.4           Release 1.4.1         Release 1.5
+======================  ====================  ====================  ==========================
+ID                      0x50534131            0x50534132            0x50534133
+EVENTS write            clears all four       clears the counters   as release 1.4.1
+                                              whose bits 3:0 are
+                                              set, all four for 0
+Register service        from the core's       as release 1.4        also held off while
+                        reset release                               cfg_rst_n is low
+LOCK_LIMIT              halves taken one      as release 1.4        both halves taken at an
+                        edge apart                                  entry's argmin stage 2
+Masks                   new base              M1 to M6, V1 to V5    new base
+Signed off              yes (run 23)          no                    see the README
+======================  ====================  ====================  ==========================
 
 Software tells the releases apart by ID's low byte, the revision: 0x31 for
-releases 1.0 to 1.4 and 0x32 for release 1.4.1. Releases 1.1 to 1.4 clear
-all four counters on any write to EVENTS, and release 1.4.1 does the same
-for a write of 0, so software that clears with 0 serves every release from
-1.1 on.
+releases 1.0 to 1.4, 0x32 for release 1.4.1 and 0x33 for release 1.5.
+Releases 1.1 to 1.4 clear all four counters on any write to EVENTS, and
+releases 1.4.1 and 1.5 do the same for a write of 0, so software that clears
+with 0 serves every release from 1.1 on. On release 1.4 and 1.4.1 parts,
+software should write every register it relies on after power-up, since
+their core can serve a random access before the register port's reset has
+acted (Painter-PSA specification, Resets).
 
 Release 1.1 added the EVENTS register at word address 0x13 (read; a write of
 any data clears it): bits 7:0 count falls of frame_lock, 15:8 of block_lock,

@@ -1112,8 +1112,38 @@ plan's M1 to M4: the router
 routes again a net that gains a pin, and the four held data bits start on
 M5 and M6 at the register port, and it moves clock trunks on M5 to clear
 violations. Three attempts (runs/r21_metal_trials.rst) left the same nets
-changed, so the frozen layers stand open in signoff/pending, with the slew
-of the held data nets, which share the cause. A change that must keep M5
-and above would take its data from nets that stay below M5, or route the
-changed nets apart from special-wired held nets, as sign-off's closing notes
-describe.
+changed, and the slew of the held data nets (7 pins at 0.344 ns against
+0.32 ns) shares the cause, so release 1.4.1 was not signed off. A change
+that must keep M5 and above would take its data from nets that stay below
+M5, or route the changed nets apart from special-wired held nets, as
+sign-off's closing notes describe. Release 1.5 carries release 1.4.1's
+function in its RTL. The metal stage (eco/metal.tcl, eco/layout.mk,
+eco/metal.mk) and the metal configurations stay in the tree outside the
+build, and run at commit 55403dc.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new layout of release 1.4.1's function with two mends: the
+core serves no request while the register port is in reset (Register
+crossing and Resets), and both halves of LOCK_LIMIT are taken at an entry's
+argmin stage 2 edge (Score window). ID reads 0x50534133. Ports, pins, pin
+order, outline, floorplan, spares and the revision field are release 1.4's.
+
+The flow is release 1.4's, with two steps added to the closure stage:
+
+- Port registers to the mean arrival. Sign-off holds every register on a
+  port path, the last flop of each scan chain included, within 5% of the
+  period of the mean clock arrival at SS. The ungated registers arrive about
+  40 ps early, so a port register that the stage's estimate puts more than
+  20 ps early gets a BUFx4 ahead of its clock pin.
+- Vt recovery. An SLVT cell whose pins all keep more than 30 ps of setup
+  slack at SS moves to its LVT twin, since the 1.25 GHz grade's power goal
+  (46.0 mW) leaves no margin. The footprint and pins are the same, so no
+  wire changes.
+
+The mends add two 16-bit compares and four flops. The synthesized cells fill
+53.07% of the core, against 52.04% for release 1.4.1's RTL in the same
+synthesis, so the starting utilization misses its 52% by more than the
+tolerance of one point and stands open.
+
