@@ -61,7 +61,14 @@ proc clocked {names} {
 set rows [dict create]
 dict set rows in [clocked [port_registers sym_in_* forward]]
 dict set rows out [clocked [port_registers sym_out_* backward]]
-dict set rows scan [clocked [port_registers scan_out* backward]]
+# the chain ends of core_clk, since chain 0 ends on a cfg_clk flop
+set chain_ends {}
+foreach name [clocked [port_registers scan_out* backward]] {
+  if {[dict exists $all core_clk [dict get $registers $name]]} {
+    lappend chain_ends $name
+  }
+}
+dict set rows scan $chain_ends
 
 # PSA_PERTURB=late swaps the leaf buffer of one IN register for a delay
 # cell, a broken tree that the check must reject
