@@ -5,13 +5,12 @@ Painter-PSA is delivered as one hard block, ``painter_psa``, placed in the
 strip between carrier recovery (north) and the demapper and FEC (south). This
 note collects what the chip level needs to connect, time, power and test it.
 Function and registers are in the Painter-PSA specification and the
-Painter-PSA interface description. Figures marked as measured come from
-release 1.3's build (run 19, runs/r19_release.rst), the released block,
-with the memories' typical-only timing views, so every figure that involves
-a memory is an estimate. Release 1.4 is signed off on run 23's
-block (runs/r23_hold_rebuild.rst), whose views were written and read back;
-release 1.4.1, made on the same block, is not signed off (its frozen
-layers and slew on four nets are open) and its views are not handed off.
+Painter-PSA interface description. Release 1.5 is the released block,
+signed off at both grades on run 25's build (runs/r25_release15.rst), whose
+views were written and read back. Figures marked as measured come from
+release 1.3's build (run 19, runs/r19_release.rst) unless they name a later
+run, and rest on the memories' typical-only timing views, so every figure
+that involves a memory is an estimate.
 
 Speed grades
 ------------
@@ -236,7 +235,7 @@ Register service        from the core's       as release 1.4        also held of
 LOCK_LIMIT              halves taken one      as release 1.4        both halves taken at an
                         edge apart                                  entry's argmin stage 2
 Masks                   new base              M1 to M6, V1 to V5    new base
-Signed off              yes (run 23)          no                    see the README
+Signed off              yes (run 23)          no                    yes (run 25)
 ======================  ====================  ====================  ==========================
 
 Software tells the releases apart by ID's low byte, the revision: 0x31 for

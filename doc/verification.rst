@@ -554,4 +554,26 @@ lock_limit  Full-rate traffic whose window sums are constant once it is
 Results
 ~~~~~~~
 
-RESULTS_TABLE
+The figures below come from CI in a fresh clone at commit 6a38d70 (``make
+ci``) and from run 25's sign-off of the routed block at both grades.
+
+=======================  =====================================  ==================================
+Check                    1.125 GHz (painter_psa)                1.25 GHz (painter_psa-1g25)
+=======================  =====================================  ==================================
+Unit tests of the model  103 passed
+mend-tests               powerup: 72 power-ups pass
+                         lock_limit: 32 writes, 4 at E14, pass
+mend-tests-bad           each fails with its own line
+lock                     3 of 3                                 2 of 2
+design                   14 of 14                               14 of 14
+bench (12 runs)          16 of 16 items                         16 of 16 items
+coverage (21 runs)       100% of lines and branches             100% of lines and branches
+mutants (21 runs)        29 of 30, control 20 of 20             not run
+gatesim (run 25)         pass                                   pass
+=======================  =====================================  ==================================
+
+The mutant draw sets aside mutants 6 and 22. Its survivor is mutant 31, the
+pilot-class compare bit under Surviving mutants. The first draw after the
+sum test moved had a control survivor, the margin test of block lock held
+passing, which no run failed. The marginlock run was added for it, and the
+draw now catches it.

@@ -36,7 +36,7 @@ Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   
 22    release 1.4 build         a82c6f1   sign-off   +2.7     0       -14.0 FF  0     0          5,453 um2
 23    hold after setup repair   251e4d2   sign-off   +8.1     0       +7.7 FF   0     0          5,454 um2
 24    release 1.5, first build  dbed347   sign-off   +12.5    0       +9.9 FF   0     0          5,489 um2
-25    release 1.5 build         6a38d70   sign-off   +0.3      0       +7.4 FF      0     0          5,491 um2
+25    release 1.5 build         6a38d70   sign-off   +0.3     0       +7.4 FF   0     0          5,491 um2
 ====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -78,7 +78,9 @@ hold repaired after setup repair, signed off), r24_release15_first_build.rst
 (release 1.5's first build: port skew at the scan chain ends, power at 1.25
 GHz, the starting utilization) and r25_release15.rst (release 1.5 from a
 clean checkout).
-routed_r14_spares.png is release 1.4's routed layout with the spare
+routed_r15.png is release 1.5's routed layout with the spare clusters and
+the revision pairs highlighted (run 25, made by ``make -f flow/flow.mk
+spares-picture``). routed_r14_spares.png is release 1.4's routed layout with the spare
 clusters and the revision pairs highlighted (run 22, made by ``make -f
 flow/flow.mk spares-picture``).
 routed_r13.png is release 1.3's routed layout (run 19, made by ``make -f

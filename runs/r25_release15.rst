@@ -64,4 +64,44 @@ the limit. The Vt recovery took 0.14 mW off the 1.25 GHz grade (0.034 mW of
 it leakage), which leaves 0.07 mW under the goal of 46.0 mW. The figures
 were recorded with ``--record`` in runs/signoff.csv.
 
-OWN_SCRIPTS
+At commit ddad78f, with the figures recorded, ``signoff run --release``
+passed both configurations (29 passed each, record compared)::
+
+    SIGNOFF PASS painter_psa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS painter_psa-1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own scripts and hand-off
+------------------------
+
+``make own-routed`` in the same folder ran every own script on the block.
+All passed but two:
+
+- The own port-skew check stopped on its new row of scan chain ends (chain
+  0 ends on a cfg_clk flop, which the core_clk table lacks). It was fixed
+  at e09a260 and run again by hand with ``make -k check-routed
+  recovery-targets``: IN 12.3 ps, OUT 19.8 ps and chain ends 15.1 ps from
+  the mean at SS (limit 40 ps), PASS at SS and FF.
+- The routed clock spread, 74.5 ps at SS against 40 ps and 10.8 ps over the
+  clock tree stage's estimate of 63.7 ps, which stands open in
+  signoff/pending (release 1.3's cause).
+
+=========================================  ==================================
+Own check on run 25's block                Result
+=========================================  ==================================
+Scan shift, 8 chains                       PASS
+Four-state reset simulation                PASS, 0 unknown samples of 2,034
+Port skew, SS and FF                       PASS (after the fix above)
+Placement (check_placed)                   PASS, SLVT 2.9% of 39,348 cells
+Floorplan (check_floorplan)                OPEN: starting utilization 53.1%
+Slice sites after detailed placement       1,664 of 1,664 within 1 um (100%)
+Slice sites after routing                  1,664 of 1,664 within 1 um (100%)
+Spares (check_spares)                      PASS, 323 cells (0.82%), 27.4 um
+Hold buffers in the final netlist          880 (limit 1,150)
+Routed core_clk spread at SS               74.5 ps (limit 40 ps): open
+Closure route                              10,337 nets, 1,458 s at 8 threads
+=========================================  ==================================
+
+So ``make signoff`` exits with a failure, as it must while an own target
+misses. ``make handoff`` at e09a260 wrote the views and read them back
+(hand-off: PASS), and the LEF's outline and 644 pins (664 shapes) equal
+release 1.1's table.
