@@ -151,7 +151,7 @@ check-routed: eco port-skew-routed
 # each check must fail on a broken copy of the routed design
 check-own-routed: eco
 	! PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_PERTURB=late $(PORT_SKEW) > build/flow/perturb_port_skew.log
-	grep -q '^perturbed' build/flow/perturb_port_skew.log
+	grep -q '^perturbed' build/flow/perturb_port_skew.log && grep -q '^FAIL row in ' build/flow/perturb_port_skew.log
 	! python3 scripts/check_slice_sites.py $(ROUTED) --sites build/flow/floorplan/slice_sites.tsv --move 60 > build/flow/perturb_slices_routed.log
 	! PSA_ODB=$(ROUTED) PSA_PERTURB=slvt openroad -no_init -no_splash -exit scripts/check_placed.tcl > build/flow/perturb_slvt_routed.log
 	! PSA_CORNER=slow PSA_ODB=$(ROUTED) PSA_SPEF=$(RESULTS)/6_final.spef PSA_LIMIT_PS=1 $(CLOCK_INSERTION) > build/flow/perturb_clock_insertion.log

@@ -101,7 +101,19 @@ Routed core_clk spread at SS               74.5 ps (limit 40 ps): open
 Closure route                              10,337 nets, 1,458 s at 8 threads
 =========================================  ==================================
 
-So ``make signoff`` exits with a failure, as it must while an own target
-misses. ``make handoff`` at e09a260 wrote the views and read them back
+The port-skew check's broken input (PSA_PERTURB=late) also had to be
+mended: on this block the first IN register's leaf is driven by a clock
+gate, the swap for a delay cell failed (ODB-0045) and the check then
+stopped, so ``make signoff``'s expected failure was a stop. The perturbation
+now takes the latest IN register on a buffered leaf and stops with status 2
+when it cannot swap, and the make also requires the failing IN row::
+
+    perturbed: leaf buffer clock_leaf_buffer_6153 of u_ingress.g_quarter\[3\].in_data_q\[22\]$_DFF_P_ swapped for HB4xp67
+    FAIL row in   257 registers, insertion 269.0 to 363.7 ps (mean 282.7), worst 83.5 ps from the mean at u_ingress.g_quarter\[3\].in_data_q\[22\]$_DFF_P_
+
+The other broken inputs (slice sites, SLVT share, clock spread and
+estimate, hold buffers, scan chains, reset simulation) failed as they must
+in the make's run. So ``make signoff`` exits with a failure, as it must
+while an own target misses. ``make handoff`` at e09a260 wrote the views and read them back
 (hand-off: PASS), and the LEF's outline and 644 pins (664 shapes) equal
 release 1.1's table.

@@ -73,14 +73,31 @@ dict set rows scan $chain_ends
 # PSA_PERTURB=late swaps the leaf buffer of one IN register for a delay
 # cell, a broken tree that the check must reject
 if {[info exists ::env(PSA_PERTURB)] && $::env(PSA_PERTURB) eq "late"} {
-  set victim [[ord::get_db_block] findInst [lindex [dict get $rows in] 0]]
-  set leaf [[$victim findITerm CLK] getNet]
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
+  # the latest IN register whose leaf is driven by a buffer, not a clock gate
+  set latest {}
+  foreach name [dict get $rows in] {
+    lappend latest [list $name [latency_ps core_clk [dict get $registers $name]]]
+  }
+  set buffer ""
+  foreach entry [lsort -real -decreasing -index 1 $latest] {
+    set name [lindex $entry 0]
+    set victim [[ord::get_db_block] findInst $name]
+    foreach iterm [[[$victim findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
     }
+    if {$buffer ne ""} break
+  }
+  if {$buffer eq ""} {
+    puts "FAIL setup: no IN register on a buffered leaf to perturb"
+    exit 2
   }
   $buffer swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+  if {[[$buffer getMaster] getName] ne "HB4xp67_ASAP7_75t_L"} {
+    puts "FAIL setup: leaf buffer [$buffer getName] could not be swapped"
+    exit 2
+  }
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   puts "perturbed: leaf buffer [$buffer getName] of [$victim getName] swapped for HB4xp67"
 }
@@ -106,6 +123,11 @@ dict for {row names} $rows {
   set worst ""
   set worst_off 0.0
   foreach name $names {
+    if {![dict exists $all core_clk [dict get $registers $name]]} {
+      puts "FAIL row $row: no core_clk latency at $name"
+      incr failures
+      continue
+    }
     set value [latency_ps core_clk [dict get $registers $name]]
     set low [expr {min($low, $value)}]
     set high [expr {max($high, $value)}]

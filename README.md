@@ -119,7 +119,9 @@ Open and known weaknesses:
 - In run 25's `make signoff`, the own port-skew check stopped on its new
   row of scan chain ends (a cfg_clk flop ends chain 0). It was fixed at
   e09a260 and that check, the rest of `make check-routed` and `make
-  recovery-targets` were run again by hand on the block.
+  recovery-targets` were run again by hand on the block. Its broken input
+  had stopped instead of failing (the leaf it picked is a clock gate); the
+  mended perturbation fails on the IN row (83.5 ps), run by hand.
 - The 1.25 GHz grade has +0.3 ps of setup and 0.07 mW of power margin.
   The closure route lost 15 ps of its estimate because it routed every net
   of a Vt-swapped cell again (10,337 nets); counting such a swap as
