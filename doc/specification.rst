@@ -1147,8 +1147,8 @@ The mends add two 16-bit compares and four flops. The synthesized cells fill
 synthesis, so the starting utilization misses its 52% by more than the
 tolerance of one point and stands open.
 
-Run 25 built release 1.5 from a clean checkout and signed it off at both
-grades (runs/r25_release15.rst): setup +0.3 ps at 800 ps and +89.3 ps at
+Run 25 built release 1.5 from a clean checkout, and it passed the sign-off
+command at both grades (runs/r25_release15.rst): setup +0.3 ps at 800 ps and +89.3 ps at
 889 ps, hold +7.4 ps, power 45.93 mW and 41.41 mW, port skew 28.5 ps. The
 Vt recovery moved 3,156 cells and took 0.14 mW off the 1.25 GHz grade. The
 closure stage counts every net of a moved cell as changed and routes it

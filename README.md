@@ -20,10 +20,11 @@ edge.
 (black), the spare clusters and the revision field's tie pairs
 (highlighted).*
 
-**Status: release 1.5 is signed off at both speed grades (SIGNOFF PASS,
-run 25); `make signoff` does not pass as a whole, because two own targets
-stand open in signoff/pending (the routed clock spread and the starting
-utilization).** Run 25 cloned commit cd9a495 into an empty folder and ran
+**Status: release 1.5 passes the sign-off command at both speed grades
+(SIGNOFF PASS and `--release`, run 25) and is handed off, but the design is
+not signed off, since `make signoff` does not pass as a whole: two own
+targets stand open in signoff/pending (the routed clock spread and the
+starting utilization).** Run 25 cloned commit cd9a495 into an empty folder and ran
 `make signoff SIGNOFF_ARGS=--record`, with the closure stage's script of
 07ae5be and the reset simulation's fix of 6a38d70 pulled in before those
 steps ran (every stage's inputs at 6a38d70 equal the ones it was built
@@ -96,8 +97,8 @@ Closed:
   (100% of lines and branches, at both grades); unit tests of the model (103), whose bins
   now wrap at 8 bits and count with the pilot position from before the
   frame sync's edge, as the RTL does.
-- Release 1.5 signed off at both grades on run 25's block (SIGNOFF PASS,
-  `--record`): setup +0.3 ps at 800 ps and +89.3 ps at 889 ps, hold +7.4
+- Release 1.5 passes the sign-off command at both grades on run 25's block
+  (SIGNOFF PASS with `--record`, then `--release`): setup +0.3 ps at 800 ps and +89.3 ps at 889 ps, hold +7.4
   ps, power 45.93 mW and 41.41 mW, IR drop 1.82%, port skew 28.5 ps.
 - The closure stage's two new steps: a BUFx4 ahead of the clock pin of each
   port register more than 20 ps early (run 24's block failed port skew at a
@@ -160,7 +161,8 @@ reports a miss that stands in signoff/pending under an own-script key as
 OPEN and passes, and fails on a row whose check passes. `.ci/run` needs
 `FLOW_HOME` to name the flow folder of OpenROAD-flow-scripts.
 A fresh clone passed it with an empty HOME at commit 6a38d70 in 18.2
-minutes (1,094 s), on 7 of the 15 cores beside run 25's route.
+minutes (1,094 s), on 7 of the 15 cores beside run 25's route, and at
+952fb7a in 16.3 minutes.
 
 `make signoff` builds every stage from an empty build folder to GDS (the
 closure stage included), runs the sign-off command with both
