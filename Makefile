@@ -23,32 +23,22 @@ model-test:
 cases:
 	$(PYTHON) model/cases.py
 
-# The bench of this release is the testbench in tb/ with tb/release15.patch,
-# which gives ID 0x50534133 and the EVENTS clear select of release 1.4.1.
-BENCH_SOURCE := build/bench/painter_psa_tb.sv
-
-.PHONY: bench-source
-bench-source:
-	mkdir -p $(dir $(BENCH_SOURCE))
-	patch --quiet -o - tb/painter_psa_tb.sv < tb/release15.patch > $(BENCH_SOURCE).new
-	cmp -s $(BENCH_SOURCE).new $(BENCH_SOURCE) && rm $(BENCH_SOURCE).new || mv $(BENCH_SOURCE).new $(BENCH_SOURCE)
-
-bench: bench-source
+bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 	signoff run $(CONFIG_1G25) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_1g25
 
-mutants: bench-source
+mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
 
-bench-1g25: bench-source
+bench-1g25:
 	signoff run $(CONFIG_1G25) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_1g25
 
-coverage: bench-source
+coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 # The bench check runs only design.json's runs; the extra bench runs under
 # coverage, so coverage is taken at the faster grade too.
-coverage-1g25: bench-source
+coverage-1g25:
 	signoff run $(CONFIG_1G25) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_1g25
 
 # every stage from a clean checkout to GDS, then sign-off at both speed
@@ -67,7 +57,7 @@ signoff_pair = ( signoff run $(1) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_ARGS) > bui
   ( signoff run $(3) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_ARGS) > build/$(4).log 2>&1; echo $$? > build/$(4).status ) & \
   wait; tail -n 3 build/$(2).log build/$(4).log
 
-signoff-run: eco bench-source
+signoff-run: eco
 	$(call signoff_pair,$(CONFIG),signoff,$(CONFIG_1G25),signoff_1g25)
 
 # four-state reset simulation in Icarus

@@ -29,7 +29,7 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "painter_psa_tb",
-    "files": ["build/bench/painter_psa_tb.sv"],
+    "files": ["tb/painter_psa_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

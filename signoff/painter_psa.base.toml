@@ -8,7 +8,7 @@ gds = "build/flow/results/asap7/painter_psa/eco/6_final.gds"
 # cases.
 [[extra_bench]]
 top = "painter_psa_tb"
-files = ["build/bench/painter_psa_tb.sv"]
+files = ["tb/painter_psa_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=tie7", "+test=tie63", "+test=slip", "+test=gaps", "+test=evclearall",
             "+test=evclearone", "+test=evclearedge", "+test=evclearsat", "+test=marginlock"]
