@@ -34,6 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
+# ABC's final mapping may use one level over the deepest path (flow/synth.tcl).
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 
 # floorplan
 # floorplan.py writes the outline and the plan of positions from the synthesized area.

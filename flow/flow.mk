@@ -39,7 +39,7 @@ FLOW_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open
 FLOW_RTL := $(addprefix $(FLOW_PROJECT)/,$(FLOW_RTL_FILES))
 
 # stage inputs
-flow_inputs_synth = $(FLOW_RTL) $(FLOW_PROJECT)/constraints/func.sdc
+flow_inputs_synth = $(FLOW_RTL) $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/flow/synth.tcl
 flow_inputs_floorplan = $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/flow/floorplan.py \
   $(addprefix $(FLOW_PROJECT)/flow/,footprint.tcl keep_cells.tcl macros.tcl pdn.tcl scan_swap.tcl)
 flow_inputs_place = $(FLOW_STAMPS)/floorplan \
