@@ -202,6 +202,14 @@ power-groups:
 	$(PYTHON) scripts/power_groups.py build/signoff/painter_psa/power/instances.tsv --odb $(ROUTED) \
 	  --json build/flow/power_groups.json | tee build/flow/power_groups.log; test $${PIPESTATUS[0]} -eq 0
 
+# combinational area of the synthesized netlist by unit (scripts/area_by_unit.py)
+AREA_LIBS = $(foreach g,AO INVBUF OA SEQ SIMPLE,$(foreach v,LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(g)_$(v)_SS_nldm_*.lib*))) \
+  $(foreach m,fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+.PHONY: area-units
+area-units: synth
+	$(PYTHON) scripts/area_by_unit.py $(BASE_RESULTS)/1_2_yosys.v --liberty $(AREA_LIBS) | tee build/flow/area_units.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # hand-off views of the routed block
 HANDOFF := build/handoff
 HANDOFF_ODB ?= $(ROUTED)

@@ -629,9 +629,10 @@ release 1.0's database (commit 7c187af). Release 1.4.1's change is a patch
 in eco/, applied to a copy, and leaves the RTL as it is. CANDIDATES is 8.
 Synthesis of release 1.3's RTL gave 36,114 cells (4,801 flops, 119 clock
 gates and 5 memories), with 4,724.8 um2 of cells and 1,788.0 um2 of
-memories. Release 1.4's gives 36,585 cells with 4,770.7 um2 of cells, 1.0%
-more, and maps fewer paths to SLVT cells (5,023 against 6,773). The cause of
-that shift was not traced. Both lie in the frozen core of 227.34 x 55.08 um
+memories. Release 1.4's gave 36,585 cells with 4,770.7 um2 of cells, 1.0%
+more, and mapped fewer paths to SLVT cells (5,023 against 6,773), in the
+synthesis of that release. The mapping of the whole flat block moves by up
+to 130 um2 when a few gates change anywhere in it (Release 1.5). Both lie in the frozen core of 227.34 x 55.08 um
 (die 229.5 x 57.24 um, 4.01:1), whose 52% starting utilization was set at
 the first freeze. A later change of the RTL needs a reason from a report, a
 review or a failing test, given in its commit.
@@ -1142,10 +1143,15 @@ The flow is release 1.4's, with two steps added to the closure stage:
   (46.0 mW) leaves no margin. The footprint and pins are the same, so no
   wire changes.
 
-The mends add two 16-bit compares and four flops. The synthesized cells fill
-53.07% of the core, against 52.04% for release 1.4.1's RTL in the same
-synthesis, so the starting utilization misses its 52% by more than the
-tolerance of one point and stands open.
+The mends add two 16-bit compares and four flops, about 8 um2. Synthesis
+maps with ABC's speed script, whose final mapping (&nf) maps every path
+within the depth of the block's deepest path. With the mends that path came
+out one level shallower (13 against 14 levels), and unchanged logic, the
+accumulator array most, took about 120 um2 more cells to fit, which put the
+starting utilization at 53.07%. The synthesis therefore gives that mapping
+a relaxation of 10% (flow/synth.tcl), one level over the deepest path:
+release 1.5's RTL synthesizes to 4,754.0 um2 of cells and 1,825.8 um2 of
+memories, 52.55% of the frozen core (runs/r26_synthesis_depth.rst).
 
 Run 25 built release 1.5 from a clean checkout, and it passed the sign-off
 command at both grades (runs/r25_release15.rst): setup +0.3 ps at 800 ps and +89.3 ps at

@@ -451,10 +451,10 @@ Release 1.5
 Release 1.5 carries release 1.4.1's EVENTS clear select in its RTL, mends
 the register port's service at power-up and the edge at which LOCK_LIMIT is
 taken (Painter-PSA specification, Resets and Score window), and reads ID
-0x50534133. The testbench in ``tb/`` is release 1.4's and stays as it is.
-``tb/release15.patch`` turns it into this release's testbench, which ``make
-bench-source`` writes to ``build/bench/painter_psa_tb.sv`` and design.json
-names.
+0x50534133. The bench of record is ``tb/painter_psa_tb.sv``, the testbench
+that the sign-off's lock holds, which checks this ID and the EVENTS clear
+select; design.json, design_1g25.json and the sign-off configurations' extra
+bench run it.
 
 Changes
 ~~~~~~~
@@ -484,13 +484,12 @@ Testbench  The ID default is 0x50534133. The EVENTS writes of the reset
 Cases
 ~~~~~
 
-The regs run reads ID at edges 200 and 3680, so this release runs regs15,
-which ``model/cases.py`` generates with the same seed and whose other lines
-equal regs. ``tests/cases/regs`` is release 1.4's and is no longer
-generated. The four EVENTS runs of release 1.4 are unchanged, since their
-writes to EVENTS either select all four counters or meet counts of 0. Five
-runs are added, the last for the margin test of block lock, which no other
-run fails:
+The register run is regs15, which ``model/cases.py`` generates and which
+reads ID at edges 200 and 3680; the lock holds it with the other cases. The
+four EVENTS runs of design.json (evflags, evclear, evsaturate, evresets)
+write EVENTS only with data that selects all four counters or where the
+counts are 0. Five runs check the clear select and, the last, the margin
+test of block lock, which no other run fails:
 
 ===========  ======  ==========================================================
 Run          Edges   Content
@@ -519,7 +518,7 @@ marginlock   14,577  After acquisition at p = 55, a LOCK_LIMIT write with a
                      back locks again at edge 13753.
 ===========  ======  ==========================================================
 
-design.json holds twelve runs, with regs15 in place of regs. The extra bench
+design.json holds twelve runs. The extra bench
 of the sign-off configurations runs tie7, tie63, slip, gaps and the five runs
 above, under coverage and mutants only.
 

@@ -174,9 +174,7 @@ all pass. `make handoff` writes the hand-off views into build/handoff, reads
 them back and compares the LEF's outline and pins with release 1.1's (`make
 lef-compare`). `make -f flow/flow.mk synth|floorplan|place|cts|route|eco`
 runs the flow up to a stage; a stage runs again only when the content of its
-inputs changes. `make bench-source` writes this release's testbench
-(tb/painter_psa_tb.sv with tb/release15.patch) to build/bench, which
-design.json names. `make power-groups` splits the last sign-off's power by
+inputs changes. `make power-groups` splits the last sign-off's power by
 group of cells, and `make triage` groups the failing and near-failing
 endpoints of the last sign-off and flow run.
 
@@ -196,12 +194,12 @@ KLayout, Icarus Verilog 13, Verilator, Python 3.11 with numpy and pytest
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/models holds the ring memory's model |
 | model/ | reference model, case generator and its unit tests |
-| tests/cases/ | generated bench vectors (made by model/cases.py; regs is release 1.4's and no longer generated), the triage's cut case and release 1.1's pin table (made by scripts/lef_pins.py) |
+| tests/cases/ | generated bench vectors (made by model/cases.py), the triage's cut case and release 1.1's pin table (made by scripts/lef_pins.py) |
 | tests/mend/ | the power-up and LOCK_LIMIT edge tests of release 1.5's mends, with the patches that undo each mend |
 | tests/xsim/, tests/scan/ | benches of the reset and scan shift simulations, with models of the L clock gate and tie cells |
-| tb/ | self-checking testbench of release 1.4, and tb/release15.patch, which makes this release's |
+| tb/ | self-checking testbench (tb/painter_psa_tb.sv), the bench of record, equal to the one that the sign-off's lock holds |
 | constraints/ | SDC for func and shift, with the core_clk period as a variable |
-| flow/ | ORFS configuration, floorplan generator, hooks, the spare clusters and the closure stage |
+| flow/ | ORFS configuration, synthesis wrapper, floorplan generator, hooks, the spare clusters and the closure stage |
 | eco/ | release 1.4.1's patches and metal stage, outside the build (they run at 55403dc) |
 | scripts/ | the project's own checks, simulations, breakdowns, triage and hand-off writers |
 | signoff/ | sign-off configurations of both grades, their shared parts, release 1.4.1's metal configurations, the specification's limits and the open items |
