@@ -95,6 +95,13 @@ proc signal_nets {} {
   }]
 }
 
+# A cell's Vt flavors (_L, _SL, _R) have the same size and pin shapes and
+# differ only in the implant layer, so a change of flavor alone needs no new
+# wires and no new place.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} $master {_ASAP7_75t}]
+}
+
 proc net_pins {} {
   set pins {}
   foreach net [signal_nets] {
@@ -102,7 +109,7 @@ proc net_pins {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -157,27 +164,67 @@ foreach bterm [$block getBTerms] {
 # clock leaves over the slew target
 # Sign-off allows 60 ps at the typical corner. The leaves that miss 50 ps are
 # long wires whose drivers' own slew is low, so a buffer beside the far
-# registers takes them over.
+# registers takes them over. The far registers of one leaf are split into
+# groups whose box has width and height adding to at most 20 um (the tree's
+# leaf clusters span at most 20 um), each with a buffer of its own: in run
+# 26's first build one buffer at the middle of two groups 50 um apart left
+# 60.2 ps after routing.
 set slew_target 50.0
+set group_span 20.0
 set leaves {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[typical_slew $pin] > $slew_target} {
     dict lappend leaves [$pin net] $pin
   }
 }
-dict for {net pins} $leaves {
-  set x 0.0
-  set y 0.0
+
+# groups of pins in order of x, each pin joining the first group whose box
+# stays within the span
+proc span_groups {pins span} {
+  set placed {}
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-    set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
-    set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend placed [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
   }
-  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
-    -location [list $x $y] -buffer_name clock_leaf_buffer_ -net_name clock_leaf_
-  set leaf [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  $leaf setSigType CLOCK
-  utl::info FLW 992 "eco: [llength $pins] clock pins of [get_full_name $net] moved to [$leaf getName]"
+  set groups {}
+  foreach item [lsort -real -index 0 $placed] {
+    lassign $item x y pin
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] x0 y0 x1 y1 members
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {($nx1 - $nx0) + ($ny1 - $ny0) <= $span} {
+        lset groups $i [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $item]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y $x $y [list $item]]
+    }
+  }
+  return [lmap group $groups {lindex $group 4}]
+}
+
+dict for {net pins} $leaves {
+  set net_name [get_full_name $net]
+  foreach group [span_groups $pins $group_span] {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 0] / [llength $group]}]
+      set y [expr {$y + [lindex $item 1] / [llength $group]}]
+    }
+    set group_pins [lmap item $group {lindex $item 2}]
+    insert_buffer -net [[lindex $group_pins 0] net] -load_pins $group_pins -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name clock_leaf_buffer_ -net_name clock_leaf_
+    set leaf [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet]
+    $leaf setSigType CLOCK
+    utl::info FLW 992 "eco: [llength $group_pins] clock pins of $net_name moved to [$leaf getName] at [format {%.1f %.1f} $x $y]"
+  }
 }
 report_figures clock [timing_figures]
 
@@ -334,13 +381,10 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  # a cell moved to LVT and otherwise unchanged keeps its place
-  set swapped [expr {[dict exists $vt_swapped $name] && [dict exists $cells_before $name] &&
-    [lindex [dict get $cells_before $name] 0] eq [dict get $vt_swapped $name] &&
-    $master eq [regsub {_SL$} [dict get $vt_swapped $name] _L]}]
+  # a cell that changed its Vt alone keeps its place
   if {![dict exists $cells_before $name]} {
     dict incr added $master
-  } elseif {[lindex [dict get $cells_before $name] 0] ne $master && !$swapped} {
+  } elseif {[footprint [lindex [dict get $cells_before $name] 0]] ne [footprint $master]} {
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -359,11 +403,13 @@ check_placement -verbose
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $vt_swapped $name] && [dict exists $cells_before $name] &&
-      [lindex $now 0] eq [regsub {_SL$} [dict get $vt_swapped $name] _L] &&
-      [dict get $cells_before $name] eq [lreplace $now 0 0 [dict get $vt_swapped $name]]} continue
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    lappend placed $inst
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {[lreplace $before 0 0 [footprint [lindex $before 0]]] ne $now} {
     lappend placed $inst
   }
 }
