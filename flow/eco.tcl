@@ -408,8 +408,8 @@ foreach inst [$block getInsts] {
     lappend placed $inst
     continue
   }
-  set before [dict get $cells_before $name]
-  if {[lreplace $before 0 0 [footprint [lindex $before 0]]] ne $now} {
+  set was [dict get $cells_before $name]
+  if {[lreplace $was 0 0 [footprint [lindex $was 0]]] ne $now} {
     lappend placed $inst
   }
 }
