@@ -1,6 +1,13 @@
 source $::env(PLATFORM_TCL)
 
-set routed $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base/5_route.odb
+# The stage starts from the routed block, and its second pass (flow/flow.mk)
+# from the first pass's result.
+if {[info exists ::env(PSA_ECO_INPUT)]} {
+  set routed $::env(PSA_ECO_INPUT)
+} else {
+  set routed $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base/5_route.odb
+}
+utl::info FLW 980 "eco: starts from $routed"
 
 proc child_session {threads script} {
   exec [info nameofexecutable] -no_init -no_splash -threads $threads << $script >@ stdout 2>@ stderr
@@ -624,6 +631,9 @@ utl::info FLW 998 [format "eco: wire length %.0f um before, %.0f um after" $leng
 report_figures before $before
 report_figures after $after
 
+dict with after {
+  set misses [expr {$setup < 0 || $hold < 0 || $slew_pins || $cap_pins || $clock_slew > 60.0}]
+}
 set report [open $::env(REPORTS_DIR)/eco_route.txt w]
 puts $report "changed_nets [llength $changed]"
 puts $report "crossing_nets [llength $crossing]"
@@ -632,6 +642,7 @@ puts $report [format "route_seconds %.0f" $route_seconds]
 puts $report "route_threads $route_threads"
 puts $report "violations $violations"
 puts $report "full_route $full_route"
+puts $report "misses $misses"
 close $report
 
 # The stage fails on routing violations. A timing miss is left to sign-off,
@@ -639,8 +650,6 @@ close $report
 if {$violations} {
   utl::error FLW 999 "eco: $violations routing violations left"
 }
-dict with after {
-  if {$setup < 0 || $hold < 0 || $slew_pins || $cap_pins || $clock_slew > 60.0} {
-    utl::warn FLW 989 "eco: the result still misses sign-off's timing or slew limits"
-  }
+if {$misses} {
+  utl::warn FLW 989 "eco: the result still misses sign-off's timing or slew limits"
 }
