@@ -50,7 +50,8 @@ flow_inputs_cts = $(FLOW_STAMPS)/place \
 flow_inputs_route = $(FLOW_STAMPS)/cts $(FLOW_PROJECT)/flow/pre_grt.tcl $(FLOW_PROJECT)/flow/post_grt.tcl
 flow_inputs_final = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/final_rc.tcl
 flow_inputs_gds = $(FLOW_STAMPS)/final
-flow_inputs_eco = $(FLOW_STAMPS)/route $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/constraints/func.sdc \
+flow_inputs_eco = $(FLOW_STAMPS)/route $(addprefix $(FLOW_PROJECT)/flow/,eco.tcl eco_procs.tcl eco_vt.tcl) \
+  $(FLOW_PROJECT)/constraints/func.sdc \
   $(FLOW_PROJECT)/flow/final_rc.tcl
 
 # Each stage also counts its own section of config.mk, and synthesis every
@@ -82,18 +83,18 @@ flow_run_gds = $(ORFS) do-gds
 # ORFS's 6_final.sdc step copies the route stage's SDC, which the variant
 # does not have, so the ECO's own SDC is copied instead.
 # A result that still misses sign-off's timing or slew limits goes through
-# the stage once more, on its own extracted wires: the first pass repairs
-# against placement estimates of the nets it changes, which ran 15 to 18 ps
-# optimistic on setup at 800 ps in runs 25 and 26.
+# a second pass (flow/eco_vt.tcl), which repairs setup by Vt alone on the
+# first pass's extracted wires: the first pass repairs against placement
+# estimates of the nets it changes, which ran 15 to 18 ps optimistic on
+# setup at 800 ps in runs 25 and 26.
 FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/painter_psa/eco
 FLOW_ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/painter_psa/eco
 flow_run_eco = rm -rf $(FLOW_ECO_RESULTS) && \
   $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
   if grep -q '^misses 1' $(FLOW_ECO_REPORTS)/eco_route.txt; then \
     mv $(FLOW_ECO_RESULTS)/6_1_fill.odb $(FLOW_ECO_RESULTS)/6_0_pass1.odb && \
-    cp $(FLOW_ECO_REPORTS)/eco_route.txt $(FLOW_ECO_REPORTS)/eco_route_pass1.txt && \
     PSA_ECO_INPUT=$(FLOW_ECO_RESULTS)/6_0_pass1.odb \
-      $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pass2 run; \
+      $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run; \
   fi && \
   cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc && \
   $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds

@@ -1,0 +1,98 @@
+# Second pass of the closure stage: setup by Vt alone, on the first pass's
+# routed, filled and extracted block.
+#
+# The first pass repairs against placement estimates of the nets that it
+# changes, which ran 15 to 18 ps optimistic on setup at 800 ps (runs 25 and
+# 26). Its result has real wires on every net, so this pass times it on
+# their extraction and speeds up the paths that still miss by moving their
+# cells to a faster Vt. ASAP7's flavors of a cell have the same size and pin
+# shapes, so no cell moves and no wire changes.
+
+source $::env(PLATFORM_TCL)
+source $::env(FLOW_DIR)/eco_procs.tcl
+
+set input $::env(PSA_ECO_INPUT)
+set input_spef $::env(OBJECTS_DIR)/6_0_pass1.spef
+file delete $input_spef
+child_session $::env(NUM_CORES) "
+  read_db $input
+  define_process_corner -ext_model_index 0 pass1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $input_spef
+"
+if {![file exists $input_spef]} {
+  utl::error FLW 990 "eco: no parasitics extracted from $input"
+}
+
+set libraries [load_libraries]
+read_db $input
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+proc read_extraction {} {
+  foreach corner [dict keys $::libraries] {
+    read_spef -corner $corner $::input_spef
+  }
+}
+read_extraction
+set ::clock_tree_built 1
+read_sdc $::env(PSA_SDC)
+
+set before [timing_figures]
+report_figures "Vt pass before" $before
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The extraction is the wires that sign-off reads, so 5 ps is margin enough
+# for the differences between the two (run 25: +0.3 ps in the stage and at
+# sign-off). The resizer estimates the nets of a cell that it swaps from
+# placement, but the wires do not change, so the extraction is read again
+# after each round and stays exact.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+  read_extraction
+  set figures [timing_figures]
+  report_figures "Vt pass round $round" $figures
+  if {[dict get $figures setup] >= 5.0} break
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    utl::error FLW 979 "eco: the Vt pass added $name ($master)"
+  }
+  set was [dict get $masters $name]
+  if {$was eq $master} continue
+  if {[footprint $was] ne [footprint $master]} {
+    utl::error FLW 979 "eco: the Vt pass changed $name from $was to $master, not a Vt alone"
+  }
+  incr swapped
+}
+if {[dict size $masters] != [llength [$block getInsts]]} {
+  utl::error FLW 979 "eco: the Vt pass removed cells"
+}
+set after [timing_figures]
+report_figures "Vt pass after" $after
+utl::info FLW 978 "eco: the Vt pass moved $swapped cells to a faster Vt"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+dict with after {
+  set misses [expr {$setup < 0 || $hold < 0 || $slew_pins || $cap_pins || $clock_slew > 60.0}]
+}
+set report [open $::env(REPORTS_DIR)/eco_vt.txt w]
+puts $report "swapped_cells $swapped"
+puts $report [format "setup_before_ps %.1f" [dict get $before setup]]
+puts $report [format "setup_after_ps %.1f" [dict get $after setup]]
+puts $report [format "hold_after_ps %.1f" [dict get $after hold]]
+puts $report "misses $misses"
+close $report
+if {$misses} {
+  utl::warn FLW 989 "eco: the result still misses sign-off's timing or slew limits"
+}
