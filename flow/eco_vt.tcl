@@ -52,6 +52,10 @@ foreach inst [$block getInsts] {
 # sign-off). The resizer estimates the nets of a cell that it swaps from
 # placement, but the wires do not change, so the extraction is read again
 # after each round and stays exact.
+# The resizer's cell swaps reach the global router, which needs its
+# incremental mode open (without it the first swap crashed in
+# GlobalRouter::addDirtyNet); only guides change when it closes.
+global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
   read_extraction
@@ -59,6 +63,7 @@ for {set round 1} {$round <= 3} {incr round} {
   report_figures "Vt pass round $round" $figures
   if {[dict get $figures setup] >= 5.0} break
 }
+global_route -end_incremental
 
 set swapped 0
 foreach inst [$block getInsts] {
