@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
 # after each round and stays exact.
 # The resizer's cell swaps reach the global router, which needs its
 # incremental mode open (without it the first swap crashed in
-# GlobalRouter::addDirtyNet); only guides change when it closes.
+# GlobalRouter::addDirtyNet). The mode is never closed: closing it destroys
+# the wires of every net that a swap touched (35 nets opened in run 26).
 global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
@@ -63,7 +64,6 @@ for {set round 1} {$round <= 3} {incr round} {
   report_figures "Vt pass round $round" $figures
   if {[dict get $figures setup] >= 5.0} break
 }
-global_route -end_incremental
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -78,6 +78,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 979 "eco: the Vt pass changed $name from $was to $master, not a Vt alone"
   }
   incr swapped
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 979 "eco: the Vt pass left [$net getName] without wires"
+  }
 }
 if {[dict size $masters] != [llength [$block getInsts]]} {
   utl::error FLW 979 "eco: the Vt pass removed cells"
