@@ -49,20 +49,52 @@ foreach inst [$block getInsts] {
 
 # The extraction is the wires that sign-off reads, so 5 ps is margin enough
 # for the differences between the two (run 25: +0.3 ps in the stage and at
-# sign-off). The resizer estimates the nets of a cell that it swaps from
-# placement, but the wires do not change, so the extraction is read again
-# after each round and stays exact.
-# The resizer's cell swaps reach the global router, which needs its
-# incremental mode open (without it the first swap crashed in
-# GlobalRouter::addDirtyNet). The mode is never closed: closing it destroys
-# the wires of every net that a swap touched (35 nets opened in run 26).
+# sign-off). Each round moves every LVT cell on a path within 5 ps of
+# failing to its SLVT twin, then reads the extraction again, which stays
+# exact since no wire changes. The swaps are made here rather than by
+# repair_timing, whose updates of the global router destroyed the wires of
+# the nets that it touched (35 nets opened in run 26); the router's
+# incremental mode is opened, since a swap without it crashed in
+# GlobalRouter::addDirtyNet, and never closed, since closing it destroys the
+# same wires.
+set vt_margin 5.0
+proc faster_twin {master} {
+  if {![string match *_ASAP7_75t_L $master] && ![string match *_ASAP7_75t_R $master]} {
+    return ""
+  }
+  set twin [regsub {_(L|R)$} $master _SL]
+  foreach pattern [concat $::env(DONT_USE_CELLS) FILLER* DECAP* TAPCELL*] {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
 global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $vt_margin \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  set round_swaps 0
+  dict for {name cell} $cells {
+    set twin [faster_twin [get_property $cell ref_name]]
+    if {$twin eq ""} continue
+    replace_cell $cell $twin
+    incr round_swaps
+  }
   read_extraction
   set figures [timing_figures]
-  report_figures "Vt pass round $round" $figures
-  if {[dict get $figures setup] >= 5.0} break
+  report_figures "Vt pass round $round ($round_swaps swaps)" $figures
+  if {[dict get $figures setup] >= $vt_margin || !$round_swaps} break
 }
 
 set swapped 0
