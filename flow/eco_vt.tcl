@@ -49,8 +49,8 @@ foreach inst [$block getInsts] {
 
 # The extraction is the wires that sign-off reads, so 5 ps is margin enough
 # for the differences between the two (run 25: +0.3 ps in the stage and at
-# sign-off). Each round moves every LVT cell on a path within 5 ps of
-# failing to its SLVT twin, then reads the extraction again, which stays
+# sign-off). Each round moves every LVT cell on the data part of a path
+# within 5 ps of failing to its SLVT twin, then reads the extraction again, which stays
 # exact since no wire changes. The swaps are made here rather than by
 # repair_timing, whose updates of the global router destroyed the wires of
 # the nets that it touched (35 nets opened in run 26); the router's
@@ -73,6 +73,17 @@ proc faster_twin {master} {
   }
   return $twin
 }
+# A path's pins include its clock network, whose buffers keep their Vt so
+# that the tree's balance and the port registers' skew stay as routed.
+proc clock_driver {cell} {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
   set cells {}
@@ -80,7 +91,7 @@ for {set round 1} {$round <= 3} {incr round} {
                  -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} continue
+      if {$cell eq "" || [clock_driver $cell]} continue
       dict set cells [get_full_name $cell] $cell
     }
   }
