@@ -1131,7 +1131,8 @@ crossing and Resets), and both halves of LOCK_LIMIT are taken at an entry's
 argmin stage 2 edge (Score window). ID reads 0x50534133. Ports, pins, pin
 order, outline, floorplan, spares and the revision field are release 1.4's.
 
-The flow is release 1.4's, with two steps added to the closure stage:
+The flow is release 1.4's, with the synthesis's mapping relaxed (below)
+and these changes to the closure stage:
 
 - Port registers to the mean arrival. Sign-off holds every register on a
   port path, the last flop of each scan chain included, within 5% of the
@@ -1140,8 +1141,12 @@ The flow is release 1.4's, with two steps added to the closure stage:
   20 ps early gets a BUFx4 ahead of its clock pin.
 - Vt recovery. An SLVT cell whose pins all keep more than 30 ps of setup
   slack at SS moves to its LVT twin, since the 1.25 GHz grade's power goal
-  (46.0 mW) leaves no margin. The footprint and pins are the same, so no
-  wire changes.
+  (46.0 mW) leaves no margin. ASAP7's flavors of a cell have the same size
+  and pin shapes, so a cell whose Vt alone changed keeps its place and its
+  nets keep their wires.
+- Clock leaves. A leaf whose registers see more than 50 ps of clock slew
+  at TT hands those registers to BUFx4 cells beside them, one for each
+  group whose box has width and height adding to at most 20 um.
 
 The mends add two 16-bit compares and four flops, about 8 um2. Synthesis
 maps with ABC's speed script, whose final mapping (&nf) maps every path

@@ -1,34 +1,34 @@
 name,figure,value
 painter_psa,bench_latency_cycles,131
 painter_psa,bench_symbols_per_cycle,8
-painter_psa,cell_area_um2,5490.76
+painter_psa,cell_area_um2,5444.42
 painter_psa,core_area_um2,12521.9
 painter_psa,die_area_um2,13136.6
 painter_psa,excepted_endpoints,2502
 painter_psa,exceptions,15
-painter_psa,hold_slack_ns,0.007416
+painter_psa,hold_slack_ns,0.007325
 painter_psa,max_delays_ns,0.889
 painter_psa,period_ns,0.889
-painter_psa,power_mw,41.4052
-painter_psa,setup_slack_ns,0.089316
-painter_psa,synth_cells,37136
-painter_psa,timed_endpoints,26708
-painter_psa,wire_length_um,274165
+painter_psa,power_mw,41.4027
+painter_psa,setup_slack_ns,0.103393
+painter_psa,synth_cells,36658
+painter_psa,timed_endpoints,26723
+painter_psa,wire_length_um,276538
 painter_psa-1g25,bench_latency_cycles,131
 painter_psa-1g25,bench_symbols_per_cycle,8
-painter_psa-1g25,cell_area_um2,5490.76
+painter_psa-1g25,cell_area_um2,5444.42
 painter_psa-1g25,core_area_um2,12521.9
 painter_psa-1g25,die_area_um2,13136.6
 painter_psa-1g25,excepted_endpoints,2502
 painter_psa-1g25,exceptions,15
-painter_psa-1g25,hold_slack_ns,0.007416
+painter_psa-1g25,hold_slack_ns,0.007325
 painter_psa-1g25,max_delays_ns,0.8
 painter_psa-1g25,period_ns,0.8
-painter_psa-1g25,power_mw,45.9296
-painter_psa-1g25,setup_slack_ns,0.000316
-painter_psa-1g25,synth_cells,37136
-painter_psa-1g25,timed_endpoints,26708
-painter_psa-1g25,wire_length_um,274165
+painter_psa-1g25,power_mw,45.927
+painter_psa-1g25,setup_slack_ns,0.014393
+painter_psa-1g25,synth_cells,36658
+painter_psa-1g25,timed_endpoints,26723
+painter_psa-1g25,wire_length_um,276538
 painter_psa-metal,bench_latency_cycles,131
 painter_psa-metal,bench_symbols_per_cycle,8
 painter_psa-metal,cell_area_um2,5454.17
