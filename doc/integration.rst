@@ -6,10 +6,12 @@ strip between carrier recovery (north) and the demapper and FEC (south). This
 note collects what the chip level needs to connect, time, power and test it.
 Function and registers are in the Painter-PSA specification and the
 Painter-PSA interface description. Release 1.5 is the released block. It
-passes the sign-off command at both grades on run 25's build
-(runs/r25_release15.rst), whose views were written and read back, and two
-own targets stay open (the routed clock spread and the starting
-utilization). Figures marked as measured come from
+passes the sign-off command at both grades on run 26's build
+(runs/r26_synthesis_depth.rst), whose views were written and read back, and
+one own target stays open (the routed clock spread). Run 25's earlier
+layout of the same RTL is replaced by run 26's: function, ID, ports, pins
+and outline are the same, and the timing, power and layout views differ.
+Figures marked as measured come from
 release 1.3's build (run 19, runs/r19_release.rst) unless they name a later
 run, and rest on the memories' typical-only timing views, so every figure
 that involves a memory is an estimate.
@@ -237,7 +239,7 @@ Register service        from the core's       as release 1.4        also held of
 LOCK_LIMIT              halves taken one      as release 1.4        both halves taken at an
                         edge apart                                  entry's argmin stage 2
 Masks                   new base              M1 to M6, V1 to V5    new base
-Sign-off command        PASS (run 23)         not passed            PASS (run 25)
+Sign-off command        PASS (run 23)         not passed            PASS (run 26)
 ======================  ====================  ====================  ==========================
 
 Software tells the releases apart by ID's low byte, the revision: 0x31 for

@@ -1158,10 +1158,10 @@ a relaxation of 10% (flow/synth.tcl), one level over the deepest path:
 release 1.5's RTL synthesizes to 4,754.0 um2 of cells and 1,825.8 um2 of
 memories, 52.55% of the frozen core (runs/r26_synthesis_depth.rst).
 
-Run 25 built release 1.5 from a clean checkout, and it passed the sign-off
-command at both grades (runs/r25_release15.rst): setup +0.3 ps at 800 ps and +89.3 ps at
-889 ps, hold +7.4 ps, power 45.93 mW and 41.41 mW, port skew 28.5 ps. The
-Vt recovery moved 3,156 cells and took 0.14 mW off the 1.25 GHz grade. The
-closure stage counts every net of a moved cell as changed and routes it
-again, which took 15 ps of the setup estimate at 800 ps.
+Run 26 built release 1.5 (runs/r26_synthesis_depth.rst), and it passed
+the sign-off command at both grades: setup +14.4 ps at 800 ps and +103.4 ps
+at 889 ps, hold +7.3 ps, power 45.93 mW and 41.40 mW, port skew 27.7 ps,
+clock-pin slew 49.3 ps. The closure stage's first pass read +15.0 ps of
+setup on its estimate and -2.6 ps once routed; its second pass moved 71
+cells of the failing paths to SLVT on the extracted wires.
 

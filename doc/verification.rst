@@ -553,8 +553,8 @@ lock_limit  Full-rate traffic whose window sums are constant once it is
 Results
 ~~~~~~~
 
-The figures below come from CI in a fresh clone at commit 6a38d70 (``make
-ci``) and from run 25's sign-off of the routed block at both grades.
+The figures below come from CI in a fresh clone at commit 50b9b18 (``make
+ci``) and from run 26's sign-off of the routed block at both grades.
 
 =======================  =====================================  ==================================
 Check                    1.125 GHz (painter_psa)                1.25 GHz (painter_psa-1g25)
@@ -568,7 +568,7 @@ design                   14 of 14                               14 of 14
 bench (12 runs)          16 of 16 items                         16 of 16 items
 coverage (21 runs)       100% of lines and branches             100% of lines and branches
 mutants (21 runs)        29 of 30, control 20 of 20             not run
-gatesim (run 25)         pass                                   pass
+gatesim (run 26)         pass                                   pass
 =======================  =====================================  ==================================
 
 The mutant draw sets aside mutants 6 and 22. Its survivor is mutant 31, the

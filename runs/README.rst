@@ -37,6 +37,8 @@ Run   RTL and settings          Commit    Stage      WNS ps   TNS ps  Hold ps   
 23    hold after setup repair   251e4d2   sign-off   +8.1     0       +7.7 FF   0     0          5,454 um2
 24    release 1.5, first build  dbed347   sign-off   +12.5    0       +9.9 FF   0     0          5,489 um2
 25    release 1.5 build         6a38d70   sign-off   +0.3     0       +7.4 FF   0     0          5,491 um2
+26    relaxed ABC mapping       58641f1   sign-off   +0.5     0       +9.8 FF   0     1          5,444 um2
+26b   closure stage mended      9561a46   sign-off   +14.4    0       +7.3 FF   0     0          5,444 um2
 ====  ========================  ========  =========  =======  ======  ========  ====  =========  ==========
 
 (1) Router markers found by sign-off's check, nearly all at decap cells
@@ -76,11 +78,14 @@ keeping M5 and above), r22_release_build.rst (release 1.4 and 1.4.1
 from a clean checkout), r23_hold_rebuild.rst (release 1.4 rebuilt with
 hold repaired after setup repair, signed off), r24_release15_first_build.rst
 (release 1.5's first build: port skew at the scan chain ends, power at 1.25
-GHz, the starting utilization) and r25_release15.rst (release 1.5 from a
-clean checkout).
-routed_r15.png is release 1.5's routed layout with the spare clusters and
-the revision pairs highlighted (run 25, made by ``make -f flow/flow.mk
-spares-picture``). routed_r14_spares.png is release 1.4's routed layout with the spare
+GHz, the starting utilization), r25_release15.rst (release 1.5 from a
+clean checkout) and r26_synthesis_depth.rst (where release 1.5's 130 um2
+of synthesized area came from, the relaxed mapping, and release 1.5's
+build with the closure stage's second pass).
+routed_r26.png is release 1.5's routed layout with the spare clusters and
+the revision pairs highlighted (run 26b, made by ``make -f flow/flow.mk
+spares-picture``), and routed_r15.png the same picture of run 25's earlier
+layout of release 1.5's RTL. routed_r14_spares.png is release 1.4's routed layout with the spare
 clusters and the revision pairs highlighted (run 22, made by ``make -f
 flow/flow.mk spares-picture``).
 routed_r13.png is release 1.3's routed layout (run 19, made by ``make -f
@@ -89,7 +94,7 @@ routed_r12.png is release 1.2's routed layout (run 14, made by ``make
 routed-picture``). routed_events.png is release 1.1's routed layout
 with the ECO's cells highlighted (run 10f, made by ``make events-picture``). placed.png is the placed
 layout of run 02, routed.png the routed layout of run 08 (macros, slice
-registers and clock wires). signoff.csv holds the main figures of run 25
+registers and clock wires). signoff.csv holds the main figures of run 26b
 for release 1.5 (painter_psa and painter_psa-1g25) and of run 23 for release
 1.4.1 (painter_psa-metal and painter_psa-metal-1g25), written by the sign-off
 command with --record.

@@ -203,3 +203,66 @@ stage at 9561a46. The closure stage's stamp was then written by hand with
 the checksum of 9561a46's inputs, and ``make signoff SIGNOFF_ARGS=--record``
 at 9561a46 found every stage unchanged and ran the sign-off and the own
 scripts.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS painter_psa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS painter_psa-1g25: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==============  ==============  ==============
+Figure (sign-off)                      800 ps          889 ps          run 25, 800 ps
+=====================================  ==============  ==============  ==============
+Setup slack at SS                      +14.4 ps        +103.4 ps       +0.3 ps
+Hold slack at FF                       +7.3 ps         +7.3 ps         +7.4 ps
+Power, workload at TT                  45.93 mW        41.40 mW        45.93 mW
+Leakage at TT                          0.707 mW        0.707 mW        0.709 mW
+Standard-cell area                     5,444.4 um2     same die        5,490.8 um2
+Port skew, func at SS                  27.7 ps (40)    27.7 ps         28.5 ps
+Clock-pin slew at TT                   49.3 ps (60)    49.3 ps         50.75 ps
+Static IR drop, VDD and VSS            1.82%, 1.78%    1.64%           1.82%, 1.78%
+DRC markers                            0               0               0
+=====================================  ==============  ==============  ==============
+
+The figures were recorded with ``--record`` in runs/signoff.csv. At commit
+c131b93, which holds them, ``signoff run --release`` passed both
+configurations (29 passed each, record compared). The sign-off's DRC reads
+36 of the die's 138 windows; two more draws (``--only drc --seed 1`` and
+``--seed 2`` at 9561a46's block, which may overlap the first) also passed.
+
+Own scripts and hand-off
+------------------------
+
+``make own-routed`` in the same make ran every own script on the block.
+All passed but the routed clock spread, which stands open in
+signoff/pending (release 1.3's cause), so ``make signoff`` exits with a
+failure:
+
+=========================================  ==================================
+Own check on run 26's block                Result
+=========================================  ==================================
+Scan shift, 8 chains                       PASS
+Four-state reset simulation                PASS, 0 unknown samples of 2,034
+Port skew, SS and FF                       PASS (SS: IN 27.7 ps, OUT 17.1 ps,
+                                           chain ends 16.4 ps)
+Placement (check_placed)                   PASS, SLVT 2.2% of 39,059 cells
+Floorplan (check_floorplan)                PASS, starting utilization 52.5%
+Slice sites after detailed placement       1,664 of 1,664 within 1 um (100%)
+Slice sites after routing                  1,664 of 1,664 within 1 um (100%)
+Spares (check_spares)                      PASS, 323 cells (0.83%), 27.4 um
+Hold buffers in the final netlist          848 (limit 1,150)
+Routed core_clk spread at SS               66.5 ps (limit 40 ps), 17.9 ps
+                                           over the estimate of 48.6 ps: open
+Closure route                              2,632 nets, 2,001 s at 8 threads
+=========================================  ==================================
+
+Each script's broken input failed as it must in the same make (port skew
+85.5 ps on the IN row with a delay cell on a leaf, scan shift 6 of 8 chains
+with two links swapped, the reset simulations, slice sites, SLVT share,
+clock spread and estimate, hold buffers). The slice sites after detailed
+placement were read by hand with scripts/check_slice_sites.py on the
+placed database. ``make handoff`` at c131b93 wrote the views and read them
+back (hand-off: PASS), and the LEF's outline and 644 pins (664 shapes)
+equal release 1.1's table.

@@ -14,45 +14,45 @@ lock events in its EVENTS register. Release 1.5 is a new layout of release
 register port is in reset, and both halves of LOCK_LIMIT are taken at one
 edge.
 
-![Routed layout of release 1.5](runs/routed_r15.png)
+![Routed layout of release 1.5](runs/routed_r26.png)
 
-*Routed layout of release 1.5 (229.5 x 57.24 um, run 25): the five memories
+*Routed layout of release 1.5 (229.5 x 57.24 um, run 26): the five memories
 (black), the spare clusters and the revision field's tie pairs
 (highlighted).*
 
 **Status: release 1.5 passes the sign-off command at both speed grades
-(SIGNOFF PASS and `--release`, run 25) and is handed off, but the design is
-not signed off, since `make signoff` does not pass as a whole: two own
-targets stand open in signoff/pending (the routed clock spread and the
-starting utilization).** Run 25 cloned commit cd9a495 into an empty folder and ran
-`make signoff SIGNOFF_ARGS=--record`, with the closure stage's script of
-07ae5be and the reset simulation's fix of 6a38d70 pulled in before those
-steps ran (every stage's inputs at 6a38d70 equal the ones it was built
-from). Both configurations printed `SIGNOFF PASS` (28 passed each), and
-at commit ddad78f, which holds the recorded figures, `signoff run --release`
-passed both (29 passed each, record compared). The hand-off views were
-written and read back at e09a260 (`make handoff`: hand-off PASS), with the LEF's
-outline and 644 pins equal to release 1.1's. All figures below are run 25's, recorded in runs/signoff.csv.
+(SIGNOFF PASS and `--release`, run 26), but the design is not signed off as
+a whole, since `make signoff` does not pass: one own target stands open in
+signoff/pending, the routed core_clk spread (66.5 ps against 40 ps,
+release 1.3's cause).** Run 26 cloned commit 58641f1 into an empty folder
+and ran `make signoff SIGNOFF_ARGS=--record`; the closure stage was then
+mended and run again on the same routed block, its two passes by hand with
+the scripts of 9561a46 (runs/r26_synthesis_depth.rst), and `make signoff
+SIGNOFF_ARGS=--record` at 9561a46 found every stage unchanged and printed
+`SIGNOFF PASS` for both configurations (28 passed each). At commit c131b93,
+which holds the recorded figures, `signoff run --release` passed both
+(29 passed each, record compared). The hand-off views were written and read back at c131b93 (`make handoff`: hand-off PASS), with the LEF's outline and 644 pins equal to release 1.1's. All figures below are run 26's, recorded in
+runs/signoff.csv.
 
 | Target | 1.25 GHz grade (800 ps) | 1.125 GHz grade (889 ps) | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS; `--release` 29 passed | SIGNOFF PASS; `--release` 29 passed | `signoff run` |
 | Period | <= 0.800 ns: 0.800 ns | 0.889 ns | sign-off goal |
-| Setup slack at SS | >= 0: +0.3 ps | >= 9.8 ps: +89.3 ps | sign-off slack, goal |
-| Hold slack at FF | >= 0: +7.4 ps | same die | sign-off slack |
-| Power, workload at TT | <= 46.0 mW: 45.93 mW | <= 42.0 mW: 41.41 mW | sign-off power, goal |
-| Standard-cell area, spares counted | same die | <= 5,569.6 um2: 5,490.8 um2 | sign-off placement, goal |
+| Setup slack at SS | >= 0: +14.4 ps | >= 9.8 ps: +103.4 ps | sign-off slack, goal |
+| Hold slack at FF | >= 0: +7.3 ps | same die | sign-off slack |
+| Power, workload at TT | <= 46.0 mW: 45.93 mW | <= 42.0 mW: 41.40 mW | sign-off power, goal |
+| Standard-cell area, spares counted | same die | <= 5,569.6 um2: 5,444.4 um2 | sign-off placement, goal |
 | Outline | 4:1, frozen: 229.5 x 57.24 um (4.01:1), 13,136.6 um2 | same die | scripts/check_floorplan.py, sign-off goal die_area_um2 |
-| Starting utilization | 52% (+-1 point): 53.07% (open) | same die | scripts/check_floorplan.py |
+| Starting utilization | 52% (+-1 point): 52.55% (synthesized cells 4,754.0 um2 and memories 1,825.8 um2) | same die | scripts/check_floorplan.py |
 | Routing layers | signals on M1 to M7, M8 and M9 for power: 0 nets above M7, 0 above M9 | same die | sign-off routing |
 | Static IR drop | <= 3% a rail: VDD 1.82%, VSS 1.78% | VDD 1.64% | sign-off ir |
 | Slice registers within 1 um of their sites | >= 98%: 1,664 of 1,664 (100%) after detailed placement and after routing | same die | scripts/check_slice_sites.py |
-| Port skew at SS | <= 40 ps: 28.5 ps | <= 44.45 ps: 28.5 ps | sign-off clocks |
-| Clock-pin slew at TT | <= 60 ps: 50.75 ps | same die | sign-off clocks |
-| Spare cells | <= 1.5% of cells: 323 of 39,353, 0.82%; every register within 27.4 um of a complete cluster | same die | scripts/check_spares.tcl |
-| Hold buffers in the final netlist | <= 1,150: 880 | same die | scripts/hold_causes.tcl |
-| SLVT share | <= 28% of cells: 2.9% of 39,348 | same die | scripts/check_placed.tcl |
-| Routed core_clk spread at SS | <= 40 ps: 74.5 ps (open), 63.7 ps estimated | same die | scripts/clock_insertion.tcl |
+| Port skew at SS | <= 40 ps: 27.7 ps | <= 44.45 ps: 27.7 ps | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps: 49.3 ps | same die | sign-off clocks |
+| Spare cells | <= 1.5% of cells: 323 of 39,064, 0.83%; every register within 27.4 um of a complete cluster | same die | scripts/check_spares.tcl |
+| Hold buffers in the final netlist | <= 1,150: 848 | same die | scripts/hold_causes.tcl |
+| SLVT share | <= 28% of cells: 2.2% of 39,059 | same die | scripts/check_placed.tcl |
+| Routed core_clk spread at SS | <= 40 ps: 66.5 ps (open), 48.6 ps estimated | same die | scripts/clock_insertion.tcl |
 | Pins, order and outline | equal release 1.1's: outline and 644 pins equal | same die | scripts/lef_pins.py |
 | Throughput, latency | 8 symbols a cycle, 131 cycles (104.8 ns) | 8, 131 cycles (116.5 ns) | bench, workload |
 
@@ -64,7 +64,7 @@ outline and 644 pins equal to release 1.1's. All figures below are run 25's, rec
 | 1.3 | a3fa1ec | 1.25 / 1.125 GHz | +3.9 / +92.9 ps | +7.8 ps at FF | 45.78 / 41.27 mW | 5,340.3 um2 | runs/r19_release.rst |
 | 1.4 | 25afd8e | 1.25 / 1.125 GHz | +8.1 / +97.1 ps | +7.7 ps at FF | 45.97 / 41.44 mW | 5,454.2 um2 | runs/r23_hold_rebuild.rst |
 | 1.4.1 | 55403dc | 1.25 / 1.125 GHz | not signed off (frozen layers, slew) | +6.9 ps | 45.97 / 41.44 mW | 5,454.2 um2 | runs/r23_hold_rebuild.rst |
-| 1.5 | 6a38d70 | 1.25 / 1.125 GHz | +0.3 / +89.3 ps | +7.4 ps at FF | 45.93 / 41.41 mW | 5,490.8 um2 | runs/r25_release15.rst |
+| 1.5 | 9561a46 | 1.25 / 1.125 GHz | +14.4 / +103.4 ps | +7.3 ps at FF | 45.93 / 41.40 mW | 5,444.4 um2 | runs/r26_synthesis_depth.rst |
 
 Each earlier release is rebuilt at its own commit, from an empty build
 folder, with `FLOW_HOME` naming the flow folder: `git checkout b67bab5 &&
@@ -78,7 +78,9 @@ signoff` for release 1.2, then `signoff run signoff/painter_psa.toml
 run --release` with `signoff/painter_psa_1g25.toml` and
 `signoff/painter_psa.toml`. Release 1.4.1's metal stage runs on release
 1.4's block with `git checkout 55403dc && make signoff`, which also signs
-off release 1.4 and leaves release 1.4.1's two items open.
+off release 1.4 and leaves release 1.4.1's two items open. An earlier
+layout of release 1.5's RTL (run 25, commit 6a38d70) missed the starting
+utilization; run 26's block replaces it.
 
 ## What is closed and what is open
 
@@ -90,53 +92,57 @@ Closed:
   test of its own (tests/mend: 72 power-ups from two-state starts, 32
   LOCK_LIMIT writes around an entry's E14 edge) that passes on the RTL and
   fails on a copy with the mend undone, in CI.
-- The bench (tb/ with tb/release15.patch, 12 runs of design.json and 9
-  extra), mutants (29 of 30 over all modules with the known pilot-class
-  survivor, 20 of 20 in control; the marginlock run answers the control
-  survivor that the mend's new draw exposed; at 1.125 GHz) and coverage
-  (100% of lines and branches, at both grades); unit tests of the model (103), whose bins
-  now wrap at 8 bits and count with the pilot position from before the
-  frame sync's edge, as the RTL does.
-- Release 1.5 passes the sign-off command at both grades on run 25's block
-  (SIGNOFF PASS with `--record`, then `--release`): setup +0.3 ps at 800 ps and +89.3 ps at 889 ps, hold +7.4
-  ps, power 45.93 mW and 41.41 mW, IR drop 1.82%, port skew 28.5 ps.
-- The closure stage's two new steps: a BUFx4 ahead of the clock pin of each
-  port register more than 20 ps early (run 24's block failed port skew at a
-  scan chain end, 45.7 ps against 40), and the Vt recovery (3,156 SLVT cells
-  to LVT, 0.14 mW less at 1.25 GHz, where run 24 missed 46.0 mW by 0.07).
-- Own targets on run 25's block: scan shift of all eight chains, four-state
-  reset simulation, port skew (IN 12.3 ps, OUT 19.8 ps, chain ends 15.1 ps at SS), placement,
-  floorplan (but for the starting utilization), slice sites (100% after
-  detailed placement and after routing), spares (0.82%, 27.4 um), 880 hold
-  buffers, 2.9% SLVT, and each script's broken input failing.
+- The bench of record is tb/painter_psa_tb.sv, equal to the testbench that
+  the sign-off's lock holds (lock 3 of 3): 12 runs of design.json and 9
+  extra; mutants (29 of 30 over all modules with the known pilot-class
+  survivor, 20 of 20 in control; at 1.125 GHz) and coverage (100% of lines
+  and branches, at both grades); unit tests of the model (103).
+- The starting utilization: synthesis now gives ABC's final mapping one
+  level of depth over the block's deepest path (flow/synth.tcl), so the
+  mapping no longer follows that path down; release 1.5's RTL fills 52.55%
+  of the frozen core (53.07% before, 52.04% for release 1.4.1's RTL), and
+  the floorplan check in CI passes. `make area-units` splits the
+  synthesized area by unit.
+- Release 1.5 passes the sign-off command at both grades on run 26's block
+  (SIGNOFF PASS with `--record`, then `--release`): setup +14.4 ps at 800
+  ps and +103.4 ps at 889 ps, hold +7.3 ps, power 45.93 mW and 41.40 mW,
+  IR drop 1.82%, port skew 27.7 ps, clock-pin slew 49.3 ps.
+- The closure stage: a cell whose Vt alone changed keeps its place and its
+  nets' wires (353 nets counted as changed, against 6,065 in run 26's first
+  build); the far registers of a slow clock leaf are split into groups
+  within 20 um, each behind its own buffer (the first build read 60.2 ps
+  of clock-pin slew); and a second pass moves cells of the paths that still
+  miss to SLVT on the first pass's extracted wires, with no wire changed
+  (-2.6 ps to +14.4 ps with 71 cells).
+- Own targets on run 26's block: scan shift of all eight chains, four-state
+  reset simulation, port skew (IN 27.7 ps, OUT 17.1 ps, chain ends 16.4 ps
+  at SS), placement, floorplan (starting utilization 52.5%), slice sites
+  (100% after detailed placement and after routing), spares (0.83%, 27.4
+  um), 848 hold buffers, 2.2% SLVT, and each script's broken input failing.
 
 Open and known weaknesses:
-- `make signoff` does not pass as a whole while signoff/pending holds two own
-  targets: the routed core_clk spread at SS (74.5 ps against 40 ps, release
-  1.3's cause) and the starting utilization (53.07% against 52% +-1 point:
-  ABC maps the mended RTL to 130 um2 more cells than release 1.4.1's, on an
-  outline frozen at release 1.0). `scripts/check_floorplan.py` reports the
-  second as OPEN, so CI passes with it listed.
-- In run 25's `make signoff`, the own port-skew check stopped on its new
-  row of scan chain ends (a cfg_clk flop ends chain 0). It was fixed at
-  e09a260 and that check, the rest of `make check-routed` and `make
-  recovery-targets` were run again by hand on the block. Its broken input
-  had stopped instead of failing (the leaf it picked is a clock gate); the
-  mended perturbation fails on the IN row (83.5 ps), run by hand.
-- The 1.25 GHz grade has +0.3 ps of setup and 0.07 mW of power margin.
-  The closure route lost 15 ps of its estimate because it routed every net
-  of a Vt-swapped cell again (10,337 nets); counting such a swap as
-  unchanged is not built.
-- The bench of record is the locked testbench with tb/release15.patch; the
-  locked testbench alone judges release 1.4's ID and EVENTS clear and is not
-  run on release 1.5. `signoff run --release` uses the design's bench only.
+- `make signoff` does not pass as a whole while signoff/pending holds one
+  own target: the routed core_clk spread at SS (66.5 ps against 40 ps,
+  release 1.3's cause).
+- Run 26's closure stage was run by hand in its two passes (the first at
+  f86099d, whose eco.tcl differs from 9561a46's only in the line that asks
+  for the second pass and in where its procedures are written), and the
+  stage's stamp was written by hand; a build of 9561a46 from an empty
+  folder has not been run.
+- The 1.25 GHz grade has 0.07 mW of power margin (45.93 mW against 46.0).
+- The closure stage's estimate of setup before its route ran 15 to 18 ps
+  optimistic in runs 25 and 26; the second pass mends the result but not
+  the estimate. Its first detailed route stops on a pin without an access
+  point (DRT-1231 at u_accum.g_group[1].west_q[3]) and is repeated, which
+  costs about 15 minutes a build.
+- The synthesized area still moves by up to 91 um2 between RTLs that differ
+  by a few gates (130 um2 before the change), from ABC's restructuring;
+  the starting utilization has about 0.45 points to its upper bound.
+- The sign-off's DRC reads 36 of the die's 138 windows. Two more draws of 36 windows on run 26's block (`--only drc --seed 1` and `--seed 2`, which may overlap the first) found no marker; run 26's first build had one marker (V0.M1.AUX.3) in a window of the first draw.
 - Release 1.4.1 was never signed off (frozen layers V4/M5 and V5/M6, slew on
   four held data nets); its parts should have every register written after
   power-up, since their core can serve a random access before the register
   port's reset acts (doc/integration.rst).
-- Two builds of the same flow inputs read -9.1 ps (run 24) and +10.2 ps
-  (run 25) of setup at global routing, so the route is not repeatable across
-  builds; the cause was not traced.
 - The memories have typical-only timing views, so every figure that rests on
   them is an estimate.
 
@@ -160,12 +166,12 @@ is also run on a broken input and must fail there. `scripts/check_floorplan.py`
 reports a miss that stands in signoff/pending under an own-script key as
 OPEN and passes, and fails on a row whose check passes. `.ci/run` needs
 `FLOW_HOME` to name the flow folder of OpenROAD-flow-scripts.
-A fresh clone passed it with an empty HOME at commit 6a38d70 in 18.2
-minutes (1,094 s), on 7 of the 15 cores beside run 25's route, and at
-952fb7a in 16.3 minutes.
+A fresh clone passed it with an empty HOME at commit 50b9b18 in 13.6
+minutes (818 s), beside run 26's flow. @CIFINAL@
 
 `make signoff` builds every stage from an empty build folder to GDS (the
-closure stage included), runs the sign-off command with both
+closure stage included, with its second pass when the first misses
+sign-off's timing or slew limits), runs the sign-off command with both
 configurations side by side at 7 threads, then the own scripts on the routed
 block (`make own-routed`: scan shift, reset simulation, port skew, clock
 insertion, placement, floorplan, slice-site and spare checks, the targets in
