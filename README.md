@@ -26,8 +26,9 @@ a whole, since `make signoff` does not pass: one own target stands open in
 signoff/pending, the routed core_clk spread (66.5 ps against 40 ps,
 release 1.3's cause).** Run 26 cloned commit 58641f1 into an empty folder
 and ran `make signoff SIGNOFF_ARGS=--record`; the closure stage was then
-mended and run again on the same routed block, its two passes by hand with
-the scripts of 9561a46 (runs/r26_synthesis_depth.rst), and `make signoff
+mended and run again on the same routed block, its first pass by `make
+signoff` at f86099d and its second by hand with the scripts of 9561a46
+(runs/r26_synthesis_depth.rst), and `make signoff
 SIGNOFF_ARGS=--record` at 9561a46 found every stage unchanged and printed
 `SIGNOFF PASS` for both configurations (28 passed each). At commit c131b93,
 which holds the recorded figures, `signoff run --release` passed both
@@ -100,9 +101,8 @@ Closed:
 - The starting utilization: synthesis now gives ABC's final mapping one
   level of depth over the block's deepest path (flow/synth.tcl), so the
   mapping no longer follows that path down; release 1.5's RTL fills 52.55%
-  of the frozen core (53.07% before, 52.04% for release 1.4.1's RTL), and
-  the floorplan check in CI passes. `make area-units` splits the
-  synthesized area by unit.
+  of the frozen core, and the floorplan check in CI passes. `make
+  area-units` splits the synthesized area by unit.
 - Release 1.5 passes the sign-off command at both grades on run 26's block
   (SIGNOFF PASS with `--record`, then `--release`): setup +14.4 ps at 800
   ps and +103.4 ps at 889 ps, hold +7.3 ps, power 45.93 mW and 41.40 mW,
@@ -113,7 +113,8 @@ Closed:
   within 20 um, each behind its own buffer (the first build read 60.2 ps
   of clock-pin slew); and a second pass moves cells of the paths that still
   miss to SLVT on the first pass's extracted wires, with no wire changed
-  (-2.6 ps to +14.4 ps with 71 cells).
+  (the stage's setup at 800 ps went from -2.6 ps to +14.4 ps with 71
+  cells).
 - Own targets on run 26's block: scan shift of all eight chains, four-state
   reset simulation, port skew (IN 27.7 ps, OUT 17.1 ps, chain ends 16.4 ps
   at SS), placement, floorplan (starting utilization 52.5%), slice sites
@@ -124,11 +125,11 @@ Open and known weaknesses:
 - `make signoff` does not pass as a whole while signoff/pending holds one
   own target: the routed core_clk spread at SS (66.5 ps against 40 ps,
   release 1.3's cause).
-- Run 26's closure stage was run by hand in its two passes (the first at
+- Run 26's closure stage was not run by one make: its first pass ran at
   f86099d, whose eco.tcl differs from 9561a46's only in the line that asks
-  for the second pass and in where its procedures are written), and the
-  stage's stamp was written by hand; a build of 9561a46 from an empty
-  folder has not been run.
+  for the second pass and in where its procedures are written, its second
+  pass by hand with 9561a46's commands, and the stage's stamp was written
+  by hand. A build of 9561a46 from an empty folder has not been run.
 - The 1.25 GHz grade has 0.07 mW of power margin (45.93 mW against 46.0).
 - The closure stage's estimate of setup before its route ran 15 to 18 ps
   optimistic in runs 25 and 26; the second pass mends the result but not
