@@ -168,7 +168,8 @@ reports a miss that stands in signoff/pending under an own-script key as
 OPEN and passes, and fails on a row whose check passes. `.ci/run` needs
 `FLOW_HOME` to name the flow folder of OpenROAD-flow-scripts.
 A fresh clone passed it with an empty HOME at commit 50b9b18 in 13.6
-minutes (818 s), beside run 26's flow. @CIFINAL@
+minutes (818 s), beside run 26's flow, and at c131b93, which holds
+release 1.5's recorded figures, in 12.4 minutes (742 s).
 
 `make signoff` builds every stage from an empty build folder to GDS (the
 closure stage included, with its second pass when the first misses
